@@ -122,7 +122,8 @@ which frees a response cycle six cycles later.
   would reach 32;
 * from a quiesce acknowledge to the release, during an origin-load sweep and
   during a replacement sweep;
-* in the one cycle of a fill's probe and in the one cycle of its upper-level write;
+* in the one cycle of a fill's probe and in the one cycle of its write, in which
+  the upper entry (if any) and the page entry are written;
 * for one cycle when a miss response of the port has waited 16 cycles;
 * while the port's two-entry input buffer is full.
 
@@ -239,9 +240,10 @@ Fill kinds
    * - 3
      - origin load
      - Loads the segment-table origin of the ASI in ``walk_fill_id[3:0]`` into the
-       table-origin set and marks it valid. If the entry was valid with another
-       origin, the block purges that address space (an origin-load sweep) and
-       marks every outstanding walk of that ASI stale.
+       table-origin set and marks it valid. A load that changes the entry marks
+       every outstanding walk of that ASI stale. If the entry was valid with
+       another origin, the block also purges that address space (an origin-load
+       sweep). Reloading the same origin changes nothing.
    * - 4
      - way disable
      - Replaces both way-disable masks. Page-way bits at or above ``PAGE_WAYS``

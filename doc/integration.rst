@@ -1,0 +1,207 @@
+Belperite-TLB integration notes
+===============================
+
+Belperite-TLB is placed once in every core, eight times on the processor chip,
+as a hardened block between the fetch unit on its north side and the
+load-store unit on its south side. It has one clock, one reset and four
+interfaces, whose ports and protocols are given in the interface
+specification. Two revisions are delivered, the base revision at 869.5 ps
+(1.15 GHz) and the ECO revision at 833.3 ps (1.2 GHz). They share the
+outline, pins, power grid and clock-tree structure.
+
+.. PENDING: set the three values below from the floorplan script's output for
+   the synthesized area, and the insertion delay from the routed base
+   revision.
+
+.. |outline_width| replace:: (pending)
+.. |outline_height| replace:: (pending)
+.. |insertion_delay| replace:: (pending)
+
+Outline and pins
+----------------
+
+The block is a strip with an aspect ratio of 4.5 to 1, with its long axis east
+to west. The first cut, from a guess of the cell area, was 493 x 110 um. The
+outline is recomputed from the synthesized area by the floorplan script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - outline width (east to west)
+     - |outline_width| um
+   * - outline height (north to south)
+     - |outline_height| um
+   * - routing layers used by the block
+     - M1 to M7 for signals, M8 and M9 for power
+   * - macros
+     - 26, in one row along the long axis
+
+.. PENDING-FIGURE outline: replace this comment with the layout picture of the
+   routed base revision, north up, as a figure directive with a one-line
+   caption.
+
+Pins stand on the routing layers that run across their edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - edge
+     - ports
+     - pins
+   * - north
+     - ``ins_*`` over the instruction-side logic, ``clk`` at the middle of
+       the edge
+     - 132
+   * - south
+     - ``opd_*`` under the operand-side logic
+     - 131
+   * - west
+     - ``walk_*``, ``rst_n``, ``scan_en``, ``scan_in[15:0]``
+     - 245
+   * - east
+     - ``fab_*``, ``scan_out[15:0]``
+     - 114
+
+The instruction pins lie toward the west end of the north edge and the
+operand pins toward the east end of the south edge, each over its own side's
+logic and upper copy. The fetch unit and the load-store unit should place
+their ends of these ports to match.
+
+Clock and port budgets
+----------------------
+
+The clock enters at the middle of the north edge and drives one tree inside
+the block. The block's insertion delay in the base revision is
+|insertion_delay| ps at SS. The port budgets count from the mean clock
+arrival at the block's registers, not from the ``clk`` pin, so the chip's
+timing of these paths must use the block's timing views, in which the
+insertion delay is part of every arc. The registers on port paths lie within
+the sign-off window of that mean arrival.
+
+Every input is registered at the block edge and every output comes from a
+register, apart from the reset gating described below. The chip owns the
+outside delays below, which are the same in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - interface
+     - input (ps)
+     - output (ps)
+   * - lookup ports, ``ins_*`` and ``opd_*``
+     - 330
+     - 350
+   * - walk channel, ``walk_*``
+     - 420
+     - 400
+   * - fabric, ``fab_*``
+     - 450
+     - 440
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 40% of the period
+     - 40% of the period
+
+Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 5 fF
+load. In scan shift every port has 2 ns on each side of the 10 ns period.
+
+Power
+-----
+
+The block has one supply pair. M8 and M9 carry power only and form a mesh over
+the whole strip, with M8 along the long axis. For the static IR analysis we
+feed the supplies at bump sites, and we assume that each rail's bumps stand
+100 um apart along the strip. The chip's bump plan must give the block that
+spacing, or the drop inside the block is no longer what was signed off.
+
+The block's own static drop, from the bump sites to the cells and macros, is
+held within 3% of the supply on each rail. The drop in the chip's grid above
+the bump sites adds to it and must be budgeted at chip level.
+
+The power for the analysis is an estimate of about 116 mW, with 91 mW for the
+macros at their given powers and about 25 mW for the cells from the workload's
+activity.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It reaches the block's logic through
+a two-flop synchronizer that asserts with ``rst_n`` and releases on the second
+clock edge after ``rst_n`` rises. The block has one clock domain, so this is
+its only reset.
+
+* While the reset is asserted every ready output, ``walk_req_valid``,
+  ``*_rsp_valid`` and ``fab_quiesce_req`` are low, so no transfer is accepted
+  or offered.
+* Requests, walks, fills and broadcasts in flight are dropped without a
+  response. The walk engine must answer no walk sent before the reset.
+* A reset during a quiesce drops ``fab_quiesce_req`` without waiting for the
+  acknowledge. The fabric must not count on the handshake completing across a
+  reset of one core.
+* After the reset the block clears its arrays in 256 cycles with every ready
+  low, and then accepts requests.
+* After the reset every table origin is invalid, every way is enabled and the
+  error counters are zero. The walk engine must send its origin loads and its
+  way disables again, and walks in a space with no origin are answered with a
+  fault.
+
+Scan
+----
+
+The block has full scan on 16 chains. Chain n runs from ``scan_in[n]`` on the
+west edge to ``scan_out[n]`` on the east edge, and the chains are stitched by
+location from west to east. They shift at 100 MHz, 10 ns a cycle, in the mode
+``shift``.
+
+* ``scan_en`` high selects shift, and it is also the test enable of every
+  clock gate, so every gated register shifts. It must be held low in
+  functional operation.
+* ``scan_en`` drives a buffer tree inside the block and needs no buffering
+  outside it.
+* The two reset synchronizer flops are not on a chain, and the SRAM macros
+  are not scanned.
+* ``scan_out`` is held low in any netlist whose chains are not yet stitched.
+
+Hand-off views
+--------------
+
+The Makefile builds these views from the routed database of each revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - contents
+   * - GDS
+     - the layout of the routed block
+   * - LEF
+     - the abstract, with the outline, pins, routing blockages and power pins
+   * - Liberty
+     - timing views at SS and FF in functional mode, from constraints without
+       a driving cell, so that the chip's own drivers apply
+   * - netlist
+     - the routed Verilog netlist, with scan stitched
+   * - SPEF
+     - the extracted parasitics of the routed block
+   * - SDC
+     - the block's constraints by mode, with the port budgets above
+
+The ECO revision keeps the outline, pins and power grid of the base revision,
+so its views replace the base views without any change to the chip's
+floorplan.
+
+What is an estimate
+-------------------
+
+* The SRAM macros have a typical view only. Every timing figure through an
+  SRAM, in the block's reports and in its Liberty, is an estimate with a 10%
+  derate on the SRAM's own delays.
+* The IR drop rests on the given macro powers, the cell power from one
+  workload's activity, and the assumed bump spacing.
+* The first-cut outline of 493 x 110 um came from a guess of the cell area.
+  Only the values in the outline table above are final.
