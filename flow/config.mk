@@ -1,0 +1,64 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export BUILD_DIR ?= $(PROJECT_ROOT)/build
+
+export DESIGN_NAME = belperite_tlb
+export DESIGN_NICKNAME = belperite_tlb
+export PLATFORM = asap7
+
+export NUM_CORES ?= 8
+
+# SRAM VIEWS
+export MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step, at the slow corner.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/synth/belperite_tlb.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/belperite_tlb.sdc
+export PROJECT_SDC = $(SDC_FILE)
+export SCAN_EN_FREE = 1
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
+
+# FLOORPLAN
+export FLOORPLAN_UTILIZATION = 61
+export FLOORPLAN_ASPECT = 4.5
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/outline.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+# Halos are the rows cut around each macro, so cells may stand next to its pins.
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 2.0
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# SCAN
+export SCAN_CHAINS = 16
+export SCAN_EXCLUDE = *u_reset_sync*
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# REPORTS
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,78 @@
+include tools/tools.mk
+
+PAGE_WAYS ?= 8
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC = constraints/belperite_tlb.sdc
+SYNTH_BUILD ?= build/synth
+FLOW_BUILD ?= build/flow
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/belperite_tlb/base
+FLOW_LOGS = $(FLOW_BUILD)/logs/asap7/belperite_tlb/base
+SYNTH_NETLIST = $(SYNTH_BUILD)/belperite_tlb.v
+FLOORPLAN_DEF = $(FLOW_RESULTS)/2_floorplan.def
+GLOBAL_PLACE_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
+PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+
+FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl \
+	flow/layer_rc.tcl tools/tools.mk
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl
+
+.PHONY: synth floorplan place place-report early equivalence check-floorplan content-stamps
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so a stage is redone when
+# an input's content changes and not when a file is merely touched.
+$(SYNTH_BUILD)/inputs.sha: content-stamps
+	@mkdir -p $(@D)
+	@cat $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl | sha256sum | sed 's/$$/ PAGE_WAYS=$(PAGE_WAYS)/' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_BUILD)/floorplan.sha: $(SYNTH_NETLIST) content-stamps
+	@mkdir -p $(@D)
+	@cat $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOORPLAN_SCRIPTS) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_BUILD)/place.sha: $(FLOW_BUILD)/floorplan.sha content-stamps
+	@cat $(FLOW_BUILD)/floorplan.sha $(PLACE_SCRIPTS) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(SYNTH_BUILD)/inputs.sha
+	rm -rf $(SYNTH_BUILD)/stages
+	$(call synth_command,$(SYNTH_BUILD),$(FLOW_SDC),$(PAGE_WAYS),$(RTL_FILES)) > $(SYNTH_BUILD)/synth.log 2>&1 \
+		|| (tail -40 $(SYNTH_BUILD)/synth.log; exit 1)
+	tail -12 $(SYNTH_BUILD)/synth.log
+	cp $(FLOW_SDC) $(SYNTH_BUILD)/belperite_tlb.sdc
+
+# FLOORPLAN
+floorplan: $(FLOORPLAN_DEF)
+
+$(FLOORPLAN_DEF): $(FLOW_BUILD)/floorplan.sha
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects
+	$(call pnr_command,$(abspath $(FLOW_BUILD)),$(abspath $(SYNTH_NETLIST)),do-yosys-canonicalize do-yosys do-1_synth do-floorplan)
+	$(call def_command,$(FLOW_RESULTS)/2_floorplan.odb,$@)
+
+# PLACEMENT
+place: $(PLACED_DEF)
+
+$(PLACED_DEF): $(FLOW_BUILD)/place.sha $(FLOORPLAN_DEF)
+	$(call pnr_command,$(abspath $(FLOW_BUILD)),$(abspath $(SYNTH_NETLIST)),do-place)
+	$(call def_command,$(FLOW_RESULTS)/3_3_place_gp.odb,$(GLOBAL_PLACE_DEF))
+	$(call def_command,$(FLOW_RESULTS)/3_place.odb,$@)
+
+# REPORTS
+place-report: $(PLACED_DEF)
+	$(call pnr_command,$(abspath $(FLOW_BUILD)),$(abspath $(SYNTH_NETLIST)),run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_report)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(abspath $(FLOW_BUILD))/placed.png \
+		openroad -no_splash -exit flow/layout_image.tcl
+
+# CHECKS
+early: $(PLACED_DEF)
+	signoff run signoff/belperite_tlb.toml --early $(PLACED_DEF)
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
+
+equivalence: $(SYNTH_NETLIST)
+	$(call equivalence_recipe,$(SYNTH_BUILD),$(PAGE_WAYS),$(RTL_FILES),$(SYNTH_NETLIST))

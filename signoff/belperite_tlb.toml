@@ -1,0 +1,47 @@
+include = "signoff/belperite_tlb.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/belperite_tlb.v"
+def = "build/flow/results/asap7/belperite_tlb/base/6_final.def"
+gds = "build/flow/results/asap7/belperite_tlb/base/6_final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/belperite_tlb.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/belperite_tlb_shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/tlb_inject_pkg.sv", "tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement and the scan outputs are tied low in the RTL"
+
+# RESET
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the asynchronous reset enters through the two-flop synchronizer"
