@@ -1,0 +1,69 @@
+ifndef TOOLS_MK_INCLUDED
+TOOLS_MK_INCLUDED := 1
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+TOOL_THREADS ?= 8
+
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_LIBS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(ASAP7_LIB_DIR)/$(macro).lib)
+LVT_SS_LIBS = $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+              $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+              $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+              $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+              $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
+ALL_SS_LIBS = $(foreach vt,LVT RVT SLVT,$(subst _LVT_,_$(vt)_,$(LVT_SS_LIBS))) $(SRAM_LIBS)
+
+# SYNTHESIS
+# $(1) output folder, $(2) constraints, $(3) PAGE_WAYS, $(4) RTL files
+synth_command = NUM_CORES=$(TOOL_THREADS) SCAN_EN_FREE=1 $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4)
+
+# EQUIVALENCE
+# $(1) folder of the synthesis run, $(2) PAGE_WAYS, $(3) RTL files. The job runs in the real
+# folder of the build link, with its inputs one folder below.
+reference_command = $(GATESYN) ref --top belperite_tlb -G PAGE_WAYS=$(2) $(foreach lib,$(ALL_SS_LIBS),--lib $(lib)) \
+	--findings $(1)/eq/ref.findings -o $(1)/eq/ref.v $(3)
+define eqcheck_job
+input_paths:
+  - ['eq/ref.v', 'eq/ref.v.boxes']
+  - ['eq/belperite_tlb.v', 'eq/ref.v.boxes']
+verilog_design1_top: 'belperite_tlb'
+verilog_design2_top: 'belperite_tlb'
+liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(ALL_SS_LIBS),'$(lib)'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+hints: ['stages']
+constants: {scan_en: 0}
+budget_wall_s: 1800
+endef
+export eqcheck_job
+eqcheck_command = cd $(realpath $(1)) && $(EQCHECK) --config eq/job.yaml
+
+# $(1) folder of the synthesis run, $(2) PAGE_WAYS, $(3) RTL files, $(4) netlist
+define equivalence_recipe
+	rm -rf $(1)/eq
+	mkdir -p $(1)/eq
+	$(call reference_command,$(1),$(2),$(3))
+	cp $(4) $(1)/eq/belperite_tlb.v
+	echo "$$eqcheck_job" > $(1)/eq/job.yaml
+	$(call eqcheck_command,$(1))
+endef
+
+# PLACE AND ROUTE
+# $(1) WORK_HOME of the run, $(2) netlist, $(3) targets of the stock flow
+pnr_command = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(1) SYNTH_NETLIST_FILES=$(2) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1*" $(3)
+
+# $(1) database, $(2) DEF
+def_command = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -no_splash -threads $(TOOL_THREADS) -exit flow/write_def.tcl
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+endif
