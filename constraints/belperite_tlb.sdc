@@ -8,6 +8,10 @@ set_clock_uncertainty -hold 8.0 [get_clocks clk]
 # free, so that the same constraints also repair the shift paths, hold above all.
 if {![info exists ::env(SCAN_EN_FREE)] || $::env(SCAN_EN_FREE) ne "1"} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en only changes with the clock at the 10 ns shift period, where the shift mode
+    # times its setup. The flow keeps its hold check and drops its setup at 869.5 ps.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
@@ -60,8 +64,16 @@ set_input_delay {*}$outside -min 0.0 [port_inputs fab_*]
 set_output_delay {*}$outside -max 440.0 [port_outputs fab_*]
 set_output_delay {*}$outside -min 0.0 [port_outputs fab_*]
 
-# reset and scan (40% of the period)
-set_input_delay {*}$outside -max 347.8 [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {rst_n scan_en scan_in[*]}]
+# scan (40% of the period)
+set_input_delay {*}$outside -max 347.8 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 347.8 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# RESET
+# rst_n is asynchronous. It clears the two synchronizers at once and, through them, gates
+# every ready and valid output, so its bound is one cycle to the synchronizer flops and to
+# the core's registers behind the outputs.
+set_max_delay 869.5 -ignore_clock_latency -from [get_ports rst_n]
+# Assertion has no hold relation to clk. Release is retimed by the synchronizers.
+set_false_path -hold -from [get_ports rst_n]

@@ -6,6 +6,8 @@ set_clock_uncertainty -hold 8.0 [get_clocks clk]
 # TEST MODE
 # Scan shift holds scan_en high, so every flop loads its scan input and the clock gates stay open.
 set_case_analysis 1 [get_ports scan_en]
+# The block stays out of reset while it shifts. The reset synchronizers are on no chain.
+set_case_analysis 1 [get_ports rst_n]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

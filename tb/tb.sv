@@ -1,0 +1,2192 @@
+`ifndef BELPERITE_PAGE_WAYS
+`define BELPERITE_PAGE_WAYS 8
+`endif
+
+module tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tlb_ref_pkg::*;
+
+  localparam int PAGE_WAYS = `BELPERITE_PAGE_WAYS;
+
+  // CLOCK, RESET AND SCAN
+  logic        clk;
+  logic        rst_n;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  real         period_ns;
+
+  // LOOKUP PORTS
+  logic        req_valid  [2];
+  logic        req_ready  [2];
+  logic [63:0] req_vaddr  [2];
+  logic [3:0]  req_asi    [2];
+  logic [5:0]  req_tag    [2];
+  logic        rsp_valid  [2];
+  logic [5:0]  rsp_tag    [2];
+  logic [1:0]  rsp_status [2];
+  logic [39:0] rsp_frame  [2];
+  logic [5:0]  rsp_flags  [2];
+
+  // WALK-ENGINE CHANNEL
+  logic         walk_req_valid;
+  logic         walk_req_ready;
+  logic [1:0]   walk_req_kind;
+  logic [4:0]   walk_req_id;
+  logic [3:0]   walk_req_asi;
+  logic [63:12] walk_req_vaddr;
+  logic [47:0]  walk_req_data;
+  logic         walk_fill_valid;
+  logic         walk_fill_ready;
+  logic [2:0]   walk_fill_kind;
+  logic [4:0]   walk_fill_id;
+  logic [39:0]  walk_fill_frame;
+  logic [5:0]   walk_fill_page_flags;
+  logic [39:0]  walk_fill_origin;
+  logic [5:0]   walk_fill_seg_flags;
+  logic [11:0]  walk_fill_ways;
+
+  // FABRIC CHANNEL
+  logic         fab_bcast_valid;
+  logic         fab_bcast_ready;
+  logic [1:0]   fab_bcast_kind;
+  logic [39:0]  fab_bcast_origin;
+  logic [63:12] fab_bcast_vaddr;
+  logic         fab_quiesce_req;
+  logic         fab_quiesce_ack;
+
+  // DESIGN UNDER TEST
+  belperite_tlb dut (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out),
+    .ins_req_valid        (req_valid[0]),
+    .ins_req_ready        (req_ready[0]),
+    .ins_req_vaddr        (req_vaddr[0]),
+    .ins_req_asi          (req_asi[0]),
+    .ins_req_tag          (req_tag[0]),
+    .ins_rsp_valid        (rsp_valid[0]),
+    .ins_rsp_tag          (rsp_tag[0]),
+    .ins_rsp_status       (rsp_status[0]),
+    .ins_rsp_frame        (rsp_frame[0]),
+    .ins_rsp_flags        (rsp_flags[0]),
+    .opd_req_valid        (req_valid[1]),
+    .opd_req_ready        (req_ready[1]),
+    .opd_req_vaddr        (req_vaddr[1]),
+    .opd_req_asi          (req_asi[1]),
+    .opd_req_tag          (req_tag[1]),
+    .opd_rsp_valid        (rsp_valid[1]),
+    .opd_rsp_tag          (rsp_tag[1]),
+    .opd_rsp_status       (rsp_status[1]),
+    .opd_rsp_frame        (rsp_frame[1]),
+    .opd_rsp_flags        (rsp_flags[1]),
+    .walk_req_valid       (walk_req_valid),
+    .walk_req_ready       (walk_req_ready),
+    .walk_req_kind        (walk_req_kind),
+    .walk_req_id          (walk_req_id),
+    .walk_req_asi         (walk_req_asi),
+    .walk_req_vaddr       (walk_req_vaddr),
+    .walk_req_data        (walk_req_data),
+    .walk_fill_valid      (walk_fill_valid),
+    .walk_fill_ready      (walk_fill_ready),
+    .walk_fill_kind       (walk_fill_kind),
+    .walk_fill_id         (walk_fill_id),
+    .walk_fill_frame      (walk_fill_frame),
+    .walk_fill_page_flags (walk_fill_page_flags),
+    .walk_fill_origin     (walk_fill_origin),
+    .walk_fill_seg_flags  (walk_fill_seg_flags),
+    .walk_fill_ways       (walk_fill_ways),
+    .fab_bcast_valid      (fab_bcast_valid),
+    .fab_bcast_ready      (fab_bcast_ready),
+    .fab_bcast_kind       (fab_bcast_kind),
+    .fab_bcast_origin     (fab_bcast_origin),
+    .fab_bcast_vaddr      (fab_bcast_vaddr),
+    .fab_quiesce_req      (fab_quiesce_req),
+    .fab_quiesce_ack      (fab_quiesce_ack)
+  );
+
+  // RUN STATE
+  tlb_reference model;
+  string        test_name;
+  int unsigned  seed;
+  longint       cycle;
+  longint       cycle_limit;
+  event         stepped;
+  bit           finishing;
+  real          lookups_per_cycle;
+
+  // AGENT TYPES
+  typedef struct {
+    bit [3:0]  asi;
+    bit [51:0] vpage;
+  } page_ref_t;
+
+  localparam int ACK_AUTO         = 0;
+  localparam int ACK_DRAIN        = 1;
+  localparam int ACK_COMMAND      = 2;
+  localparam int ACK_AFTER_ORIGIN = 3;
+  localparam int ACK_AFTER_FILL   = 4;
+
+  localparam int ACK_IDLE = 0;
+  localparam int ACK_WAIT = 1;
+  localparam int ACK_HIGH = 2;
+  localparam int ACK_HOLD = 3;
+
+  typedef struct {
+    int        kind;
+    bit [39:0] origin;
+    bit [51:0] vpage;
+    bit        change;
+    int        ack_mode;
+    int        ack_delay;
+    int        hold_after;
+    longint    not_before;
+  } broadcast_t;
+
+  broadcast_t bcast_queue [$];
+  broadcast_t active_broadcast;
+  int         ack_state;
+  longint     ack_target;
+  longint     ack_armed;
+  bit         ack_command;
+  bit         changes_done;
+  page_ref_t  space_pages [$];
+
+  // CLOCK
+  initial begin
+    period_ns = 0.8695;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // CORE PORT AGENTS
+  page_ref_t directed      [2][$];
+  page_ref_t pool          [2][$];
+  bit        streaming     [2];
+  int        valid_percent [2];
+  longint    lost_slots    [2];
+  longint    window_responses;
+
+  function automatic bit draining_for_quiesce();
+    return ack_state == ACK_WAIT && active_broadcast.ack_mode == ACK_DRAIN;
+  endfunction
+
+  function automatic int pick_tag(int port);
+    int start;
+    start = model.random.below(64);
+    for (int step = 0; step < 64; step++)
+      if (!model.tag_busy(port, (start + step) % 64))
+        return (start + step) % 64;
+    return -1;
+  endfunction
+
+  function automatic void drive_port(int port, edge_sample_t s);
+    bit        transferred;
+    bit        have;
+    page_ref_t next;
+    int        tag;
+    transferred = s.rst_n && s.req_valid[port] && s.req_ready[port];
+    if (s.rst_n && s.req_valid[port] && !s.req_ready[port] && !model.initializing()
+        && model.quiesce_phase != QUIESCE_ACKED)
+      lost_slots[port]++;
+    if (req_valid[port] && !transferred)
+      return;
+    have = 1'b0;
+    if (directed[port].size() > 0) begin
+      next = directed[port][0];
+      have = 1'b1;
+    end else if (streaming[port] && pool[port].size() > 0 && !draining_for_quiesce()
+                 && model.random.chance(valid_percent[port])) begin
+      next = pool[port][model.random.below(pool[port].size())];
+      have = 1'b1;
+    end
+    tag = have ? pick_tag(port) : -1;
+    if (tag < 0) begin
+      req_valid[port] <= 1'b0;
+      return;
+    end
+    if (directed[port].size() > 0)
+      void'(directed[port].pop_front());
+    req_valid[port] <= 1'b1;
+    req_vaddr[port] <= {next.vpage, 12'(model.random.below(4096))};
+    req_asi[port] <= next.asi;
+    req_tag[port] <= 6'(tag);
+  endfunction
+
+  // WALK ENGINE AGENT
+  fill_packet_t answers [$];
+  fill_packet_t configs [$];
+  fill_packet_t presented;
+  int           engine_ready_percent;
+  int           answer_delay_min;
+  int           answer_delay_max;
+  int           swap_percent;
+  bit           hold_new;
+  bit           hold_stale;
+  int           poison_percent;
+
+  function automatic void engine_take_walk(int id);
+    fill_packet_t packet;
+    packet = model.answer(id, swap_percent);
+    packet.due = cycle + model.random.range(answer_delay_min, answer_delay_max);
+    packet.held = hold_new;
+    answers.push_back(packet);
+  endfunction
+
+  function automatic void release_held();
+    foreach (answers[i])
+      answers[i].held = 1'b0;
+  endfunction
+
+  function automatic int held_answers();
+    int count;
+    count = 0;
+    foreach (answers[i])
+      if (answers[i].held && model.walk_is_live(answers[i].id, answers[i].serial))
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit answer_eligible(fill_packet_t packet);
+    longint since;
+    if (packet.held || packet.due > cycle)
+      return 1'b0;
+    if (hold_stale && model.walk_is_stale(packet.id, packet.serial)) begin
+      if (model.quiesce_phase == QUIESCE_ACKED)
+        return 1'b0;
+      since = model.release_cycle > model.last_origin_load ? model.release_cycle : model.last_origin_load;
+      if (cycle < since + 10 + packet.serial % 40)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void present_fill(fill_packet_t packet);
+    presented = packet;
+    walk_fill_valid <= 1'b1;
+    walk_fill_kind <= 3'(packet.kind);
+    walk_fill_id <= packet.id;
+    walk_fill_frame <= packet.frame;
+    walk_fill_page_flags <= packet.page_flags;
+    walk_fill_origin <= packet.origin;
+    walk_fill_seg_flags <= packet.seg_flags;
+    walk_fill_ways <= packet.ways;
+  endfunction
+
+  function automatic void drive_engine(edge_sample_t s);
+    bit           transferred;
+    int           eligible [$];
+    int           choice;
+    fill_packet_t packet;
+    walk_req_ready <= model.in_reset ? 1'b1 : model.random.chance(engine_ready_percent);
+    transferred = s.rst_n && s.walk_fill_valid && s.walk_fill_ready;
+    if (walk_fill_valid && !transferred)
+      return;
+    if (configs.size() > 0 && configs[0].due <= cycle) begin
+      present_fill(configs.pop_front());
+      return;
+    end
+    for (int i = answers.size() - 1; i >= 0; i--)
+      if (!model.walk_is_live(answers[i].id, answers[i].serial))
+        answers.delete(i);
+    foreach (answers[i])
+      if (answer_eligible(answers[i]))
+        eligible.push_back(i);
+    if (eligible.size() == 0) begin
+      walk_fill_valid <= 1'b0;
+      return;
+    end
+    choice = eligible[model.random.below(eligible.size())];
+    packet = answers[choice];
+    answers.delete(choice);
+    if (model.walk_is_stale(packet.id, packet.serial) && model.random.chance(poison_percent))
+      packet.frame = {POISON_NIBBLE, 4'h0, 32'(packet.serial)};
+    present_fill(packet);
+  endfunction
+
+  // The engine answers no walk sent before a reset. A packet that it holds
+  // on the channel through the reset is replaced by a reserved one.
+  function automatic void engine_reset();
+    fill_packet_t packet;
+    answers.delete();
+    if (walk_fill_valid && presented.serial != 0) begin
+      packet = '{default: 0};
+      packet.kind = FILL_RESERVED;
+      present_fill(packet);
+    end
+  endfunction
+
+  // FABRIC AGENT
+  function automatic void apply_changes(broadcast_t item);
+    if (!item.change || item.kind == BCAST_IGNORED)
+      return;
+    model.tables.next_version();
+    case (item.kind)
+      BCAST_PAGE:
+        model.tables.change_page(item.origin, item.vpage);
+      BCAST_SEGMENT: begin
+        model.tables.change_segment(item.origin, item.vpage[51:8]);
+        if (model.random.chance(50))
+          model.tables.change_page(item.origin, item.vpage);
+      end
+      default: begin
+        model.tables.change_space(item.origin);
+        foreach (space_pages[i])
+          if (model.tables.origin_of(space_pages[i].asi) == item.origin && model.random.chance(30))
+            model.tables.change_page(item.origin, space_pages[i].vpage);
+      end
+    endcase
+  endfunction
+
+  function automatic bit ready_to_ack();
+    case (active_broadcast.ack_mode)
+      ACK_DRAIN:
+        return cycle >= ack_target && model.outstanding_lookups() == 0;
+      ACK_COMMAND: begin
+        if (!ack_command)
+          return 1'b0;
+        ack_command = 1'b0;
+        return 1'b1;
+      end
+      ACK_AFTER_ORIGIN:
+        return model.last_origin_load >= ack_armed
+               && cycle + 1 >= model.last_origin_load + active_broadcast.ack_delay;
+      ACK_AFTER_FILL:
+        return model.last_fill_accepted >= ack_armed && model.last_fill_kind <= FILL_SEGMENT
+               && cycle + 1 >= model.last_fill_accepted + active_broadcast.ack_delay;
+      default:
+        return cycle >= ack_target;
+    endcase
+  endfunction
+
+  function automatic void drive_fabric(edge_sample_t s);
+    bit         transferred;
+    broadcast_t next;
+    transferred = s.rst_n && s.fab_bcast_valid && s.fab_bcast_ready;
+    if (transferred)
+      active_broadcast = bcast_queue.pop_front();
+    if (!fab_bcast_valid || transferred) begin
+      if (bcast_queue.size() > 0 && bcast_queue[0].not_before <= cycle) begin
+        next = bcast_queue[0];
+        fab_bcast_valid <= 1'b1;
+        fab_bcast_kind <= 2'(next.kind);
+        fab_bcast_origin <= next.origin;
+        fab_bcast_vaddr <= next.vpage;
+      end else
+        fab_bcast_valid <= 1'b0;
+    end
+
+    case (ack_state)
+      ACK_IDLE: begin
+        if (s.rst_n && s.fab_quiesce_req && !s.fab_quiesce_ack) begin
+          ack_state = ACK_WAIT;
+          ack_armed = cycle;
+          ack_target = cycle + active_broadcast.ack_delay;
+        end
+      end
+      ACK_WAIT: begin
+        if (!s.fab_quiesce_req)
+          ack_state = ACK_IDLE;
+        else if (ready_to_ack()) begin
+          fab_quiesce_ack <= 1'b1;
+          ack_state = ACK_HIGH;
+          changes_done = 1'b0;
+        end
+      end
+      ACK_HIGH: begin
+        if (!changes_done && model.quiesce_phase == QUIESCE_ACKED && cycle >= model.ack_cycle + 2) begin
+          apply_changes(active_broadcast);
+          changes_done = 1'b1;
+        end
+        if (s.fab_quiesce_ack && !s.fab_quiesce_req) begin
+          ack_state = ACK_HOLD;
+          ack_target = cycle + (s.rst_n ? active_broadcast.hold_after : 2);
+        end
+      end
+      default: begin
+        if (cycle >= ack_target) begin
+          fab_quiesce_ack <= 1'b0;
+          ack_state = ACK_IDLE;
+        end
+      end
+    endcase
+  endfunction
+
+  // SAMPLING AND CHECKING
+  function automatic edge_sample_t sample_edge();
+    edge_sample_t s;
+    s.rst_n = rst_n === 1'b1;
+    s.unknown = $isunknown({req_ready[0], req_ready[1], rsp_valid[0], rsp_valid[1], walk_req_valid,
+                            walk_fill_ready, fab_bcast_ready, fab_quiesce_req});
+    for (int port = 0; port < 2; port++) begin
+      s.req_valid[port] = req_valid[port] === 1'b1;
+      s.req_ready[port] = req_ready[port] === 1'b1;
+      s.req_vaddr[port] = req_vaddr[port];
+      s.req_asi[port] = req_asi[port];
+      s.req_tag[port] = req_tag[port];
+      s.rsp_valid[port] = rsp_valid[port] === 1'b1;
+      s.rsp_tag[port] = rsp_tag[port];
+      s.rsp_status[port] = rsp_status[port];
+      s.rsp_frame[port] = rsp_frame[port];
+      s.rsp_flags[port] = rsp_flags[port];
+      if (s.rsp_valid[port] && $isunknown({rsp_tag[port], rsp_status[port], rsp_frame[port], rsp_flags[port]}))
+        s.unknown = 1'b1;
+    end
+    s.walk_req_valid = walk_req_valid === 1'b1;
+    s.walk_req_ready = walk_req_ready === 1'b1;
+    s.walk_req_kind = walk_req_kind;
+    s.walk_req_id = walk_req_id;
+    s.walk_req_asi = walk_req_asi;
+    s.walk_req_vpage = walk_req_vaddr;
+    s.walk_req_data = walk_req_data;
+    if (s.walk_req_valid && $isunknown({walk_req_kind, walk_req_id, walk_req_asi, walk_req_vaddr, walk_req_data}))
+      s.unknown = 1'b1;
+    s.walk_fill_valid = walk_fill_valid === 1'b1;
+    s.walk_fill_ready = walk_fill_ready === 1'b1;
+    s.fab_bcast_valid = fab_bcast_valid === 1'b1;
+    s.fab_bcast_ready = fab_bcast_ready === 1'b1;
+    s.fab_bcast_kind = fab_bcast_kind;
+    s.fab_bcast_origin = fab_bcast_origin;
+    s.fab_bcast_vpage = fab_bcast_vaddr;
+    s.fab_quiesce_req = fab_quiesce_req === 1'b1;
+    s.fab_quiesce_ack = fab_quiesce_ack === 1'b1;
+    return s;
+  endfunction
+
+  function automatic void monitor(edge_sample_t s);
+    int serial;
+    model.cycle = cycle;
+    if (model.trace && s.fab_quiesce_req != model.previous.fab_quiesce_req)
+      model.note($sformatf("quiesce request %0d", s.fab_quiesce_req));
+    if (model.trace && s.fab_quiesce_ack != model.previous.fab_quiesce_ack)
+      model.note($sformatf("quiesce acknowledge %0d", s.fab_quiesce_ack));
+    if (model.trace && s.walk_fill_ready != model.previous.walk_fill_ready)
+      model.note($sformatf("walk_fill_ready %0d", s.walk_fill_ready));
+    if (model.trace && (s.req_ready[0] != model.previous.req_ready[0] || s.req_ready[1] != model.previous.req_ready[1]))
+      model.note($sformatf("ready ins %0d opd %0d", s.req_ready[0], s.req_ready[1]));
+    if (model.trace && s.req_valid[0] && s.req_ready[0])
+      model.note($sformatf("accept ins tag %0d asi %0d va %h", s.req_tag[0], s.req_asi[0], s.req_vaddr[0]));
+    if (model.trace && s.req_valid[1] && s.req_ready[1])
+      model.note($sformatf("accept opd tag %0d asi %0d va %h", s.req_tag[1], s.req_asi[1], s.req_vaddr[1]));
+    if (!s.rst_n) begin
+      if (!model.in_reset) begin
+        model.reset_asserted();
+        engine_reset();
+      end
+      model.edge_checks(s);
+      return;
+    end
+    if (model.in_reset)
+      model.reset_released();
+    if (!model.checking)
+      return;
+    model.now_sample = s;
+
+    for (int port = 0; port < 2; port++)
+      if (s.rsp_valid[port]) begin
+        model.response(port, s.rsp_tag[port], s.rsp_status[port], s.rsp_frame[port], s.rsp_flags[port]);
+        window_responses++;
+      end
+
+    model.arbitrate();
+    for (int port = 0; port < 2; port++)
+      if (s.req_valid[port] && s.req_ready[port])
+        model.lookup_accepted(port, s.req_tag[port], s.req_asi[port], s.req_vaddr[port][63:12]);
+
+    if (s.walk_req_valid && s.walk_req_ready) begin
+      serial = model.walk_sent(s.walk_req_kind, s.walk_req_id, s.walk_req_asi, s.walk_req_vpage, s.walk_req_data);
+      if (serial > 0)
+        engine_take_walk(s.walk_req_id);
+    end
+
+    if (s.walk_fill_valid && s.walk_fill_ready)
+      model.fill_accepted(presented);
+
+    model.quiesce_edge(s, s.fab_bcast_valid && s.fab_bcast_ready);
+    model.edge_checks(s);
+  endfunction
+
+  // STEP
+  always @(posedge clk) begin
+    edge_sample_t s;
+    cycle++;
+    s = sample_edge();
+    monitor(s);
+    if (!finishing) begin
+      drive_port(0, s);
+      drive_port(1, s);
+      drive_engine(s);
+      drive_fabric(s);
+    end
+    if (cycle > cycle_limit && !finishing) begin
+      model.fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+      finish_run();
+    end
+    if (model.errors > model.error_limit && !finishing)
+      finish_run();
+    if (cycle % 512 == 0 && model.oldest_lookup_age() > 20000 && !finishing) begin
+      model.fail("watchdog: a lookup has waited 20,000 cycles");
+      finish_run();
+    end
+  end
+
+  // The sequencer runs at the falling edge, once every drive of the rising
+  // edge has settled.
+  always @(negedge clk)
+    -> stepped;
+
+  // SEQUENCING TASKS
+  task automatic cycles(int count);
+    repeat (count) @(stepped);
+  endtask
+
+  function automatic bit quiet();
+    return directed[0].size() == 0 && directed[1].size() == 0 && req_valid[0] !== 1'b1 && req_valid[1] !== 1'b1
+           && model.outstanding_lookups() == 0 && model.outstanding_walks() == 0
+           && configs.size() == 0 && walk_fill_valid !== 1'b1 && bcast_queue.size() == 0
+           && fab_bcast_valid !== 1'b1 && model.quiesce_phase == QUIESCE_IDLE && ack_state == ACK_IDLE
+           && fab_quiesce_ack !== 1'b1 && model.pending_reports == 0;
+  endfunction
+
+  task automatic settle(int limit = 30000);
+    int waited;
+    waited = 0;
+    streaming[0] = 1'b0;
+    streaming[1] = 1'b0;
+    hold_new = 1'b0;
+    release_held();
+    while (!quiet()) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        model.fail($sformatf("bench did not settle: %0d lookups and %0d walks outstanding, quiesce phase %0d",
+                             model.outstanding_lookups(), model.outstanding_walks(), model.quiesce_phase));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic lookup(int port, bit [3:0] asi, bit [51:0] vpage);
+    page_ref_t item;
+    item.asi = asi;
+    item.vpage = vpage;
+    directed[port].push_back(item);
+  endtask
+
+  task automatic lookup_and_wait(int port, bit [3:0] asi, bit [51:0] vpage);
+    lookup(port, asi, vpage);
+    settle();
+  endtask
+
+  task automatic send_config(int kind, bit [4:0] id, bit [39:0] origin, bit [11:0] ways);
+    fill_packet_t packet;
+    packet = '{default: 0};
+    packet.kind = kind;
+    packet.id = id;
+    packet.origin = origin;
+    packet.ways = ways;
+    packet.due = cycle;
+    configs.push_back(packet);
+  endtask
+
+  task automatic load_origin(bit [3:0] asi, bit [39:0] origin);
+    send_config(FILL_ORIGIN, {1'b0, asi}, origin, '0);
+  endtask
+
+  task automatic set_way_disables(bit [3:0] upper, bit [7:0] page);
+    send_config(FILL_WAYS, '0, '0, {page, upper});
+  endtask
+
+  task automatic bogus_fill(bit [4:0] id, int kind);
+    fill_packet_t packet;
+    packet = '{default: 0};
+    packet.kind = kind;
+    packet.id = id;
+    packet.frame = {POISON_NIBBLE, 4'h1, 32'(cycle)};
+    packet.page_flags = 6'h3f;
+    packet.origin = {4'h2, 36'h0_dead_0};
+    packet.due = cycle;
+    configs.push_back(packet);
+  endtask
+
+  task automatic read_counters(output bit [47:0] data);
+    int count_before;
+    int waited;
+    count_before = model.report_count;
+    send_config(FILL_READ, '0, '0, '0);
+    waited = 0;
+    while (model.report_count == count_before && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (model.report_count == count_before)
+      model.fail("no counter report within 2,000 cycles of a counter read");
+    data = model.last_report;
+  endtask
+
+  task automatic clear_counters();
+    send_config(FILL_CLEAR, '0, '0, '0);
+  endtask
+
+  task automatic broadcast(int kind, bit [39:0] origin, bit [51:0] vpage, int ack_mode = ACK_AUTO,
+                           int ack_delay = -1, int hold_after = -1, bit change = 1'b1);
+    broadcast_t item;
+    item.kind = kind;
+    item.origin = origin;
+    item.vpage = vpage;
+    item.change = change;
+    item.ack_mode = ack_mode;
+    item.ack_delay = ack_delay >= 0 ? ack_delay : model.random.range(1, 60);
+    item.hold_after = hold_after >= 0 ? hold_after : model.random.range(0, 12);
+    item.not_before = cycle;
+    bcast_queue.push_back(item);
+  endtask
+
+  task automatic wait_quiesce_request(int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!(model.quiesce_phase == QUIESCE_REQUESTED && ack_state == ACK_WAIT) && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      model.fail("quiesce request not seen");
+  endtask
+
+  task automatic wait_release(int limit = 6000);
+    int waited;
+    waited = 0;
+    while (model.quiesce_phase != QUIESCE_IDLE && model.quiesce_phase != QUIESCE_RELEASED && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      model.fail("quiesce not released");
+  endtask
+
+  task automatic wait_walks(int count, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (held_answers() < count && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      model.fail($sformatf("only %0d of %0d walks arrived at the engine", held_answers(), count));
+  endtask
+
+  task automatic wait_ready(int limit = 600);
+    int waited;
+    waited = 0;
+    while (!(req_ready[0] === 1'b1 && req_ready[1] === 1'b1) && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      model.fail($sformatf("ports not ready %0d cycles after the reset", limit));
+  endtask
+
+  // ADDRESS SPACES
+  // Space i uses layout i for i < 7; the spare spaces 7 to 11 repeat layouts
+  // 0 to 4 with their own tables, so an origin load can swap a space for one
+  // with the same addresses and different frames.
+  localparam int SPACES = 12;
+
+  bit [39:0] space_origin [SPACES];
+  int        asi_space    [16];
+
+  function automatic int layout_of(int space);
+    return space < 7 ? space : space - 7;
+  endfunction
+
+  function automatic bit [43:0] segment_number(bit [35:0] tag, bit [7:0] set);
+    return {tag, set};
+  endfunction
+
+  function automatic bit [43:0] regular_segment(int layout, int slot);
+    bit [7:0] set;
+    set = slot < 8 ? 8'(layout * 8 + slot) : 8'(128 + layout * 8 + slot - 8);
+    return segment_number(36'h100 + 36'(layout), set);
+  endfunction
+
+  function automatic bit [43:0] crowded_segment(int layout, int slot);
+    return segment_number(36'h200 + 36'(layout * 2 + slot / 4), 8'hf0 + 8'(slot % 4));
+  endfunction
+
+  function automatic bit [43:0] fault_segment(int layout);
+    return segment_number(36'h300 + 36'(layout), 8'he0 + 8'(layout));
+  endfunction
+
+  function automatic bit [43:0] fresh_segment(int layout, int slot);
+    return segment_number(36'h400 + 36'(slot / 2), 8'h60 + 8'(layout * 2 + slot % 2));
+  endfunction
+
+  function automatic bit [51:0] page_in(bit [43:0] segment, int index);
+    return {segment, 8'(index)};
+  endfunction
+
+  function automatic bit [43:0] special_segment(int group, int slot);
+    case (group)
+      0: return slot == 0 ? 44'h012 : 44'h112;
+      1: return segment_number(36'h500 + 36'(slot), 8'hf8);
+      2: return segment_number(36'h600 + 36'(slot), slot < 4 ? 8'h78 + 8'(slot * 2) : 8'hec + 8'((slot - 4) * 2));
+      default: return segment_number(36'h700 + 36'(slot / 2), slot % 2 == 0 ? 8'h00 : 8'h80);
+    endcase
+  endfunction
+
+  task automatic build_world();
+    bit [39:0] origin;
+    int        layout;
+    for (int space = 0; space < SPACES; space++) begin
+      origin = model.tables.create_space();
+      space_origin[space] = origin;
+      layout = layout_of(space);
+      for (int slot = 0; slot < 16; slot++)
+        model.tables.add_segment(origin, regular_segment(layout, slot));
+      for (int slot = 0; slot < 8; slot++)
+        model.tables.add_segment(origin, crowded_segment(layout, slot));
+      model.tables.add_segment(origin, fault_segment(layout), 1'b0);
+      for (int slot = 0; slot < 8; slot++)
+        model.tables.add_segment(origin, fresh_segment(layout, slot));
+      if (layout == 0) begin
+        for (int group = 0; group < 4; group++)
+          for (int slot = 0; slot < 8; slot++)
+            model.tables.add_segment(origin, special_segment(group, slot));
+      end
+
+      // Pages that the directed cases need to be valid
+      for (int slot = 0; slot < 8; slot++)
+        model.tables.make_page(origin, page_in(crowded_segment(layout, slot), 3));
+      if (layout == 0) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          model.tables.make_page(origin, page_in(special_segment(1, slot), 5));
+          model.tables.make_page(origin, page_in(special_segment(1, slot), 16));
+          model.tables.make_page(origin, page_in(special_segment(2, slot), 8'h42));
+          model.tables.make_page(origin, page_in(special_segment(3, slot), 7));
+          model.tables.make_page(origin, page_in(special_segment(3, slot), 9));
+        end
+        model.tables.make_page(origin, 52'h0_0000_0001_234);
+        model.tables.make_page(origin, 52'h0_0000_0001_235);
+        model.tables.make_page(origin, 52'h0_0000_0011_234);
+        model.tables.make_page(origin, 52'h0_0000_0011_235);
+      end
+    end
+    for (int asi = 0; asi < 16; asi++)
+      asi_space[asi] = -1;
+    asi_space[0] = 0;
+    asi_space[1] = 1;
+    asi_space[2] = 2;
+    asi_space[3] = 2;
+    asi_space[4] = 3;
+    asi_space[5] = 4;
+    asi_space[6] = 5;
+    asi_space[7] = 6;
+  endtask
+
+  task automatic load_spaces();
+    for (int asi = 0; asi < 16; asi++)
+      if (asi_space[asi] >= 0)
+        load_origin(4'(asi), space_origin[asi_space[asi]]);
+    settle();
+  endtask
+
+  // An origin load that swaps the space of an ASI for its twin.
+  task automatic swap_space(int asi);
+    int space;
+    space = asi_space[asi];
+    if (space < 0)
+      return;
+    if (space < 5 && asi != 3)
+      space = space + 7;
+    else if (space >= 7)
+      space = space - 7;
+    else
+      return;
+    asi_space[asi] = space;
+    load_origin(4'(asi), space_origin[space]);
+  endtask
+
+  // POOLS
+  function automatic page_ref_t page_ref(int asi, bit [51:0] vpage);
+    page_ref_t item;
+    item.asi = 4'(asi);
+    item.vpage = vpage;
+    return item;
+  endfunction
+
+  function automatic page_ref_t hot_page(int asi, int bank, int number);
+    int layout;
+    int slot;
+    int index;
+    layout = layout_of(asi_space[asi] >= 0 ? asi_space[asi] : 0);
+    slot = number % 16;
+    index = ((number * 37 + asi * 11) % 128) * 2 + bank;
+    return page_ref(asi, page_in(regular_segment(layout, slot), index));
+  endfunction
+
+  task automatic make_hot_valid(page_ref_t item);
+    for (int space = 0; space < SPACES; space++)
+      model.tables.make_page(space_origin[space], item.vpage, 1'b1);
+  endtask
+
+  task automatic build_hot_pools(int asi_list [$], int per_port, bit split_banks);
+    page_ref_t item;
+    pool[0].delete();
+    pool[1].delete();
+    space_pages.delete();
+    for (int port = 0; port < 2; port++)
+      for (int number = 0; number < per_port; number++) begin
+        item = hot_page(asi_list[number % asi_list.size()], split_banks ? port : number % 2, number + port * 7);
+        make_hot_valid(item);
+        pool[port].push_back(item);
+        space_pages.push_back(item);
+      end
+  endtask
+
+  task automatic warm_pools();
+    for (int port = 0; port < 2; port++)
+      for (int i = 0; i < pool[port].size(); i++)
+        lookup(port, pool[port][i].asi, pool[port][i].vpage);
+    settle();
+  endtask
+
+  task automatic add_mixed(int port, int count);
+    int        asi;
+    int        layout;
+    int        kind;
+    page_ref_t item;
+    for (int n = 0; n < count; n++) begin
+      asi = model.random.below(8);
+      layout = layout_of(asi_space[asi] >= 0 ? asi_space[asi] : 0);
+      kind = model.random.below(100);
+      if (kind < 75)
+        item = hot_page(asi, model.random.below(2), model.random.below(48));
+      else if (kind < 88)
+        item = page_ref(asi, page_in(regular_segment(layout, model.random.below(16)), model.random.below(256)));
+      else if (kind < 92)
+        item = page_ref(asi, page_in(crowded_segment(layout, model.random.below(8)), model.random.below(256)));
+      else if (kind < 95)
+        item = page_ref(asi, page_in(fault_segment(layout), model.random.below(256)));
+      else if (kind < 98)
+        item = page_ref(12 + model.random.below(4), page_in(regular_segment(0, model.random.below(16)), model.random.below(256)));
+      else
+        item = page_ref(asi, page_in(fresh_segment(layout, model.random.below(8)), model.random.below(256)));
+      pool[port].push_back(item);
+      space_pages.push_back(item);
+    end
+  endtask
+
+  task automatic engine_defaults();
+    engine_ready_percent = 100;
+    answer_delay_min = 2;
+    answer_delay_max = 12;
+    swap_percent = 0;
+    hold_new = 1'b0;
+    hold_stale = 1'b0;
+    poison_percent = 0;
+  endtask
+
+  // RESET
+  // An asynchronous reset changes between clock edges, a synchronous one a
+  // quarter period after the falling edge.
+  task automatic assert_reset(bit asynchronous);
+    #(period_ns * (asynchronous ? 0.37 : 0.25));
+    rst_n = 1'b0;
+  endtask
+
+  task automatic release_reset(bit asynchronous);
+    #(period_ns * (asynchronous ? 0.11 : 0.25));
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apply_reset(int length, bit asynchronous);
+    assert_reset(asynchronous);
+    cycles(length);
+    release_reset(asynchronous);
+  endtask
+
+  // PEEK AND FLIP
+  function automatic void key_list(int kind, int first, int way, ref string keys [$]);
+    keys.delete();
+    case (kind)
+      0: begin
+        keys.push_back($sformatf("g_bank[%0d]", first));
+        keys.push_back($sformatf("g_way[%0d]", way));
+        keys.push_back("page_sram");
+      end
+      default: begin
+        keys.push_back($sformatf("g_copy[%0d]", first));
+        keys.push_back($sformatf("g_way[%0d]", way));
+        keys.push_back("upper_sram");
+      end
+    endcase
+  endfunction
+
+  task automatic peek_word(int kind, int first, int way, int address, output logic [127:0] data);
+    string keys [$];
+    key_list(kind, first, way, keys);
+    tlb_inject_pkg::peek(keys, address);
+    for (int n = 0; n < 4 && !tlb_inject_pkg::peek_done; n++)
+      @(negedge clk);
+    #(period_ns * 0.1);
+    if (!tlb_inject_pkg::peek_done)
+      model.fail($sformatf("no SRAM model answers a peek at %s %s %s", keys[0], keys[1], keys[2]));
+    data = tlb_inject_pkg::peek_data;
+  endtask
+
+  task automatic flip_bits(int kind, int first, int way, int address, logic [127:0] mask);
+    string keys [$];
+    key_list(kind, first, way, keys);
+    tlb_inject_pkg::flip(keys, address, mask);
+    @(negedge clk);
+    @(negedge clk);
+    if (tlb_inject_pkg::flips.size() != 0) begin
+      model.fail($sformatf("no SRAM model takes a flip at %s %s %s", keys[0], keys[1], keys[2]));
+      tlb_inject_pkg::flips.delete();
+    end
+  endtask
+
+  function automatic bit [7:0] upper_set(bit [51:0] vpage);
+    return vpage[15:8];
+  endfunction
+
+  function automatic bit [35:0] upper_tag(bit [51:0] vpage);
+    return vpage[51:16];
+  endfunction
+
+  function automatic bit [7:0] page_set(bit [51:0] vpage);
+    return vpage[8:1];
+  endfunction
+
+  task automatic find_upper_way(bit [3:0] asi, bit [51:0] vpage, int copy, output int way);
+    logic [127:0] word;
+    way = -1;
+    for (int candidate = 0; candidate < 4; candidate++) begin
+      peek_word(1, copy, candidate, upper_set(vpage), word);
+      if (word[0] === 1'b1 && word[4:1] === asi && word[40:5] === upper_tag(vpage))
+        way = candidate;
+    end
+  endtask
+
+  task automatic find_page_way(bit [51:0] vpage, int upper_way, output int way);
+    logic [127:0] word;
+    way = -1;
+    for (int candidate = 0; candidate < PAGE_WAYS; candidate++) begin
+      peek_word(0, vpage[0], candidate, page_set(vpage), word);
+      if (word[0] === 1'b1 && word[8:1] === upper_set(vpage) && word[10:9] === 2'(upper_way))
+        way = candidate;
+    end
+  endtask
+
+  // Both upper copies must hold the same words, and no set may hold one
+  // space and tag in two valid ways.
+  task automatic check_upper_set(bit [7:0] set);
+    logic [127:0] words [2][4];
+    for (int copy = 0; copy < 2; copy++)
+      for (int way = 0; way < 4; way++)
+        peek_word(1, copy, way, set, words[copy][way]);
+    for (int way = 0; way < 4; way++)
+      if (words[0][way] !== words[1][way])
+        model.fail($sformatf("upper set %0d way %0d differs between the copies", set, way));
+    for (int first = 0; first < 4; first++)
+      for (int second = first + 1; second < 4; second++)
+        if (words[0][first][0] === 1'b1 && words[0][second][0] === 1'b1
+            && words[0][first][40:1] === words[0][second][40:1])
+          model.fail($sformatf("upper set %0d holds one space and tag in ways %0d and %0d", set, first, second));
+  endtask
+
+  // FINISH
+  task automatic finish_run();
+    finishing = 1'b1;
+    $display("SUMMARY %s: %0d cycles, %0d responses (%0d hits, %0d filled, %0d faults), %0d walks, %0d stale, %0d re-sent, %0d quiesces",
+             test_name, cycle, model.responses, model.hits, model.filled, model.faults, model.walks_sent,
+             model.stale_walks, model.stale_resends, model.quiesce_count);
+    $display("NOTE lookup slots lost to ports held outside purges: ins %0d, opd %0d", lost_slots[0], lost_slots[1]);
+    for (int kind = 0; kind < 4; kind++)
+      if (model.release_count[kind] > 0)
+        $display("NOTE kind %0d broadcasts: %0d released, mean %0d and longest %0d cycles from acknowledge to release",
+                 kind, model.release_count[kind], model.release_total[kind] / model.release_count[kind],
+                 model.release_longest[kind]);
+    if (model.clean_hits > 0)
+      $display("FIGURE hit_latency_cycles %0d", model.clean_hit_latency_max);
+    if (model.quiesce_count > 0)
+      $display("FIGURE purge_release_cycles %0d", model.release_max);
+    if (test_name == "workload")
+      $display("FIGURE lookups_per_cycle %0.3f", lookups_per_cycle);
+    model.error_summary();
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed", model.errors);
+    end
+    $finish;
+  endtask
+
+  // COMMON STEPS
+  bit used_pages [bit [55:0]];
+
+  function automatic void mark_used(page_ref_t item);
+    used_pages[{item.asi, item.vpage}] = 1'b1;
+  endfunction
+
+  // A page of a regular segment that no pool holds, so its lookup misses.
+  function automatic page_ref_t unused_page(int asi, int number);
+    page_ref_t item;
+    int        layout;
+    layout = layout_of(asi_space[asi] >= 0 ? asi_space[asi] : 0);
+    for (int attempt = 0; attempt < 256; attempt++) begin
+      item = page_ref(asi, page_in(regular_segment(layout, (number + attempt) % 16), (number * 29 + attempt * 7 + 3) % 256));
+      if (!used_pages.exists({item.asi, item.vpage})) begin
+        mark_used(item);
+        return item;
+      end
+    end
+    return item;
+  endfunction
+
+  task automatic find_free_page_way(bit [51:0] vpage, output int way);
+    logic [127:0] word;
+    way = -1;
+    for (int candidate = PAGE_WAYS - 1; candidate >= 0; candidate--) begin
+      peek_word(0, vpage[0], candidate, page_set(vpage), word);
+      if (word[0] !== 1'b1)
+        way = candidate;
+    end
+    if (way < 0)
+      model.fail($sformatf("no free page way in the set of %h", {vpage, 12'h000}));
+  endtask
+
+  task automatic find_free_upper_way(bit [51:0] vpage, output int way);
+    logic [127:0] words [2];
+    way = -1;
+    for (int candidate = 3; candidate >= 0; candidate--) begin
+      peek_word(1, 0, candidate, upper_set(vpage), words[0]);
+      peek_word(1, 1, candidate, upper_set(vpage), words[1]);
+      if (words[0][0] !== 1'b1 && words[1][0] !== 1'b1)
+        way = candidate;
+    end
+    if (way < 0)
+      model.fail($sformatf("no free upper way in the set of %h", {vpage, 12'h000}));
+  endtask
+
+  // A fill for an id that is not outstanding is safe only while no walk can
+  // start, so the ports are drained first.
+  task automatic stray_fills(int count);
+    settle();
+    for (int n = 0; n < count; n++)
+      bogus_fill(5'(model.random.below(32)), model.random.below(3));
+    settle();
+  endtask
+
+  task automatic wait_lookups(int limit = 20000);
+    int waited;
+    waited = 0;
+    while ((directed[0].size() > 0 || directed[1].size() > 0 || model.outstanding_lookups() > 0) && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      model.fail("lookups not answered");
+  endtask
+
+  task automatic stream(int cycles_to_run, int percent_ins, int percent_opd);
+    valid_percent[0] = percent_ins;
+    valid_percent[1] = percent_opd;
+    streaming[0] = 1'b1;
+    streaming[1] = 1'b1;
+    cycles(cycles_to_run);
+    streaming[0] = 1'b0;
+    streaming[1] = 1'b0;
+  endtask
+
+  function automatic int last_status(int port);
+    for (int i = model.completions.size() - 1; i >= 0; i--)
+      if (model.completions[i].port == port)
+        return model.completions[i].status;
+    return -1;
+  endfunction
+
+  task automatic expect_status(int port, int status, string what);
+    int seen;
+    seen = last_status(port);
+    if (seen != status)
+      model.fail($sformatf("%s: status %0d, expected %0d", what, seen, status));
+  endtask
+
+  task automatic expect_no_hit(int port, string what);
+    if (last_status(port) == STATUS_HIT)
+      model.fail($sformatf("%s: hit, which the case does not allow", what));
+  endtask
+
+  function automatic int pick_loaded_asi();
+    int asi;
+    asi = model.random.below(8);
+    return asi_space[asi] >= 0 ? asi : 0;
+  endfunction
+
+  function automatic page_ref_t pool_page_of(int asi);
+    foreach (space_pages[i])
+      if (space_pages[i].asi == asi && model.random.chance(20))
+        return space_pages[i];
+    return hot_page(asi, model.random.below(2), model.random.below(32));
+  endfunction
+
+  task automatic random_broadcast(int mode, int hold_after = -1);
+    int        asi;
+    page_ref_t item;
+    int        kind;
+    asi = pick_loaded_asi();
+    item = pool_page_of(asi);
+    kind = model.random.below(100) < 45 ? BCAST_PAGE : model.random.below(100) < 70 ? BCAST_SEGMENT
+           : model.random.below(100) < 85 ? BCAST_SPACE : BCAST_IGNORED;
+    if (model.random.chance(10))
+      broadcast(kind, space_origin[7 + model.random.below(5)], item.vpage, mode, -1, hold_after);
+    else
+      broadcast(kind, space_origin[asi_space[asi]], item.vpage, mode, -1, hold_after);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int        asis [$];
+    int        holds [4];
+    real       rate;
+    real       worst;
+    longint    count_before;
+    longint    lost_before;
+    int        segment_fills;
+    page_ref_t item;
+    bit [7:0]  sets [$];
+
+    cycle_limit = 70000;
+    asis.push_back(0);
+    asis.push_back(1);
+    asis.push_back(4);
+    asis.push_back(5);
+    build_hot_pools(asis, 32, 1'b1);
+    for (int port = 0; port < 2; port++)
+      for (int i = 0; i < pool[port].size(); i++)
+        mark_used(pool[port][i]);
+    warm_pools();
+
+    // THROUGHPUT WITH WALKS HELD
+    holds[0] = 0;
+    holds[1] = 3;
+    holds[2] = 9;
+    holds[3] = 16;
+    worst = 2.0;
+    foreach (holds[h]) begin
+      hold_new = 1'b1;
+      for (int n = 0; n < holds[h]; n++) begin
+        item = unused_page(asis[n % 4], n + h * 16);
+        lookup(n % 2, item.asi, item.vpage);
+      end
+      wait_walks(holds[h]);
+      valid_percent[0] = 100;
+      valid_percent[1] = 100;
+      streaming[0] = 1'b1;
+      streaming[1] = 1'b1;
+      cycles(24);
+      count_before = window_responses;
+      cycles(512);
+      rate = real'(window_responses - count_before) / 512.0;
+      $display("NOTE %0d walks held: %0.3f lookups per cycle", holds[h], rate);
+      if (rate < worst)
+        worst = rate;
+      streaming[0] = 1'b0;
+      streaming[1] = 1'b0;
+      settle();
+    end
+    lookups_per_cycle = worst;
+
+    // SEGMENT FILLS UNDER STREAMING
+    for (int n = 0; n < 4; n++)
+      for (int slot = 0; slot < 8; slot++) begin
+        item = page_ref(asis[n], page_in(fresh_segment(layout_of(asi_space[asis[n]]), slot), 16 + slot * 2 + n % 2));
+        model.tables.make_page(space_origin[asi_space[asis[n]]], item.vpage, 1'b1);
+        pool[n % 2].push_back(item);
+        if (slot < 2)
+          sets.push_back(upper_set(item.vpage));
+      end
+    segment_fills = model.filled;
+    stream(1600, 100, 100);
+    settle();
+    $display("NOTE %0d misses filled while both ports streamed", model.filled - segment_fills);
+    foreach (sets[i])
+      check_upper_set(sets[i]);
+
+    // SEGMENT MISSES WITH REPLACEMENT
+    build_hot_pools(asis, 32, 1'b1);
+    for (int port = 0; port < 2; port++)
+      for (int n = 0; n < 24; n++) begin
+        item = page_ref(asis[n % 4], page_in(crowded_segment(layout_of(asi_space[asis[n % 4]]), n % 8), 64 + n));
+        pool[port].push_back(item);
+      end
+    lost_before = lost_slots[0] + lost_slots[1];
+    segment_fills = model.filled;
+    stream(3000, 70, 70);
+    settle();
+    $display("NOTE replacement phase: %0d lookup slots lost to held ports over 3000 cycles, %0d misses filled",
+             lost_slots[0] + lost_slots[1] - lost_before, model.filled - segment_fills);
+
+    // PURGES UNDER TRAFFIC
+    build_hot_pools(asis, 32, 1'b0);
+    add_mixed(0, 40);
+    add_mixed(1, 40);
+    answer_delay_max = 40;
+    valid_percent[0] = 60;
+    valid_percent[1] = 60;
+    streaming[0] = 1'b1;
+    streaming[1] = 1'b1;
+    broadcast(BCAST_PAGE, space_origin[asi_space[0]], pool[0][3].vpage);
+    cycles(500);
+    broadcast(BCAST_SEGMENT, space_origin[asi_space[1]], pool[1][5].vpage);
+    cycles(500);
+    broadcast(BCAST_SPACE, space_origin[asi_space[4]], '0);
+    cycles(1200);
+    broadcast(BCAST_SPACE, space_origin[asi_space[5]], '0, ACK_AFTER_ORIGIN, 40);
+    wait_quiesce_request();
+    swap_space(5);
+    wait_release();
+    cycles(800);
+    broadcast(BCAST_SPACE, space_origin[asi_space[0]], '0, ACK_AFTER_ORIGIN, 3);
+    wait_quiesce_request();
+    swap_space(0);
+    wait_release();
+    cycles(800);
+    streaming[0] = 1'b0;
+    streaming[1] = 1'b0;
+    settle();
+  endtask
+
+  // BANK CONFLICTS
+  task automatic test_conflicts();
+    int        asis [$];
+    page_ref_t all [$];
+
+    cycle_limit = 40000;
+    asis.push_back(0);
+    asis.push_back(1);
+    asis.push_back(4);
+    asis.push_back(5);
+    build_hot_pools(asis, 32, 1'b0);
+    warm_pools();
+    for (int port = 0; port < 2; port++)
+      for (int i = 0; i < pool[port].size(); i++)
+        all.push_back(pool[port][i]);
+
+    // RANDOM BANKS
+    stream(2500, 100, 100);
+    settle();
+    $display("NOTE random banks: %0d clean hits, %0d hits delayed by a conflict", model.clean_hits, model.late_hits);
+
+    // BOTH PORTS ON ONE BANK
+    pool[0].delete();
+    pool[1].delete();
+    foreach (all[i])
+      if (all[i].vpage[0] == 1'b0) begin
+        pool[0].push_back(all[i]);
+        pool[1].push_back(all[i]);
+      end
+    stream(800, 100, 100);
+    settle();
+
+    // REQUESTS BEHIND A LOSER
+    pool[1].delete();
+    foreach (all[i])
+      pool[1].push_back(all[i]);
+    stream(800, 100, 100);
+    settle();
+    stream(800, 100, 45);
+    settle();
+
+    // SPARSE TRAFFIC WITH MISSES
+    add_mixed(0, 30);
+    add_mixed(1, 30);
+    stream(2000, 60, 80);
+    settle();
+    $display("NOTE all phases: %0d clean hits, %0d hits delayed by a conflict", model.clean_hits, model.late_hits);
+  endtask
+
+  // MISSES
+  task automatic test_misses();
+    page_ref_t item;
+    bit [51:0] page;
+    int        waited;
+
+    cycle_limit = 60000;
+    model.keep_completions = 1'b1;
+
+    // TWO FILLS INTO ONE UPPER SET
+    hold_new = 1'b1;
+    lookup(0, 0, 52'h0_0000_0001_234);
+    lookup(1, 0, 52'h0_0000_0011_235);
+    wait_walks(2);
+    settle();
+    lookup_and_wait(0, 0, 52'h0_0000_0011_234);
+    lookup_and_wait(1, 0, 52'h0_0000_0001_235);
+    lookup_and_wait(1, 0, 52'h0_0000_0001_234);
+    lookup_and_wait(0, 0, 52'h0_0000_0011_235);
+    check_upper_set(8'h12);
+
+    // SEGMENT REPLACED WHILE ITS PAGE WALK IS OUT
+    for (int slot = 0; slot < 4; slot++)
+      lookup_and_wait(0, 0, page_in(special_segment(1, slot), 5));
+    for (int slot = 1; slot < 4; slot++)
+      lookup_and_wait(1, 0, page_in(special_segment(1, slot), 5));
+    hold_new = 1'b1;
+    lookup(0, 0, page_in(special_segment(1, 0), 16));
+    wait_walks(1);
+    hold_new = 1'b0;
+    lookup(1, 0, page_in(special_segment(1, 4), 16));
+    waited = 0;
+    while (model.outstanding_lookups() > 1 && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    settle();
+    lookup_and_wait(0, 0, page_in(special_segment(1, 4), 16));
+    lookup_and_wait(1, 0, page_in(special_segment(1, 0), 16));
+    lookup_and_wait(0, 0, page_in(special_segment(1, 0), 5));
+    check_upper_set(8'hf8);
+
+    // MISSES THAT JOIN ONE WALK
+    hold_new = 1'b1;
+    for (int n = 0; n < 8; n++) begin
+      item = unused_page(0, n);
+      lookup(0, item.asi, item.vpage);
+      lookup(1, item.asi, item.vpage);
+      lookup(0, item.asi, item.vpage);
+    end
+    wait_walks(8);
+    cycles(40);
+    if (held_answers() != 8)
+      model.fail($sformatf("%0d walks for 8 pages", held_answers()));
+    settle();
+
+    // TWO PAGES OF ONE ABSENT SEGMENT
+    for (int slot = 0; slot < 4; slot++) begin
+      lookup(0, 1, page_in(fresh_segment(1, slot), 10));
+      lookup(1, 1, page_in(fresh_segment(1, slot), 11));
+    end
+    settle();
+    check_upper_set(upper_set(page_in(fresh_segment(1, 0), 0)));
+    check_upper_set(upper_set(page_in(fresh_segment(1, 1), 0)));
+
+    // FAULTS
+    lookup_and_wait(0, 13, page_in(regular_segment(0, 2), 7));
+    expect_status(0, STATUS_FAULT, "lookup in a space whose origin was never loaded");
+    lookup_and_wait(1, 0, page_in(fault_segment(0), 7));
+    expect_status(1, STATUS_FAULT, "lookup in an invalid segment");
+
+    // OUT-OF-ORDER ANSWERS, SWAPPED KINDS AND STRAY FILLS
+    pool[0].delete();
+    pool[1].delete();
+    add_mixed(0, 120);
+    add_mixed(1, 120);
+    for (int n = 0; n < 40; n++) begin
+      item = unused_page(model.random.below(8), n + 50);
+      pool[n % 2].push_back(item);
+    end
+    answer_delay_min = 1;
+    answer_delay_max = 90;
+    swap_percent = 25;
+    engine_ready_percent = 70;
+    valid_percent[0] = 70;
+    valid_percent[1] = 70;
+    streaming[0] = 1'b1;
+    streaming[1] = 1'b1;
+    for (int round = 0; round < 10; round++) begin
+      cycles(350);
+      send_config(FILL_RESERVED, 5'(model.random.below(32)), '0, '0);
+      if (round % 3 == 0)
+        load_origin(4'(0), space_origin[asi_space[0]]);
+      if (round % 4 == 3) begin
+        stray_fills(3);
+        streaming[0] = 1'b1;
+        streaming[1] = 1'b1;
+      end
+    end
+    streaming[0] = 1'b0;
+    streaming[1] = 1'b0;
+    settle();
+  endtask
+
+  // BROADCASTS
+  task automatic test_broadcasts();
+    int        asis [$];
+    page_ref_t item;
+    bit [51:0] page;
+    int        modes [3];
+
+    cycle_limit = 80000;
+    for (int asi = 0; asi < 8; asi++)
+      asis.push_back(asi);
+    build_hot_pools(asis, 48, 1'b0);
+    add_mixed(0, 60);
+    add_mixed(1, 60);
+    answer_delay_min = 2;
+    answer_delay_max = 70;
+    hold_stale = 1'b1;
+    poison_percent = 50;
+
+    // EACH KIND IN MID-TRAFFIC
+    modes[0] = ACK_AUTO;
+    modes[1] = ACK_DRAIN;
+    modes[2] = ACK_AUTO;
+    valid_percent[0] = 55;
+    valid_percent[1] = 55;
+    streaming[0] = 1'b1;
+    streaming[1] = 1'b1;
+    cycles(400);
+    for (int round = 0; round < 16; round++) begin
+      item = pool_page_of(round % 8);
+      broadcast(round % 4, space_origin[asi_space[round % 8]], item.vpage, modes[round % 3], -1,
+                round % 3 == 2 ? 300 : -1);
+      cycles(250 + model.random.below(250));
+    end
+
+    // BACK-TO-BACK BROADCASTS, ACKNOWLEDGE HELD AFTER THE RELEASE
+    broadcast(BCAST_SPACE, space_origin[asi_space[2]], '0, ACK_AUTO, 10, 300);
+    broadcast(BCAST_PAGE, space_origin[asi_space[0]], pool_page_of(0).vpage, ACK_AUTO, 5, 300);
+    broadcast(BCAST_SEGMENT, space_origin[asi_space[1]], pool_page_of(1).vpage, ACK_AUTO, 1, 0);
+    cycles(2500);
+    streaming[0] = 1'b0;
+    streaming[1] = 1'b0;
+    settle();
+
+    // FILL INTO THE FIRST SWEPT SETS JUST BEFORE THE ACKNOWLEDGE
+    hold_stale = 1'b0;
+    answer_delay_min = 2;
+    answer_delay_max = 4;
+    for (int delay = 1; delay <= 3; delay++)
+      for (int half = 0; half < 2; half++) begin
+        page = page_in(special_segment(3, (delay - 1) * 2 + half), 7);
+        broadcast(BCAST_SEGMENT, space_origin[asi_space[0]], page, ACK_AFTER_FILL, delay);
+        wait_quiesce_request();
+        lookup(delay % 2, 0, page);
+        wait_release();
+        settle();
+        lookup(0, 0, page);
+        lookup(1, 0, page);
+        lookup(0, 0, page + 52'd2);
+        lookup(1, 0, page + 52'd2);
+        settle();
+      end
+
+    // ORIGIN THAT MATCHES NO SPACE UNTIL THE ACKNOWLEDGE
+    broadcast(BCAST_SPACE, space_origin[8], '0, ACK_COMMAND);
+    wait_quiesce_request();
+    asi_space[8] = 8;
+    load_origin(4'(8), space_origin[8]);
+    cycles(20);
+    for (int n = 0; n < 8; n++) begin
+      item = hot_page(8, n % 2, n);
+      lookup(n % 2, item.asi, item.vpage);
+    end
+    wait_lookups();
+    ack_command = 1'b1;
+    wait_release();
+    settle();
+    for (int n = 0; n < 8; n++) begin
+      item = hot_page(8, n % 2, n);
+      lookup((n + 1) % 2, item.asi, item.vpage);
+    end
+    settle();
+
+    // ORIGIN THAT STOPS MATCHING BEFORE THE ACKNOWLEDGE
+    for (int n = 0; n < 8; n++) begin
+      item = hot_page(4, n % 2, n);
+      lookup(n % 2, item.asi, item.vpage);
+    end
+    settle();
+    broadcast(BCAST_SPACE, space_origin[asi_space[4]], '0, ACK_COMMAND);
+    wait_quiesce_request();
+    swap_space(4);
+    cycles(30);
+    for (int n = 0; n < 8; n++) begin
+      item = hot_page(4, n % 2, n);
+      lookup((n + 1) % 2, item.asi, item.vpage);
+    end
+    wait_lookups();
+    ack_command = 1'b1;
+    wait_release();
+    settle();
+    for (int n = 0; n < 8; n++) begin
+      item = hot_page(4, n % 2, n);
+      lookup(n % 2, item.asi, item.vpage);
+    end
+    settle();
+
+    // STALE WALKS HELD PAST THE RELEASE
+    hold_stale = 1'b1;
+    poison_percent = 0;
+    answer_delay_min = 150;
+    answer_delay_max = 400;
+    valid_percent[0] = 40;
+    valid_percent[1] = 40;
+    streaming[0] = 1'b1;
+    streaming[1] = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      cycles(200);
+      random_broadcast(ACK_AUTO);
+    end
+    cycles(600);
+    streaming[0] = 1'b0;
+    streaming[1] = 1'b0;
+    settle();
+  endtask
+
+  // ORIGIN LOADS
+  task automatic test_origin();
+    int        asis [$];
+    int        delays [$];
+    int        swap_asis [5];
+    page_ref_t item;
+    int        asi;
+    int        layout;
+
+    cycle_limit = 90000;
+    for (int n = 0; n < 8; n++)
+      asis.push_back(n);
+    build_hot_pools(asis, 40, 1'b0);
+    add_mixed(0, 50);
+    add_mixed(1, 50);
+    answer_delay_min = 5;
+    answer_delay_max = 100;
+    hold_stale = 1'b1;
+    poison_percent = 30;
+    swap_asis[0] = 0;
+    swap_asis[1] = 1;
+    swap_asis[2] = 4;
+    swap_asis[3] = 5;
+    swap_asis[4] = 2;
+
+    // ORIGIN LOAD SHORTLY BEFORE THE ACKNOWLEDGE
+    delays = '{1, 2, 3, 7, 20, 64, 120, 200};
+    valid_percent[0] = 45;
+    valid_percent[1] = 45;
+    streaming[0] = 1'b1;
+    streaming[1] = 1'b1;
+    foreach (delays[i]) begin
+      cycles(300);
+      asi = swap_asis[i % 5];
+      item = pool_page_of(asis[(i * 3) % 8]);
+      broadcast(i % 3, space_origin[asi_space[item.asi]], item.vpage, ACK_AFTER_ORIGIN, delays[i]);
+      wait_quiesce_request();
+      swap_space(asi);
+      wait_release();
+    end
+    cycles(400);
+    streaming[0] = 1'b0;
+    streaming[1] = 1'b0;
+    settle();
+
+    // REPLACING FILL SHORTLY BEFORE THE ACKNOWLEDGE
+    hold_stale = 1'b0;
+    answer_delay_min = 2;
+    answer_delay_max = 4;
+    lookup_and_wait(0, 0, page_in(crowded_segment(layout_of(asi_space[0]), 0), 3));
+    lookup_and_wait(0, 0, page_in(crowded_segment(layout_of(asi_space[0]), 4), 3));
+    lookup_and_wait(1, 1, page_in(crowded_segment(layout_of(asi_space[1]), 0), 3));
+    lookup_and_wait(1, 1, page_in(crowded_segment(layout_of(asi_space[1]), 4), 3));
+    delays = '{1, 4, 30, 100, 200, 2};
+    foreach (delays[i]) begin
+      asi = 4 + i % 4;
+      layout = layout_of(asi_space[asi]);
+      item = page_ref(asi, page_in(crowded_segment(layout, (i / 4) * 4), 3));
+      broadcast(i % 3, space_origin[asi_space[i % 2]], pool_page_of(i % 2).vpage, ACK_AFTER_FILL, delays[i]);
+      wait_quiesce_request();
+      lookup(i % 2, item.asi, item.vpage);
+      wait_release();
+      settle();
+      lookup(0, item.asi, item.vpage);
+      lookup(1, 0, page_in(crowded_segment(layout_of(asi_space[0]), 0), 3));
+      settle();
+    end
+
+    // WALKS OUTSTANDING AT AN ORIGIN LOAD
+    for (int round = 0; round < 3; round++) begin
+      poison_percent = round == 1 ? 100 : 0;
+      hold_new = 1'b1;
+      for (int n = 0; n < 6; n++) begin
+        item = unused_page(0, n + round * 8);
+        lookup(n % 2, item.asi, item.vpage);
+      end
+      wait_walks(6);
+      swap_space(0);
+      cycles(60);
+      hold_stale = round == 2;
+      hold_new = 1'b0;
+      release_held();
+      for (int n = 0; n < 6; n++) begin
+        item = hot_page(0, n % 2, n);
+        lookup(n % 2, item.asi, item.vpage);
+      end
+      settle();
+    end
+
+    // ORIGIN LOAD INTO A NEW ENTRY, AND A RELOAD OF THE SAME ORIGIN
+    asi_space[9] = 9;
+    load_origin(4'(9), space_origin[9]);
+    settle();
+    for (int n = 0; n < 6; n++) begin
+      item = hot_page(9, n % 2, n);
+      lookup(n % 2, item.asi, item.vpage);
+    end
+    settle();
+    load_origin(4'(9), space_origin[9]);
+    for (int n = 0; n < 6; n++) begin
+      item = hot_page(9, n % 2, n);
+      lookup((n + 1) % 2, item.asi, item.vpage);
+    end
+    settle();
+
+    // ORIGIN-LOAD SWEEPS UNDER TRAFFIC
+    valid_percent[0] = 50;
+    valid_percent[1] = 50;
+    streaming[0] = 1'b1;
+    streaming[1] = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      cycles(400);
+      swap_space(swap_asis[round % 5]);
+    end
+    cycles(600);
+    streaming[0] = 1'b0;
+    streaming[1] = 1'b0;
+    settle();
+  endtask
+
+  // RESET
+  task automatic test_reset();
+    int     asis [$];
+    longint released;
+    longint waited;
+
+    cycle_limit = 60000;
+    for (int n = 0; n < 8; n++)
+      asis.push_back(n);
+    build_hot_pools(asis, 40, 1'b0);
+    add_mixed(0, 40);
+    add_mixed(1, 40);
+    answer_delay_max = 40;
+
+    for (int round = 0; round < 5; round++) begin
+      valid_percent[0] = 80;
+      valid_percent[1] = 80;
+      streaming[0] = 1'b1;
+      streaming[1] = 1'b1;
+      cycles(500);
+      case (round)
+        1: begin
+          broadcast(BCAST_SPACE, space_origin[asi_space[0]], '0, ACK_AUTO, 5, 40);
+          while (model.quiesce_phase != QUIESCE_ACKED)
+            cycles(1);
+          cycles(20);
+        end
+        2: begin
+          swap_space(1);
+          while (cycle != model.last_origin_load + 4)
+            cycles(1);
+        end
+        default: ;
+      endcase
+
+      // RESET IN MID-TRAFFIC WITH VALID HELD ON EVERY CHANNEL
+      valid_percent[0] = 100;
+      valid_percent[1] = 100;
+      cycles(2);
+      assert_reset(round % 2 == 0);
+      bogus_fill(5'(0), FILL_PAGE);
+      broadcast(BCAST_PAGE, space_origin[0], hot_page(0, 0, 1).vpage, ACK_AUTO, 8, 0);
+      cycles(3 + round * 4);
+      release_reset(round % 2 == 0);
+      streaming[0] = 1'b0;
+      streaming[1] = 1'b0;
+      if (round == 3) begin
+        cycles(90);
+        apply_reset(4, 1'b1);
+      end
+      released = cycle;
+      waited = 0;
+      while (!(req_ready[0] === 1'b1 || req_ready[1] === 1'b1) && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      $display("NOTE reset %0d: first ready %0d cycles after the release", round, cycle - released);
+      if (waited >= 400)
+        model.fail("no port ready 400 cycles after the reset");
+
+      // ORIGINS AGAIN, THEN TRAFFIC
+      wait_lookups();
+      for (int asi = 0; asi < 16; asi++)
+        if (asi_space[asi] >= 0)
+          load_origin(4'(asi), space_origin[asi_space[asi]]);
+      settle();
+    end
+  endtask
+
+  // ERRORS
+  // Counters are cleared before each case and read after it, so each count
+  // belongs to one case.
+  task automatic expect_counters(string what, int corrected, int uncorrectable, int parity, int multiple);
+    bit [47:0] counters;
+    read_counters(counters);
+    $display("NOTE %s: corrected %0d, uncorrectable %0d, parity %0d, multiple hits %0d",
+             what, counters[11:0], counters[23:12], counters[35:24], counters[47:36]);
+    if (counters[11:0] != 12'(corrected) || counters[23:12] != 12'(uncorrectable)
+        || counters[35:24] != 12'(parity) || counters[47:36] != 12'(multiple))
+      model.fail($sformatf("%s: counters %0d %0d %0d %0d, expected %0d %0d %0d %0d", what,
+                           counters[11:0], counters[23:12], counters[35:24], counters[47:36],
+                           corrected, uncorrectable, parity, multiple));
+    clear_counters();
+    settle();
+  endtask
+
+  task automatic test_errors();
+    bit [51:0]    pages [8];
+    int           upper_ways [8];
+    int           page_ways [8];
+    logic [127:0] word;
+    logic [127:0] other;
+    bit [47:0]    counters;
+    int           way;
+    int           other_way;
+    int           twin_way;
+    bit [51:0]    page;
+    int           hits_before;
+    page_ref_t    item;
+
+    cycle_limit = 90000;
+    model.keep_completions = 1'b1;
+    for (int n = 0; n < 8; n++) begin
+      pages[n] = page_in(regular_segment(layout_of(asi_space[0]), n), 20 + 2 * n);
+      model.tables.make_page(space_origin[asi_space[0]], pages[n], 1'b1);
+      lookup_and_wait(0, 0, pages[n]);
+      lookup_and_wait(0, 0, pages[n]);
+      expect_status(0, STATUS_HIT, "second lookup of a filled page");
+      find_upper_way(0, pages[n], 0, upper_ways[n]);
+      page_ways[n] = -1;
+      if (upper_ways[n] >= 0)
+        find_page_way(pages[n], upper_ways[n], page_ways[n]);
+      if (upper_ways[n] < 0 || page_ways[n] < 0)
+        model.fail($sformatf("page %h not found in the arrays", {pages[n], 12'h000}));
+    end
+    if (model.errors > 0)
+      return;
+    clear_counters();
+    settle();
+
+    // SINGLE ERROR IN A FRAME BIT
+    flip_bits(0, pages[0][0], page_ways[0], page_set(pages[0]), 128'(1) << 20);
+    repeat (3) begin
+      lookup_and_wait(0, 0, pages[0]);
+      expect_status(0, STATUS_HIT, "lookup of a word with a corrected error");
+    end
+    expect_counters("frame-bit error", 3, 0, 0, 0);
+
+    // SINGLE ERROR IN A CHECK BIT
+    flip_bits(0, pages[1][0], page_ways[1], page_set(pages[1]), 128'(1) << 60);
+    repeat (2) begin
+      lookup_and_wait(1, 0, pages[1]);
+      expect_status(1, STATUS_HIT, "lookup of a word with a check-bit error");
+    end
+    expect_counters("check-bit error", 2, 0, 0, 0);
+
+    // DOUBLE ERROR
+    flip_bits(0, pages[2][0], page_ways[2], page_set(pages[2]), (128'(1) << 30) | (128'(1) << 31));
+    lookup_and_wait(0, 0, pages[2]);
+    expect_no_hit(0, "lookup of a word with a double error");
+    lookup_and_wait(0, 0, pages[2]);
+    expect_status(0, STATUS_HIT, "lookup after the fill rewrote a word with a double error");
+    expect_counters("double error", 0, 1, 0, 0);
+
+    // ERROR IN THE LINK
+    // The same segment number in the twin space takes another upper way, and
+    // the damaged link now names that way.
+    asi_space[10] = 7;
+    load_origin(4'(10), space_origin[7]);
+    settle();
+    page = pages[3];
+    model.tables.make_page(space_origin[7], page, 1'b1);
+    lookup_and_wait(1, 10, page + 52'd1);
+    find_upper_way(10, page, 0, twin_way);
+    if (twin_way < 0 || twin_way == upper_ways[3])
+      model.fail("the twin segment has no upper way of its own");
+    else begin
+      flip_bits(0, page[0], page_ways[3], page_set(page), 128'(upper_ways[3] ^ twin_way) << 9);
+      lookup_and_wait(1, 10, page);
+      expect_no_hit(1, "lookup that selects a word with a damaged link");
+      lookup_and_wait(0, 0, page);
+      expect_counters("link error", 0, 1, 0, 0);
+    end
+
+    // UPPER PARITY
+    flip_bits(1, 0, upper_ways[4], upper_set(pages[4]), 128'(1) << 127);
+    lookup_and_wait(0, 0, pages[4]);
+    expect_no_hit(0, "lookup of an upper entry with bad parity");
+    lookup_and_wait(0, 0, pages[4]);
+    expect_status(0, STATUS_HIT, "lookup after the fill replaced an upper entry with bad parity");
+    lookup_and_wait(1, 0, pages[4]);
+    check_upper_set(upper_set(pages[4]));
+    expect_counters("upper parity", 0, 0, 1, 0);
+
+    // MULTIPLE HITS
+    // The copies go into ways that hold nothing, so no other entry is lost.
+    find_free_page_way(pages[5], other_way);
+    if (other_way >= 0) begin
+      peek_word(0, pages[5][0], page_ways[5], page_set(pages[5]), word);
+      peek_word(0, pages[5][0], other_way, page_set(pages[5]), other);
+      flip_bits(0, pages[5][0], other_way, page_set(pages[5]), word ^ other);
+      lookup_and_wait(0, 0, pages[5]);
+      expect_no_hit(0, "lookup with two page ways linked to one upper way");
+      expect_counters("page multiple hit", 0, 0, 0, 1);
+    end
+    find_free_upper_way(pages[6], other_way);
+    if (other_way >= 0) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        peek_word(1, copy, upper_ways[6], upper_set(pages[6]), word);
+        peek_word(1, copy, other_way, upper_set(pages[6]), other);
+        flip_bits(1, copy, other_way, upper_set(pages[6]), word ^ other);
+      end
+      lookup_and_wait(1, 0, pages[6]);
+      expect_no_hit(1, "lookup with two upper ways holding one segment");
+      expect_counters("upper multiple hit", 0, 0, 0, 1);
+    end
+
+    // BAD PARITY MET BY A SWEEP
+    for (int n = 0; n < 4; n++) begin
+      item = page_ref(1, page_in(regular_segment(layout_of(asi_space[1]), n < 2 ? n : n + 6), 33));
+      model.tables.make_page(space_origin[asi_space[1]], item.vpage, 1'b1);
+      lookup_and_wait(n % 2, item.asi, item.vpage);
+      find_upper_way(1, item.vpage, 0, way);
+      if (way < 0)
+        model.fail("segment for the sweep case not found");
+      else
+        flip_bits(1, n % 2, way, upper_set(item.vpage), n < 2 ? (128'(1) << 63) : (128'(1) << 127));
+      broadcast(BCAST_SEGMENT, space_origin[asi_space[1]], item.vpage, ACK_AUTO, 3, 0);
+      settle();
+      lookup(0, item.asi, item.vpage);
+      lookup(1, item.asi, item.vpage);
+      settle();
+      check_upper_set(upper_set(item.vpage));
+    end
+    clear_counters();
+    settle();
+
+    // BAD PARITY MET BY A FILL PROBE
+    asi_space[11] = 8;
+    load_origin(4'(11), space_origin[8]);
+    settle();
+    item = page_ref(1, page_in(regular_segment(layout_of(asi_space[1]), 2), 35));
+    lookup_and_wait(0, item.asi, item.vpage);
+    find_upper_way(1, item.vpage, 0, way);
+    if (way >= 0)
+      flip_bits(1, 0, way, upper_set(item.vpage), 128'(1) << 63);
+    lookup_and_wait(1, 11, item.vpage);
+    lookup_and_wait(0, 11, item.vpage);
+    lookup_and_wait(0, item.asi, item.vpage);
+    lookup_and_wait(1, item.asi, item.vpage);
+    check_upper_set(upper_set(item.vpage));
+
+    // COUNTER CLEAR
+    clear_counters();
+    settle();
+    read_counters(counters);
+    if (counters != '0)
+      model.fail($sformatf("counters %h after a clear", counters));
+
+    // SATURATION
+    flip_bits(0, pages[7][0], page_ways[7], page_set(pages[7]), 128'(1) << 40);
+    pool[1].delete();
+    pool[1].push_back(page_ref(0, pages[7]));
+    streaming[1] = 1'b1;
+    valid_percent[1] = 100;
+    hits_before = model.hits;
+    while (model.hits < hits_before + 4200)
+      cycles(100);
+    streaming[1] = 1'b0;
+    settle();
+    read_counters(counters);
+    if (counters[11:0] != 12'd4095)
+      model.fail($sformatf("corrected-error counter %0d after more than 4,095 corrected lookups", counters[11:0]));
+  endtask
+
+  // WAY DISABLES
+  task automatic test_ways();
+    page_ref_t item;
+    int        way;
+    int        page_way;
+    int        asis [$];
+
+    cycle_limit = 60000;
+    model.keep_completions = 1'b1;
+
+    // DISABLE, PURGE, RE-ENABLE, LOOK UP
+    for (int round = 0; round < 3; round++) begin
+      item = page_ref(round, page_in(regular_segment(layout_of(asi_space[round]), 3 + round), 50));
+      model.tables.make_page(space_origin[asi_space[round]], item.vpage, 1'b1);
+      lookup_and_wait(0, item.asi, item.vpage);
+      find_upper_way(item.asi, item.vpage, 0, way);
+      if (way < 0) begin
+        model.fail("segment for the way case not found");
+        continue;
+      end
+      set_way_disables(4'(1 << way), '0);
+      settle();
+      lookup_and_wait(1, item.asi, item.vpage);
+      expect_no_hit(1, "lookup whose segment sits in a disabled upper way");
+      broadcast(round == 2 ? BCAST_SPACE : BCAST_SEGMENT, space_origin[asi_space[round]], item.vpage, ACK_AUTO, 2, 0);
+      settle();
+      set_way_disables('0, '0);
+      settle();
+      lookup_and_wait(0, item.asi, item.vpage);
+      lookup_and_wait(1, item.asi, item.vpage);
+      lookup_and_wait(0, item.asi, item.vpage + 52'd2);
+    end
+
+    // DISABLED PAGE WAY
+    for (int round = 0; round < 2; round++) begin
+      item = page_ref(4, page_in(regular_segment(layout_of(asi_space[4]), 5 + round), 60));
+      model.tables.make_page(space_origin[asi_space[4]], item.vpage, 1'b1);
+      lookup_and_wait(0, item.asi, item.vpage);
+      find_upper_way(item.asi, item.vpage, 0, way);
+      page_way = -1;
+      if (way >= 0)
+        find_page_way(item.vpage, way, page_way);
+      if (page_way < 0) begin
+        model.fail("page for the way case not found");
+        continue;
+      end
+      set_way_disables('0, 8'(1 << page_way));
+      settle();
+      lookup_and_wait(1, item.asi, item.vpage);
+      expect_no_hit(1, "lookup whose page sits in a disabled page way");
+      broadcast(round == 0 ? BCAST_PAGE : BCAST_SEGMENT, space_origin[asi_space[4]], item.vpage, ACK_AUTO, 2, 0);
+      settle();
+      set_way_disables('0, '0);
+      settle();
+      lookup_and_wait(0, item.asi, item.vpage);
+      lookup_and_wait(1, item.asi, item.vpage);
+    end
+
+    // EVERY WAY DISABLED
+    for (int n = 0; n < 8; n++)
+      asis.push_back(n);
+    build_hot_pools(asis, 24, 1'b0);
+    add_mixed(0, 20);
+    add_mixed(1, 20);
+    set_way_disables(4'hf, '0);
+    stream(700, 50, 50);
+    settle();
+    set_way_disables('0, 8'hff);
+    stream(700, 50, 50);
+    settle();
+    set_way_disables(4'hf, 8'hff);
+    stream(400, 50, 50);
+    settle();
+
+    // MASKS CHANGING UNDER TRAFFIC
+    valid_percent[0] = 60;
+    valid_percent[1] = 60;
+    streaming[0] = 1'b1;
+    streaming[1] = 1'b1;
+    for (int round = 0; round < 10; round++) begin
+      set_way_disables(4'(model.random.below(16)), 8'(model.random.below(256)));
+      if (round % 3 == 1)
+        random_broadcast(ACK_AUTO);
+      cycles(350);
+    end
+    set_way_disables('0, '0);
+    cycles(300);
+    streaming[0] = 1'b0;
+    streaming[1] = 1'b0;
+    settle();
+  endtask
+
+  // GROUPED REPLACEMENT WITH A DISABLED GROUP
+  task automatic test_ways5();
+    bit [51:0]    pages [6];
+    logic [127:0] word;
+    int           asis [$];
+
+    cycle_limit = 40000;
+    if (PAGE_WAYS != 5)
+      model.note($sformatf("page ways %0d, the case is meant for 5", PAGE_WAYS));
+    for (int n = 0; n < 6; n++) begin
+      pages[n] = page_in(special_segment(2, n), 8'h42);
+      model.tables.make_page(space_origin[asi_space[0]], pages[n], 1'b1);
+    end
+    set_way_disables('0, 8'(1 << (PAGE_WAYS - 1)));
+    settle();
+    for (int n = 0; n < 4; n++)
+      lookup_and_wait(0, 0, pages[n]);
+    for (int n = 0; n < 4; n++)
+      lookup_and_wait(1, 0, pages[n]);
+    lookup_and_wait(0, 0, pages[4]);
+    lookup_and_wait(1, 0, pages[5]);
+    for (int n = 0; n < 6; n++)
+      lookup_and_wait(n % 2, 0, pages[n]);
+    peek_word(0, 0, PAGE_WAYS - 1, page_set(pages[0]), word);
+    if (word[0] === 1'b1)
+      model.fail("a fill wrote the disabled page way");
+
+    // MASKS CHANGING UNDER TRAFFIC
+    for (int n = 0; n < 8; n++)
+      asis.push_back(n);
+    build_hot_pools(asis, 24, 1'b0);
+    add_mixed(0, 30);
+    add_mixed(1, 30);
+    valid_percent[0] = 60;
+    valid_percent[1] = 60;
+    streaming[0] = 1'b1;
+    streaming[1] = 1'b1;
+    for (int round = 0; round < 8; round++) begin
+      set_way_disables(4'(model.random.below(16)), 8'(model.random.below(256)));
+      if (round % 3 == 1)
+        random_broadcast(ACK_AUTO);
+      cycles(300);
+    end
+    set_way_disables('0, '0);
+    cycles(200);
+    streaming[0] = 1'b0;
+    streaming[1] = 1'b0;
+    settle();
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    int asis [$];
+    int event_kind;
+
+    cycle_limit = 80000;
+    for (int n = 0; n < 8; n++)
+      asis.push_back(n);
+    build_hot_pools(asis, 40, 1'b0);
+    add_mixed(0, 100 + model.random.below(100));
+    add_mixed(1, 100 + model.random.below(100));
+    engine_ready_percent = model.random.range(50, 100);
+    answer_delay_min = model.random.range(1, 5);
+    answer_delay_max = model.random.range(10, 120);
+    swap_percent = model.random.range(0, 30);
+    hold_stale = model.random.chance(50);
+    poison_percent = model.random.range(0, 60);
+    valid_percent[0] = model.random.range(30, 100);
+    valid_percent[1] = model.random.range(30, 100);
+    streaming[0] = 1'b1;
+    streaming[1] = 1'b1;
+    for (int round = 0; round < 40; round++) begin
+      event_kind = model.random.below(9);
+      case (event_kind)
+        0, 1: random_broadcast(model.random.chance(30) ? ACK_DRAIN : ACK_AUTO, model.random.chance(20) ? 300 : -1);
+        2: swap_space(asis[model.random.below(6)]);
+        3: set_way_disables(model.random.chance(70) ? '0 : 4'(model.random.below(16)),
+                            model.random.chance(60) ? '0 : 8'(model.random.below(256)));
+        4: send_config(FILL_READ, '0, '0, '0);
+        5: begin
+          stray_fills(2);
+          streaming[0] = 1'b1;
+          streaming[1] = 1'b1;
+        end
+        6: begin
+          hold_new = 1'b1;
+          cycles(model.random.range(50, 300));
+          hold_new = 1'b0;
+          release_held();
+        end
+        7: clear_counters();
+        default: begin
+          valid_percent[0] = model.random.range(30, 100);
+          valid_percent[1] = model.random.range(30, 100);
+        end
+      endcase
+      cycles(model.random.range(100, 500));
+    end
+    set_way_disables('0, '0);
+    streaming[0] = 1'b0;
+    streaming[1] = 1'b0;
+    settle();
+  endtask
+
+  // SEQUENCER
+  initial begin
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int port = 0; port < 2; port++) begin
+      req_valid[port] = 1'b0;
+      req_vaddr[port] = '0;
+      req_asi[port] = '0;
+      req_tag[port] = '0;
+      streaming[port] = 1'b0;
+      valid_percent[port] = 100;
+      lost_slots[port] = 0;
+    end
+    walk_req_ready = 1'b0;
+    walk_fill_valid = 1'b0;
+    walk_fill_kind = '0;
+    walk_fill_id = '0;
+    walk_fill_frame = '0;
+    walk_fill_page_flags = '0;
+    walk_fill_origin = '0;
+    walk_fill_seg_flags = '0;
+    walk_fill_ways = '0;
+    fab_bcast_valid = 1'b0;
+    fab_bcast_kind = '0;
+    fab_bcast_origin = '0;
+    fab_bcast_vaddr = '0;
+    fab_quiesce_ack = 1'b0;
+    ack_state = ACK_IDLE;
+    ack_command = 1'b0;
+    changes_done = 1'b0;
+    cycle = 0;
+    cycle_limit = 200000;
+    finishing = 1'b0;
+    window_responses = 0;
+    lookups_per_cycle = 0.0;
+    presented = '{default: 0};
+    active_broadcast = '{default: 0};
+
+    test_name = "random";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    model = new(seed * 7919 + 17);
+    model.trace = $test$plusargs("trace");
+    engine_defaults();
+    $display("RUN test=%s seed=%0d page_ways=%0d period_ns=%0.4f", test_name, seed, PAGE_WAYS, period_ns);
+
+    cycles(3);
+    model.checking = 1'b1;
+    cycles(5);
+    #(period_ns * 0.25);
+    rst_n = 1'b1;
+    cycles(2);
+    wait_ready();
+    build_world();
+    load_spaces();
+
+    case (test_name)
+      "workload":  test_workload();
+      "conflicts": test_conflicts();
+      "misses":    test_misses();
+      "broadcasts": test_broadcasts();
+      "origin":    test_origin();
+      "reset":     test_reset();
+      "errors":    test_errors();
+      "ways":      test_ways();
+      "ways5":     test_ways5();
+      "random":    test_random();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    settle();
+    finish_run();
+  end
+
+endmodule
