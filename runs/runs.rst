@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder at the named commit,
+with 8 threads. Setup is at SS (0.63 V, 100 C) with 5% OCV, 10% on the SRAMs
+and 25 ps of uncertainty, hold at FF with 8 ps. Before the clock tree the clocks
+are ideal, so hold is an indication only. Overflow is the global router's
+estimate on the placed design, in gcell edges over their capacity. Areas are
+the placed design's cells and macros (``Design area``) and the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 16 9 9 9 14 8 17
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - r00
+     - none (RTL and constraints a few minutes before 41ffd9a)
+     - detailed placement
+     - -93.6
+     - -98,934
+     - -8.6
+     - 318 edges
+     - not routed
+     - not recorded
+   * - r01
+     - 8c81f76
+     - detailed placement
+     - +25.8
+     - 0
+     - -6.8
+     - 603 edges, 0.6% of the die
+     - not routed
+     - 34,713 of 55,489
+
+Records: ``r01_placement.rst``.
