@@ -337,6 +337,12 @@ cycle after it accepts a broadcast, and keeps serving lookups and fills until
 drops ``fab_quiesce_ack``. ``fab_bcast_ready`` stays low from the acceptance of a
 broadcast until its acknowledge has fallen.
 
+The acknowledge is registered at the block edge and carried across the strip, so
+it takes effect inside the block at most six cycles after it is sampled high.
+From then on to the release every ready is low and no walk is presented. A lookup
+accepted, or a walk presented, before the acknowledge takes effect counts as
+accepted or sent before the acknowledge, so such a walk is stale.
+
 A purge covers every address space whose table-origin entry is valid and equal to
 ``fab_bcast_origin`` when the acknowledge rises:
 
