@@ -9,7 +9,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
--include model/model.mk
+include model/model.mk
 
 # FUNCTION
 bench:
