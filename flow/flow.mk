@@ -14,9 +14,9 @@ PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 
 FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl \
 	flow/layer_rc.tcl tools/tools.mk
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl flow/place_repair.tcl
 
-.PHONY: synth floorplan place place-report early equivalence check-floorplan content-stamps
+.PHONY: synth floorplan place place-report early equivalence equivalence-placed check-floorplan content-stamps
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is redone when
@@ -73,6 +73,9 @@ early: $(PLACED_DEF)
 
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
+
+equivalence-placed: $(PLACED_DEF)
+	$(call equivalence_placed_recipe,$(FLOW_BUILD),$(PAGE_WAYS),$(RTL_FILES),$(FLOW_RESULTS)/3_place.odb)
 
 equivalence: $(SYNTH_NETLIST)
 	$(call equivalence_recipe,$(SYNTH_BUILD),$(PAGE_WAYS),$(RTL_FILES),$(SYNTH_NETLIST))
