@@ -62,6 +62,38 @@ pnr_command = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(1) database, $(2) DEF
 def_command = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -no_splash -threads $(TOOL_THREADS) -exit flow/write_def.tcl
 
+# EQUIVALENCE OF THE PLACED NETLIST
+# $(1) folder of the flow run, $(2) PAGE_WAYS, $(3) RTL files, $(4) placed database. The stitched
+# chains drive scan_out, which the RTL ties low, so scan_out leaves both sides and scan_en is held
+# at 0. The flow's netlist gets scan_out as an inner wire.
+define eqcheck_placed_job
+input_paths:
+  - ['eq/ref.v', 'eq/ref.v.boxes']
+  - ['eq/belperite_tlb.v', 'eq/ref.v.boxes']
+verilog_design1_top: 'belperite_tlb'
+verilog_design2_top: 'belperite_tlb'
+liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(ALL_SS_LIBS),'$(lib)'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+budget_wall_s: 1800
+endef
+export eqcheck_placed_job
+
+define equivalence_placed_recipe
+	rm -rf $(1)/eq
+	mkdir -p $(1)/eq
+	ODB_FILE=$(4) VERILOG_FILE=$(1)/eq/placed.v $(LAYPNR) -no_splash -threads $(TOOL_THREADS) -exit flow/write_verilog.tcl
+	sed -E -e '1,/\);/ {/^ *scan_out,$$/d}' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+		$(1)/eq/placed.v > $(1)/eq/belperite_tlb.v
+	$(GATESYN) ref --top belperite_tlb -G PAGE_WAYS=$(2) $(foreach lib,$(ALL_SS_LIBS),--lib $(lib)) \
+		--remove-port scan_out --findings $(1)/eq/ref.findings -o $(1)/eq/ref.v $(3)
+	echo "$$eqcheck_placed_job" > $(1)/eq/job.yaml
+	cd $(realpath $(1)) && $(EQCHECK) --config eq/job.yaml
+endef
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
