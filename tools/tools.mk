@@ -63,9 +63,11 @@ pnr_command = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 def_command = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -no_splash -threads $(TOOL_THREADS) -exit flow/write_def.tcl
 
 # EQUIVALENCE OF THE PLACED NETLIST
-# $(1) folder of the flow run, $(2) PAGE_WAYS, $(3) RTL files, $(4) placed database. The stitched
+# $(1) folder of the flow run, $(2) PAGE_WAYS, $(3) RTL files, $(4) placed database, $(5) the
+# synthesis stages, which guide the search. The stitched
 # chains drive scan_out, which the RTL ties low, so scan_out leaves both sides and scan_en is held
-# at 0. The flow's netlist gets scan_out as an inner wire.
+# at 0. The flow's netlist gets scan_out as an inner wire. Without a reset to start from the search
+# found no relation between the registers, so the run starts from four cycles of reset.
 define eqcheck_placed_job
 input_paths:
   - ['eq/ref.v', 'eq/ref.v.boxes']
@@ -78,6 +80,10 @@ golden_x: free
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
+reset: {rst_n: 0}
+reset_cycles: 4
+hints: ['stages']
+threads: $(TOOL_THREADS)
 budget_wall_s: 1800
 endef
 export eqcheck_placed_job
@@ -90,6 +96,8 @@ define equivalence_placed_recipe
 		$(1)/eq/placed.v > $(1)/eq/belperite_tlb.v
 	$(GATESYN) ref --top belperite_tlb -G PAGE_WAYS=$(2) $(foreach lib,$(ALL_SS_LIBS),--lib $(lib)) \
 		--remove-port scan_out --findings $(1)/eq/ref.findings -o $(1)/eq/ref.v $(3)
+	rm -rf $(1)/stages
+	cp -r $(5) $(1)/stages
 	echo "$$eqcheck_placed_job" > $(1)/eq/job.yaml
 	cd $(realpath $(1)) && $(EQCHECK) --config eq/job.yaml
 endef
