@@ -75,7 +75,7 @@ check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
 
 equivalence-placed: $(PLACED_DEF)
-	$(call equivalence_placed_recipe,$(FLOW_BUILD),$(PAGE_WAYS),$(RTL_FILES),$(FLOW_RESULTS)/3_place.odb)
+	$(call equivalence_placed_recipe,$(FLOW_BUILD),$(PAGE_WAYS),$(RTL_FILES),$(FLOW_RESULTS)/3_place.odb,$(SYNTH_BUILD)/stages)
 
 equivalence: $(SYNTH_NETLIST)
 	$(call equivalence_recipe,$(SYNTH_BUILD),$(PAGE_WAYS),$(RTL_FILES),$(SYNTH_NETLIST))
