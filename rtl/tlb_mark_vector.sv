@@ -20,7 +20,7 @@ module tlb_mark_vector #(
 
   // UPPER INVALIDATION
   input  logic [7:0]                    walker_set,
-  output logic [3:0]                    walker_bits
+  output logic [3:0]                    walker_bits           // a cycle after the set
 );
 
   logic [255:0][3:0] mark;
@@ -89,6 +89,8 @@ module tlb_mark_vector #(
     assign lookup_group[way] = group_mark[lookup_group_index[way]];
   end
 
-  assign walker_bits = mark[walker_set];
+  always_ff @(posedge clk) begin
+    walker_bits <= mark[walker_set];
+  end
 
 endmodule

@@ -16,7 +16,7 @@ module tlb_miss_queue
   output logic             busy,
 
   // WALK ISSUE
-  input  logic             walk_stop,        // no walk is offered during a sweep
+  input  logic             walk_stop,        // no walk is offered during a sweep or an origin load
   output logic             offer_valid,
   output logic [4:0]       offer_id,
   output logic [1:0]       offer_kind,
@@ -182,6 +182,8 @@ module tlb_miss_queue
   assign busy = |miss_valid | |commit_valid;
 
   // WALK OFFER
+  // The next walk is chosen a cycle ahead into registers, so the walk request register loads from
+  // flops. The choice is dropped for a cycle whenever the entry it names may have changed.
   logic [ENTRIES-1:0] eligible;
   logic [ENTRIES-1:0] eligible_above;
   logic [4:0]         pointer;
@@ -206,18 +208,27 @@ module tlb_miss_queue
     end
   end
 
-  assign offer_valid = |eligible & !walk_stop;
-  assign offer_id = chosen;
-  assign offer_kind = has_upper[chosen] ? WALK_PAGE : WALK_SEGMENT;
-  assign offer_asi = key[chosen][55:52];
-  assign offer_vpage = key[chosen][51:0];
-  assign offer_data = has_upper[chosen] ? {2'd0, upper_data[chosen]} : 48'd0;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offer_valid <= 1'b0;
+    end else begin
+      offer_valid <= |eligible & !walk_stop & !offer_take & !demote & !stale_asi_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_id <= chosen;
+    offer_kind <= has_upper[chosen] ? WALK_PAGE : WALK_SEGMENT;
+    offer_asi <= key[chosen][55:52];
+    offer_vpage <= key[chosen][51:0];
+    offer_data <= has_upper[chosen] ? {2'd0, upper_data[chosen]} : 48'd0;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pointer <= 5'd0;
     end else if (offer_take) begin
-      pointer <= chosen + 5'd1;
+      pointer <= offer_id + 5'd1;
     end
   end
 
@@ -351,7 +362,7 @@ module tlb_miss_queue
           sent[entry] <= 1'b0;
           stale[entry] <= 1'b0;
           has_upper[entry] <= 1'b0;
-        end else if (offer_take && chosen == 5'(entry)) begin
+        end else if (offer_take && offer_id == 5'(entry)) begin
           sent[entry] <= 1'b1;
         end else if (sent[entry] && (purge_start || (stale_asi_valid && key[entry][55:52] == stale_asi))) begin
           stale[entry] <= 1'b1;

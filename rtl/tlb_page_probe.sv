@@ -1,5 +1,7 @@
 // Per-way state of the page set that a fill probes, for the victim choice.
-module tlb_page_probe #(
+module tlb_page_probe
+  import tlb_pkg::*;
+#(
   parameter int WAYS = 8
 ) (
   input  logic                        clk,
@@ -16,42 +18,46 @@ module tlb_page_probe #(
   output logic [15:0]                 probe_lru
 );
 
-  logic       bank;
-  logic       valid_now;
-  logic [WAYS-1:0] uncorrectable;
+  logic bank;
+  logic valid_now;
+  logic checked;
 
   assign bank = stage3_probe[1];
   assign valid_now = stage3_probe[0] | stage3_probe[1];
 
-  // CHECK OF EVERY WAY
-  for (genvar way = 0; way < WAYS; way++) begin : g_way
-    logic [56:0] unused_data;
-    logic        unused_corrected;
-
-    tlb_secded_check u_check (
-      .word          (stored_word[bank][way]),
-      .data          (unused_data),
-      .corrected     (unused_corrected),
-      .uncorrectable (uncorrectable[way])
-    );
-  end
+  // SYNDROMES
+  // The check of a probe takes two cycles, the syndromes first and their decode next. The way
+  // fields load with the syndromes and hold, because the next probe comes with the next fill.
+  logic [WAYS-1:0][6:0] syndrome;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      checked <= 1'b0;
       probe_valid <= 1'b0;
     end else begin
-      probe_valid <= valid_now;
+      checked <= valid_now;
+      probe_valid <= checked;
     end
   end
 
   always_ff @(posedge clk) begin
     if (valid_now) begin
-      probe_link <= link_match[bank];
       for (int way = 0; way < WAYS; way++) begin
+        syndrome[way] <= secded_encode(stored_word[bank][way][56:0]) ^ stored_word[bank][way][63:57];
         probe_ways_valid[way] <= stored_word[bank][way][0];
       end
-      probe_uncorrectable <= uncorrectable;
+      probe_link <= link_match[bank];
       probe_lru <= lru_field[bank];
+    end
+  end
+
+  // DECODE
+  // A double error, or a single error in the valid bit or the link, makes the word uncorrectable.
+  always_ff @(posedge clk) begin
+    if (checked) begin
+      for (int way = 0; way < WAYS; way++) begin
+        probe_uncorrectable[way] <= secded_uncorrectable(syndrome[way]);
+      end
     end
   end
 

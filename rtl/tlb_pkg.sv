@@ -91,6 +91,17 @@ package tlb_pkg;
     return check;
   endfunction
 
+  // A syndrome of even weight other than zero is a double error; one that names the valid bit or
+  // a link bit is a single error that a lookup may not correct.
+  function automatic logic secded_uncorrectable(input logic [6:0] syndrome);
+    logic in_link;
+    in_link = 1'b0;
+    for (int data_bit = 0; data_bit < 11; data_bit++) begin
+      in_link = in_link | (syndrome == SECDED_COLUMNS[data_bit]);
+    end
+    return (!(^syndrome) & (syndrome != 7'd0)) | in_link;
+  endfunction
+
   // PAIRWISE ORDER OF FOUR WAYS
   // Bit k of a group covers the pair (first, second) below; a one means the first way was used more
   // recently than the second.

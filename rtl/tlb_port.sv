@@ -174,7 +174,9 @@ module tlb_port
   logic [3:0]        asi2;
   logic [5:0]        tag2;
   logic [1:0]        touch_way2;
-  logic [3:0][40:0]  upper_low;
+  logic [3:0][4:0]   upper_low;
+  logic [3:0]        space_equal;
+  logic [3:0]        tag_equal;
   logic [3:0][45:0]  upper_high;
   logic [3:0][1:0]   parity_error;
   logic              capture;
@@ -193,7 +195,11 @@ module tlb_port
     .engine_zero      (engine_zero),
     .fill_entry       (fill_entry),
     .capture          (capture),
+    .read_asi         (asi1),
+    .read_tag         (vpage1[51:16]),
     .word_low         (upper_low),
+    .space_equal      (space_equal),
+    .tag_equal        (tag_equal),
     .word_high        (upper_high),
     .parity_error     (parity_error)
   );
@@ -226,9 +232,9 @@ module tlb_port
 
   tlb_upper_compare u_compare (
     .op           (op2),
-    .asi          (asi2),
-    .tag          (vpage2[51:16]),
     .word_low     (upper_low),
+    .space_equal  (space_equal),
+    .tag_equal    (tag_equal),
     .word_high    (upper_high),
     .parity_error (parity_error),
     .way_disable  (upper_disable),

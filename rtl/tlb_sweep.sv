@@ -49,8 +49,8 @@ module tlb_sweep
   output logic [7:0]       mark_set,
   output logic [3:0]       mark_bits,
   output logic             mark_clear,
-  output logic [7:0]       walker_set,
-  input  logic [3:0]       walker_bits,
+  output logic [7:0]       walker_set,       // registered address of the mark read
+  input  logic [3:0]       walker_bits,      // registered marks of that set, a cycle later
 
   // PAGE SWEEP
   output logic             page_start,
@@ -140,6 +140,8 @@ module tlb_sweep
   logic last_upper;
   logic walker_done;
   logic walker_finished;
+  logic walker_read;
+  logic walker_valid;
 
   assign local_abort = purge_request & !job_purge
                        & ((state == DRAIN) | (state == UPPER) | (state == TAIL) | (state == PAGE));
@@ -286,7 +288,7 @@ module tlb_sweep
           end
           if (local_abort) begin
             state <= STOPPING;
-          end else if (page_started && !page_active && walker_finished) begin
+          end else if (page_started && !page_active && walker_finished && !walker_read && !walker_valid) begin
             state <= CLEAR;
           end
         end
@@ -339,22 +341,23 @@ module tlb_sweep
   // operand copy; a single set is read in the copy of its half.
   logic [7:0] walker_first;
   logic [7:0] walker_last;
-
-  logic       walker_valid;
+  logic [7:0] walker_next;
   logic [7:0] walker_set_q;
-  logic [3:0] walker_bits_q;
 
   assign walker_first = (sets == SETS_ALL) ? 8'd0 : job_set;
   assign walker_last = (sets == SETS_ALL) ? 8'd255 : job_set;
-  assign walker_set = walker_first + counter;
-  assign walker_done = (sets == SETS_NONE) | (walker_set == walker_last) & page_started;
+  assign walker_next = walker_first + counter;
+  assign walker_done = (sets == SETS_NONE) | (walker_next == walker_last) & page_started;
 
-  // The marks of a set are registered beside the vector and written to the copies a cycle later.
+  // The set address is registered here and the marks beside the vector, so the 256-set select has
+  // a cycle of its own. The copies are written a cycle after the marks arrive.
   always_ff @(posedge clk) begin
     if (reset) begin
+      walker_read <= 1'b0;
       walker_valid <= 1'b0;
     end else begin
-      walker_valid <= (state == PAGE) & page_started & (sets != SETS_NONE) & !walker_finished;
+      walker_read <= (state == PAGE) & page_started & (sets != SETS_NONE) & !walker_finished;
+      walker_valid <= walker_read;
     end
   end
 
@@ -367,8 +370,8 @@ module tlb_sweep
   end
 
   always_ff @(posedge clk) begin
+    walker_set <= walker_next;
     walker_set_q <= walker_set;
-    walker_bits_q <= walker_bits;
   end
 
   always_comb begin
@@ -386,12 +389,12 @@ module tlb_sweep
     end else if (state == UPPER && !local_abort) begin
       upper_valid[0] = upper_all | !job_set[7];
       upper_valid[1] = upper_all | job_set[7];
-    end else if (walker_valid && walker_bits_q != 4'd0) begin
+    end else if (walker_valid && walker_bits != 4'd0) begin
       upper_valid = 2'b11;
       upper_write = 1'b1;
       upper_set[0] = walker_set_q;
       upper_set[1] = walker_set_q;
-      upper_way_write = walker_bits_q;
+      upper_way_write = walker_bits;
     end
   end
 

@@ -3,9 +3,9 @@ module tlb_upper_compare
   import tlb_pkg::*;
 (
   input  logic [2:0]         op,
-  input  logic [3:0]         asi,
-  input  logic [35:0]        tag,            // VA[63:28]
-  input  logic [3:0][40:0]   word_low,
+  input  logic [3:0][4:0]    word_low,       // valid and space
+  input  logic [3:0]         space_equal,    // space equal to the operation's
+  input  logic [3:0]         tag_equal,      // VA[63:28] equal to the operation's
   input  logic [3:0][45:0]   word_high,
   input  logic [3:0][1:0]    parity_error,
   input  logic [3:0]         way_disable,
@@ -23,7 +23,6 @@ module tlb_upper_compare
   output logic [45:0]        upper_data      // segment flags and page-table origin of the hit way
 );
 
-  logic [3:0] tag_equal;
   logic [3:0] usable;
   logic [3:0] first;
   logic       lookup;
@@ -37,9 +36,8 @@ module tlb_upper_compare
   // PER WAY
   for (genvar way = 0; way < 4; way++) begin : g_way
     assign valid[way] = word_low[way][0];
-    assign tag_equal[way] = (word_low[way][40:5] == tag);
     assign bad[way] = parity_error[way][0] | parity_error[way][1];
-    assign good[way] = valid[way] & (word_low[way][4:1] == asi) & tag_equal[way] & !bad[way];
+    assign good[way] = valid[way] & space_equal[way] & tag_equal[way] & !bad[way];
     assign mark[way] = sweep & (bad[way] | (valid[way] & (space_mask[word_low[way][4:1]]
                        | (segment_mask[word_low[way][4:1]] & tag_equal[way]))));
   end

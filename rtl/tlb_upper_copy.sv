@@ -17,7 +17,11 @@ module tlb_upper_copy (
 
   // OUTPUT REGISTERS
   input  logic               capture,          // a read was issued at the last edge
-  output logic [3:0][40:0]   word_low,         // valid, space and tag
+  input  logic [3:0]         read_asi,         // space and tag of the operation that reads
+  input  logic [35:0]        read_tag,
+  output logic [3:0][4:0]    word_low,         // valid and space
+  output logic [3:0]         space_equal,
+  output logic [3:0]         tag_equal,
   output logic [3:0][45:0]   word_high,        // segment flags and page-table origin
   output logic [3:0][1:0]    parity_error      // per way, low and high half
 );
@@ -58,10 +62,13 @@ module tlb_upper_copy (
     .gated_clk   (output_clk)
   );
 
-  // Parity is taken in the read cycle so that the compare cycle only sees two bits a way.
+  // Parity, space and tag are compared in the read cycle, so the compare cycle only sees a few
+  // bits a way.
   always_ff @(posedge output_clk) begin
     for (int way = 0; way < 4; way++) begin
-      word_low[way] <= read_data[way][40:0];
+      word_low[way] <= read_data[way][4:0];
+      space_equal[way] <= (read_data[way][4:1] == read_asi);
+      tag_equal[way] <= (read_data[way][40:5] == read_tag);
       word_high[way] <= read_data[way][109:64];
       parity_error[way][0] <= ^read_data[way][63:0];
       parity_error[way][1] <= ^read_data[way][127:64];

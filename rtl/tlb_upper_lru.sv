@@ -58,8 +58,15 @@ module tlb_upper_lru
   end
 
   // READ
+  // The read takes two cycles, the group of sixteen sets first and then the set, because the flops
+  // of all 256 sets are spread over the band.
+  logic [15:0][5:0] group_order;
+  logic [3:0]       read_member;
+
   always_ff @(posedge clk) begin
-    read_order <= order[read_set];
+    group_order <= order[16 * read_set[7:4] +: 16];
+    read_member <= read_set[3:0];
+    read_order <= group_order[read_member];
   end
 
 endmodule

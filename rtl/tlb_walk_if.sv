@@ -48,6 +48,7 @@ module tlb_walk_if
   output logic [47:0]      walk_req_data,
 
   // WALK OFFER FROM THE MISS QUEUE
+  input  logic             walk_hold,        // quiesced, or an origin load is being handled
   input  logic             offer_valid,
   input  logic [4:0]       offer_id,
   input  logic [1:0]       offer_kind,
@@ -59,8 +60,12 @@ module tlb_walk_if
 
   // FILL ACCEPTANCE
   // A copy of the ready register loads the packet registers, which keeps that load off the pin.
+  // Ready stays low in a cycle in which a walk can be loaded, so an origin load is never taken at
+  // the edge that presents a new walk.
   logic accept;
   logic load_packet;
+  logic load;
+  logic walk_wanted;
 
   assign accept = walk_fill_valid & walk_fill_ready & port_enable;
 
@@ -70,8 +75,8 @@ module tlb_walk_if
       load_packet <= 1'b0;
       packet_valid <= 1'b0;
     end else begin
-      walk_fill_ready <= accept_allow & !accept;
-      load_packet <= accept_allow & !accept;
+      walk_fill_ready <= accept_allow & !accept & !(walk_wanted & !load);
+      load_packet <= accept_allow & !accept & !(walk_wanted & !load);
       packet_valid <= accept;
     end
   end
@@ -112,9 +117,14 @@ module tlb_walk_if
   end
 
   // WALK REQUEST REGISTER
-  logic load;
+  // The register loads only while it is empty and the fill channel is closed, so its enable comes
+  // from flops alone. No walk is loaded from the acceptance of an origin load until the miss queue
+  // has seen it.
+  logic origin_packet;
 
-  assign load = (!walk_req_valid | (walk_req_ready & port_enable)) & (report_valid | offer_valid);
+  assign origin_packet = packet_valid & (packet_kind == FILL_ORIGIN);
+  assign walk_wanted = !walk_req_valid & (report_valid | (offer_valid & !walk_hold & !origin_packet));
+  assign load = walk_wanted & !walk_fill_ready;
   assign report_take = load & report_valid;
   assign offer_take = load & !report_valid;
 
@@ -143,5 +153,9 @@ module tlb_walk_if
       walk_req_data <= offer_data;
     end
   end
+
+  // INVARIANTS
+  // A walk is never loaded at the edge that takes a fill packet.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(load && accept));
 
 endmodule
