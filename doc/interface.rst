@@ -118,12 +118,14 @@ which frees a response cycle six cycles later.
 
 * while ``rst_n`` or the synchronized reset is asserted, and during the 256-cycle
   initialization sweep after reset;
-* while the miss-queue entries in use plus the requests in flight on both ports
-  would reach 32;
+* while the requests accepted on both ports and not yet answered would exceed
+  28, which keeps a miss-queue entry free for every request that may miss;
 * from a quiesce acknowledge to the release, during an origin-load sweep and
   during a replacement sweep;
-* in the one cycle of a fill's probe and in the one cycle of its write, in which
-  the upper entry (if any) and the page entry are written;
+* around each of a fill's two port bubbles, its probe and its write (in which
+  the upper entry, if any, and the page entry are written): in the bubble, in the
+  cycle before it, and while the bubble waits for a cycle in which neither port
+  has a request waiting;
 * for one cycle when a miss response of the port has waited 16 cycles;
 * while the port's two-entry input buffer is full.
 

@@ -784,6 +784,7 @@ module belperite_tlb
   logic [3:0]        origin_load_asi;
   logic [39:0]       origin_load_origin;
   logic              origin_changed;
+  logic              origin_new;
 
   tlb_delay #(.WIDTH(13), .DEPTH(NEAR_DEPTH)) u_upper_probe (
     .clk(clk), .reset(reset_west),
@@ -829,6 +830,7 @@ module belperite_tlb
     .origin_load_asi          (origin_load_asi),
     .origin_load_origin       (origin_load_origin),
     .origin_changed           (origin_changed),
+    .origin_new               (origin_new),
     .stale_asi_valid          (stale_asi_valid),
     .force_valid              (force_valid),
     .force_asi                (force_asi),
@@ -883,6 +885,7 @@ module belperite_tlb
     .load_asi       (origin_load_asi),
     .load_origin    (origin_load_origin),
     .load_changed   (origin_changed),
+    .load_new       (origin_new),
     .compare_origin (compare_origin_west),
     .covered        (covered_west)
   );

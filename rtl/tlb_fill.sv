@@ -40,6 +40,7 @@ module tlb_fill
   output logic [3:0]           origin_load_asi,
   output logic [39:0]          origin_load_origin,
   input  logic                 origin_changed,
+  input  logic                 origin_new,
   output logic                 stale_asi_valid,
   output logic                 force_valid,
   output logic [3:0]           force_asi,
@@ -398,7 +399,8 @@ module tlb_fill
   assign origin_load_valid = (state == ORIGIN);
   assign origin_load_asi = id[3:0];
   assign origin_load_origin = packet_origin;
-  assign stale_asi_valid = (state == ORIGIN_RESULT) & origin_changed;
+  // A first load makes the space's walks stale too: they were walked before the space had this origin.
+  assign stale_asi_valid = (state == ORIGIN_RESULT) & origin_new;
   assign origin_request = (state == ORIGIN_RESULT) & origin_changed;
   assign origin_busy = (state == ORIGIN) | (state == ORIGIN_READ) | (state == ORIGIN_RESULT) | (state == ORIGIN_WAIT);
 

@@ -9,6 +9,7 @@ module tlb_origin_set (
   input  logic [3:0]  load_asi,
   input  logic [39:0] load_origin,
   output logic        load_changed,   // the space held another origin, two cycles after the load
+  output logic        load_new,       // the entry changed, a first load too, two cycles after the load
 
   // BROADCAST COMPARE
   input  logic [39:0] compare_origin,
@@ -50,9 +51,11 @@ module tlb_origin_set (
     if (reset) begin
       loaded <= 1'b0;
       load_changed <= 1'b0;
+      load_new <= 1'b0;
     end else begin
       loaded <= load_valid;
       load_changed <= loaded & old_valid & (old_origin != new_origin);
+      load_new <= loaded & (!old_valid | (old_origin != new_origin));
     end
   end
 
