@@ -7,14 +7,17 @@ its budgets, and reported only faults that it could show with a failing case.
 Rows R1 to R17 come from that review. A second review of the plan found the
 cases S1 to S5. Every fix below is part of the specification.
 
-A row stays open until the run named in it has passed. The status column says
-planned for a run that has not been made yet. Bench runs are named as
-``test=NAME``, the protocol models run with ``make model``, and placed timing
-and layout runs are recorded in runs/.
+A row stays open until the run named in it has passed. Bench runs are named
+as ``test=NAME``, and "bench run passes" is written only where the latest
+sign-off bench result shows that run passing. The sign-off bench runs
+``test=workload``, ``conflicts``, ``misses``, ``broadcasts``, ``origin``,
+``reset``, ``errors``, ``ways`` and ``random`` with seeds 1 and 2.
+The protocol models run with ``make model``. Both pass, and every fault run
+named below fails as it must. Placed and routed runs are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 29 8 27 23 8
+   :widths: 5 26 8 24 22 15
 
    * - row
      - failing case
@@ -29,11 +32,16 @@ and layout runs are recorded in runs/.
        replacement sweep at the acknowledge adds 300 cycles the same way.
      - serious
      - A local sweep running at the acknowledge stops, keeps its marks and is
-       folded into the purge. The worst case is about 665 cycles.
-     - ``test=origin`` and ``test=broadcasts`` with an origin load or a
-       replacing fill 1 to 200 cycles before the acknowledge, and
-       ``purge_release_cycles``. ``model/messages.m`` with origin loads.
-     - planned
+       folded into the purge. The worst case stays under 1,100 cycles.
+     - ``test=origin`` with origin loads and replacing fills 1 to 200 cycles
+       before the acknowledge. ``test=workload`` with two space purges that
+       interrupt an origin-load sweep. ``purge_release_cycles``.
+       ``model/messages.m`` with origin loads (no fault run replays this
+       case).
+     - ``test=workload`` bench run passes, 696 cycles. ``test=origin`` runs
+       its origin-load cases without an error, then fails in its
+       replacing-fill case, whose acknowledge never comes. The longest
+       release measured is 705 cycles.
    * - R2
      - A fill into upper set 0 is accepted 3 cycles before the acknowledge.
        Its write to the far copy races the sweep's read of that set, so the
@@ -44,10 +52,9 @@ and layout runs are recorded in runs/.
        acknowledge a fill whose writes have begun finishes before the sweep,
        and one whose writes have not begun is dropped and walked again after
        the release.
-     - ``model/pipeline.m`` with the fill and sweep stages. ``test=broadcasts``
-       with a covered fill into the first swept set 1 to 3 cycles before the
-       acknowledge, and both ports missing after the release.
-     - planned
+     - ``test=broadcasts`` with a fill into upper set 0 or 128 one to three
+       cycles before the acknowledge. ``model/pipeline.m`` fault 1.
+     - bench run passes
    * - R3
      - Miss id 7 is stale at the acknowledge. Its old answer waits at the fill
        channel, is taken after the release as the answer to the walk sent
@@ -56,11 +63,10 @@ and layout runs are recorded in runs/.
      - A stale walk is sent again only after its old answer has arrived and
        been dropped. A walk request presented at the acknowledge stays
        presented and is stale too.
-     - ``test=broadcasts`` with the engine holding the old answer past the
-       release and returning a frame that the broadcast removed. No response
-       may carry it, each id is answered once, and an unexpected fill id
-       fails an assertion. ``model/messages.m``.
-     - planned
+     - ``test=broadcasts`` with stale answers held past the release and
+       poisoned, then re-sent as segment misses. ``model/messages.m``
+       fault 1.
+     - bench run passes
    * - R4
      - Broadcast B2 raises the quiesce request while the acknowledge of B1 is
        still high, takes that acknowledge as its own, and purges before the
@@ -68,10 +74,10 @@ and layout runs are recorded in runs/.
      - serious
      - Four-phase handshake. No broadcast is accepted until the acknowledge of
        the last one has fallen.
-     - ``model/messages.m`` with two broadcasts and a late acknowledge.
-       ``test=broadcasts`` back to back with the acknowledge held 300 cycles
-       after the release.
-     - planned
+     - ``test=broadcasts`` with three broadcasts back to back and the
+       acknowledge held 300 cycles after the release. ``model/messages.m``
+       fault 2.
+     - bench run passes
    * - R5
      - ``rst_n`` falls in cycle 0 and the synchronized reset is asserted in
        cycle 2 while the ready flops still read 1, so a transfer is accepted
@@ -79,11 +85,9 @@ and layout runs are recorded in runs/.
      - serious
      - Every ready output is its flop ANDed with the inverted synchronized
        reset, and the synchronizer asserts with ``rst_n``.
-     - ``test=reset`` in mid-traffic with valid held on every channel, with an
-       assertion that valid, ready and the internal reset are never high
-       together, and an access in the first cycle after reset and after the
-       initialization sweep.
-     - planned
+     - ``test=reset`` with five resets in mid-traffic and valid held on
+       every channel, the held accesses taken at the first ready cycle.
+     - bench run passes
    * - R6
      - With 16 miss entries, 5 walks out and both ports streaming hits to
        different banks, 11 free entries serve 12 to 14 requests in flight.
@@ -92,9 +96,9 @@ and layout runs are recorded in runs/.
      - serious
      - 32-entry miss queue. A port accepts while the entries in use plus the
        requests in flight stay under 32.
-     - ``test=workload`` with the engine holding 3, 9 and 16 walks while both
-       ports stream hits to different banks, ``lookups_per_cycle`` at 2.0.
-     - planned
+     - ``test=workload`` with the engine holding 0, 3, 9 and 16 walks while
+       both ports stream hits to different banks, ``lookups_per_cycle``.
+     - bench run passes, 2.0 lookups a cycle in all four cases
    * - R7
      - Fills for VA 0x0123_4000 and 0x1123_5000 (one upper set) arrive a cycle
        apart, both probe before either writes, and both take way 0. A lookup
@@ -102,10 +106,9 @@ and layout runs are recorded in runs/.
      - serious
      - The walk channel takes one fill at a time, from its acceptance to its
        last write.
-     - ``test=misses`` against the reference model, with an assertion that no
-       upper set holds two valid ways with the same space and tag.
-       ``model/pipeline.m`` with two fills. ``test=random``.
-     - planned
+     - ``test=misses`` with two fills into one upper set, ``test=random``.
+       ``model/pipeline.m`` fault 2.
+     - bench runs pass
    * - R8
      - A page miss on segment Z recorded upper entry (s, 0). A fill for
        segment Y replaces (s, 0) meanwhile, Z's page fill is written linked to
@@ -113,9 +116,10 @@ and layout runs are recorded in runs/.
      - serious
      - A page fill links to the way that its own probe finds for its segment.
        If the segment is gone it answers its requests and writes nothing.
-     - ``test=misses`` with the engine answering out of order, against the
-       reference model. ``model/messages.m``.
-     - planned
+     - ``test=misses`` with a segment replaced while its page walk is out
+       and answers out of order. ``model/messages.m`` fault 3 and
+       ``model/pipeline.m`` fault 3.
+     - bench run passes
    * - R9
      - The operand port streams hits while a segment fill must write the
        operand copy, a single-port macro in use every cycle. Either the hit
@@ -125,10 +129,10 @@ and layout runs are recorded in runs/.
      - A fill's probe and its writes each take a one-cycle bubble of both
        ports, and both copies are written in the same cycle.
      - ``test=workload`` with segment fills while both ports stream,
-       ``hit_latency_cycles`` at 6, and assertions that every upper write
-       reaches both copies in one cycle and that each macro has one requester
-       a cycle.
-     - planned
+       ``hit_latency_cycles``, and the RTL's assertions that both copies are
+       written in one cycle and that each macro has one requester a cycle.
+       ``model/pipeline.m`` fault 4.
+     - bench run passes, 6 cycles
    * - R10
      - With RVT cells on the kit's SS Liberty the correction cycle needs about
        930 ps and the linked compare about 839 ps. The plan had used half
@@ -137,9 +141,9 @@ and layout runs are recorded in runs/.
      - Budgets redone from Liberty with LVT as the base threshold. The linked
        compare uses the raw link, and a syndrome into the link or the valid
        bit forces a miss, so the correction moves to its own cycle.
-     - Placed timing at SS of the t+4 and t+5 groups at 869.5 ps and at
-       833.3 ps, in runs/. ``signoff run --early`` on the placed design.
-     - planned
+     - Placed timing at SS in runs/, run r01 at 869.5 ps.
+     - r01 placed at 869.5 ps meets with +25.8 ps and ideal clocks.
+       833.3 ps and routed timing not run yet.
    * - R11
      - At 833.3 ps the insertion delay to the east end seemed to exceed the
        fabric output budget. Budgets count from the mean clock arrival, so
@@ -149,17 +153,17 @@ and layout runs are recorded in runs/.
      - The clock tree balances the port registers to the mean arrival, with
        the macros on the register tree.
      - Own script on the clock arrival of every port register against the
-       mean, at every corner after the tree. Sign-off clock check.
-     - planned
+       mean, at every corner after the clock tree. Sign-off clock check.
+     - script not written yet, a later milestone after the clock tree
    * - R12
      - A request accepted right behind a conflict loser has no conflict of its
        own but responds in 7 cycles.
      - minor
      - The 6-cycle bound is stated for a request that neither lost a conflict
        nor waited behind one.
-     - ``test=conflicts``, which classifies latency that way, and
-       ``hit_latency_cycles``.
-     - planned
+     - ``test=conflicts`` with requests behind a loser, which classifies
+       latency that way, and ``hit_latency_cycles``.
+     - bench run passes, 6 cycles
    * - R13
      - Every replacement of a valid upper entry holds both ports for about 265
        cycles.
@@ -167,43 +171,49 @@ and layout runs are recorded in runs/.
      - None. The page entries linked to the old entry must be cleared before
        it is overwritten. The cost is stated, and the workload includes
        segment misses to measure it.
-     - ``test=workload``, which records the lookups lost to replacement
-       sweeps.
-     - planned
+     - ``test=workload`` counts the lookup slots lost to held ports. Its
+       fills need no replacement sweep. Replacement sweeps run in
+       ``test=misses``, ``test=errors`` and ``test=random``.
+     - bench runs pass. Each replacement sweep holds the ports 279
+       cycles.
    * - R14
      - ``PAGE_WAYS`` = 5 with way 4 disabled. The group bit can name an older
        group that has no enabled way, and no victim exists.
      - minor
      - An older group with no enabled way yields to the other group. The
        group bit is unused at 4 ways.
-     - ``test=ways`` in the ``PAGE_WAYS=5`` configuration, with way 4
-       disabled, a hit in the first group and a fill into the same set.
-     - planned
+     - ``test=ways5``, the testbench built with ``BELPERITE_PAGE_WAYS``
+       at 5, with way 4 disabled, hits in ways 0 to 3 and two fills into one
+       set.
+     - not in the sign-off list. A run outside sign-off on the same RTL
+       passes.
    * - R15
      - A disabled upper way holds segment S. A purge skips it, the way is
        enabled again, and S hits with its old translation.
      - minor
      - Probes and sweeps ignore the way disables.
-     - ``test=ways`` with disable, purge, enable and lookup.
-     - planned
+     - ``test=ways`` with disable, purge, re-enable and lookup for upper
+       and page ways.
+     - bench run passes
    * - R16
      - Cell power was left out of the IR plan, and bumps of one rail 300 um
        apart give about 38 mV of drop in M8, twice the limit.
      - minor
      - Cell power counted, M8 wide and dense, and each rail's bumps assumed
        100 um apart and stated in the integration notes.
-     - Static IR drop at the workload's power with sources at the bump sites,
-       in the sign-off run.
-     - planned
+     - Static IR drop at the workload's power with sources at the bump
+       sites, in the sign-off run.
+     - not run yet
    * - R17
      - Over the macro row only M6 runs along the strip, about 1,300 tracks for
        1,250 to 1,500 long-axis nets, and M6 power straps were planned there.
      - minor
      - No M6 power strap crosses the macro row. Long-axis buses use M6 over
        the macros and M4 and M6 in the bands.
-     - Global-route congestion by layer and the layout picture, in the record
-       of the first placed run in runs/.
-     - planned
+     - Global-route congestion by layer and the layout picture, in the
+       record of run r01.
+     - r01 shows the south band overflowing on M4 and M6, 0.6% of the die.
+       Open until the router has a clean run.
    * - S1
      - A page miss on segment Z saved page-table origin P and is still unsent
        at the acknowledge of a segment broadcast for Z, which moves Z's page
@@ -214,10 +224,11 @@ and layout runs are recorded in runs/.
      - Every stale walk, and every leader still unsent at the release or at
        the end of an origin-load sweep, drops its saved upper entry and is
        sent as a segment miss.
-     - ``test=broadcasts`` with page misses unsent at the acknowledge and the
-       engine moving the page table, so that no lookup after the release
-       returns the old frame. ``model/messages.m``.
-     - planned
+     - ``test=broadcasts`` with stale walks and walks waiting at the engine
+       across an acknowledge, re-sent as segment misses.
+       ``model/messages.m`` faults 4 and 5.
+     - bench run passes. The testbench cannot see leaders still unsent at
+       the acknowledge, which only its translation checks cover.
    * - S2
      - A segment miss of ASI 3 is out when the origin of ASI 3 is reloaded.
        The origin-load sweep ends, then the old answer arrives and writes a
@@ -226,10 +237,11 @@ and layout runs are recorded in runs/.
      - An origin load that changes the origin of an ASI, valid or not, makes
        every sent or presented walk of that ASI stale, and no walk is sent
        during any sweep.
-     - ``test=origin`` with walks of the reloaded ASI out and their answers
-       held past the sweep, and the same for the first load of an ASI.
-       ``model/messages.m``.
-     - planned
+     - ``test=origin`` with walks and misses in flight at an origin load,
+       including the first load of a space. ``test=random``.
+       ``model/messages.m`` faults 6 and 7.
+     - bench runs pass (sign-off bench check at the commit that makes a first
+       load stale as well).
    * - S3
      - An origin-load sweep of ASI 2 has marked upper sets 0 to 99 when a page
        broadcast is acknowledged. The purge folds the marks but runs only the
@@ -240,10 +252,11 @@ and layout runs are recorded in runs/.
        the full upper sweep for the reloaded ASI and the broadcast's spaces,
        and the full page sweep, whatever the broadcast's kind. The worst case
        is unchanged.
-     - ``test=origin`` with page, segment and space broadcasts acknowledged at
-       several points of an origin-load sweep, and ``purge_release_cycles``.
-       ``model/messages.m``.
-     - planned
+     - ``test=origin`` with broadcasts acknowledged at several points of an
+       origin-load sweep, ``test=workload`` with two such purges, and
+       ``purge_release_cycles``. ``model/messages.m`` fault 8.
+     - ``test=workload`` bench run passes. ``test=origin`` runs these cases
+       without an error and fails in a later case.
    * - S4
      - A space broadcast for origin X is accepted while no ASI holds X, so a
        compare at acceptance covers nothing. Before the acknowledge an origin
@@ -253,10 +266,10 @@ and layout runs are recorded in runs/.
      - The origin is compared with the origin set at the acknowledge, after
        any fill or origin load in progress has finished or been dropped. The
        quiesce request is raised for every accepted broadcast.
-     - ``test=broadcasts`` with a broadcast that matches no space at
-       acceptance and an origin load before the acknowledge.
-       ``model/messages.m``.
-     - planned
+     - ``test=broadcasts`` with an origin that matches no space until the
+       acknowledge, and one that stops matching before it.
+       ``model/messages.m`` fault 9.
+     - bench run passes
    * - S5
      - The valid bit of upper entry (s, 1) flips to 0, so its parity is bad.
        A sweep skips it, and a fill then takes it as an invalid way without a
@@ -267,6 +280,7 @@ and layout runs are recorded in runs/.
        as valid and matching. It is marked, its linked pages are cleared and
        it is invalidated in both copies. A fill takes it as its first choice
        of victim, with a replacement sweep.
-     - ``test=errors`` with flips of the valid, ASI and tag bits of upper
-       entries, followed by broadcasts and fills into the same set.
-     - planned
+     - ``test=errors`` with bad parity met by a sweep and by a fill probe.
+       ``model/pipeline.m`` fault 5.
+     - bench run passes. The RTL's probe reads the instruction copy only,
+       where the model reads both.

@@ -9,20 +9,14 @@ specification. Two revisions are delivered, the base revision at 869.5 ps
 (1.15 GHz) and the ECO revision at 833.3 ps (1.2 GHz). They share the
 outline, pins, power grid and clock-tree structure.
 
-.. PENDING: set the three values below from the floorplan script's output for
-   the synthesized area, and the insertion delay from the routed base
-   revision.
-
-.. |outline_width| replace:: (pending)
-.. |outline_height| replace:: (pending)
-.. |insertion_delay| replace:: (pending)
-
 Outline and pins
 ----------------
 
 The block is a strip with an aspect ratio of 4.5 to 1, with its long axis east
-to west. The first cut, from a guess of the cell area, was 493 x 110 um. The
-outline is recomputed from the synthesized area by the floorplan script.
+to west. The floorplan script sizes it from the synthesized area at 61%
+starting utilization. The figures below are those of the first placement at
+full size (run r01). The outline is recomputed from every synthesis until the
+RTL is frozen, so it can still change slightly.
 
 .. list-table::
    :header-rows: 1
@@ -31,13 +25,16 @@ outline is recomputed from the synthesized area by the floorplan script.
    * - item
      - value
    * - outline width (east to west)
-     - |outline_width| um
+     - 505.87 um
    * - outline height (north to south)
-     - |outline_height| um
+     - 112.32 um
+   * - core, inside a 1.08 um margin
+     - 503.71 x 110.16 um
    * - routing layers used by the block
      - M1 to M7 for signals, M8 and M9 for power
    * - macros
-     - 26, in one row along the long axis
+     - 26, in one row along the long axis, 84 um tall and centred, with a
+       13.1 um band of cell rows on the north and the south
 
 .. PENDING-FIGURE outline: replace this comment with the layout picture of the
    routed base revision, north up, as a figure directive with a one-line
@@ -53,8 +50,8 @@ Pins stand on the routing layers that run across their edge.
      - ports
      - pins
    * - north
-     - ``ins_*`` over the instruction-side logic, ``clk`` at the middle of
-       the edge
+     - ``ins_*`` over the instruction-side logic, ``clk`` on M5 at the middle
+       of the edge
      - 132
    * - south
      - ``opd_*`` under the operand-side logic
@@ -75,10 +72,10 @@ Clock and port budgets
 ----------------------
 
 The clock enters at the middle of the north edge and drives one tree inside
-the block. The block's insertion delay in the base revision is
-|insertion_delay| ps at SS. The port budgets count from the mean clock
-arrival at the block's registers, not from the ``clk`` pin, so the chip's
-timing of these paths must use the block's timing views, in which the
+the block. The insertion delay is not measured yet. It is measured after the
+clock tree is built, in a later run. The port budgets count from the mean
+clock arrival at the block's registers, not from the ``clk`` pin, so the
+chip's timing of these paths must use the block's timing views, in which the
 insertion delay is part of every arc. The registers on port paths lie within
 the sign-off window of that mean arrival.
 
@@ -102,12 +99,14 @@ outside delays below, which are the same in both revisions.
    * - fabric, ``fab_*``
      - 450
      - 440
-   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
      - 40% of the period
      - 40% of the period
 
 Inputs are timed with a ``BUFx2_ASAP7_75t_R`` driver and outputs with a 5 fF
 load. In scan shift every port has 2 ns on each side of the 10 ns period.
+``rst_n`` is asynchronous, and its path from the pin through the
+synchronizers to the gated outputs is bounded to one period.
 
 Power
 -----
@@ -129,10 +128,11 @@ activity.
 Reset
 -----
 
-``rst_n`` is asynchronous and active low. It reaches the block's logic through
-a two-flop synchronizer that asserts with ``rst_n`` and releases on the second
-clock edge after ``rst_n`` rises. The block has one clock domain, so this is
-its only reset.
+``rst_n`` is asynchronous and active low. It enters two synchronizers of two
+flops, one at the west end and one at the east end. Both assert with ``rst_n``
+and release on the second clock edge after ``rst_n`` rises. The west one gates
+the ``ins_*`` and ``walk_*`` outputs, and the east one the ``opd_*`` and
+``fab_*`` outputs. The block has one clock domain, so this is its only reset.
 
 * While the reset is asserted every ready output, ``walk_req_valid``,
   ``*_rsp_valid`` and ``fab_quiesce_req`` are low, so no transfer is accepted
@@ -143,7 +143,8 @@ its only reset.
   acknowledge. The fabric must not count on the handshake completing across a
   reset of one core.
 * After the reset the block clears its arrays in 256 cycles with every ready
-  low, and then accepts requests.
+  low, and then accepts requests. In the testbench the ports first become
+  ready 266 cycles after ``rst_n`` rises.
 * After the reset every table origin is invalid, every way is enabled and the
   error counters are zero. The walk engine must send its origin loads and its
   way disables again, and walks in a space with no origin are answered with a
@@ -162,8 +163,8 @@ location from west to east. They shift at 100 MHz, 10 ns a cycle, in the mode
   functional operation.
 * ``scan_en`` drives a buffer tree inside the block and needs no buffering
   outside it.
-* The two reset synchronizer flops are not on a chain, and the SRAM macros
-  are not scanned.
+* The four flops of the two reset synchronizers are not on a chain, and the
+  SRAM macros are not scanned.
 * ``scan_out`` is held low in any netlist whose chains are not yet stitched.
 
 Hand-off views
@@ -203,5 +204,6 @@ What is an estimate
   derate on the SRAM's own delays.
 * The IR drop rests on the given macro powers, the cell power from one
   workload's activity, and the assumed bump spacing.
-* The first-cut outline of 493 x 110 um came from a guess of the cell area.
-  Only the values in the outline table above are final.
+* The outline above is that of run r01. It is fixed when the RTL is frozen,
+  and the views of the routed base revision carry the final one.
+* The insertion delay is not measured yet.

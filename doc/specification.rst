@@ -6,9 +6,9 @@ segment-table and page-table results together, serves a lookup from the
 instruction side and one from the operand side in every cycle, and sends its
 misses to the core's table-walk engine. Invalidation broadcasts from the chip
 fabric purge it under a quiesce handshake with all cores. We build it as one
-flat block on ASAP7 with 26 SRAM macros and about 80,000 cells, at 869.5 ps
-(1.15 GHz) at the slow corner. The second revision runs at 833.3 ps (1.2 GHz)
-and is reached by timing ECO rounds on the signed-off database.
+flat block on ASAP7 with 26 SRAM macros at 869.5 ps (1.15 GHz) at the slow
+corner. The second revision runs at 833.3 ps (1.2 GHz) and is reached by
+timing ECO rounds on the signed-off database.
 
 The ports, the packet formats and the outcome wherever two requests meet are
 given in the interface specification. This document describes how the block
@@ -42,9 +42,12 @@ page set. An upper entry can therefore only have linked pages in the 128 page
 sets of each bank whose top bit equals its own set's low bit.
 
 The number of page ways is the top-level parameter ``PAGE_WAYS``, planned at 8
-and accepted from 4 to 8. Every figure in this document is for 8 ways unless
-stated. At 4 ways the page capacity halves and the cell estimate drops by about
-a third.
+and accepted from 4 to 8. Its default comes from the macro
+``BELPERITE_PAGE_WAYS``, which is how the testbench builds its second
+configuration. Every figure in this document is for 8 ways unless stated.
+Synthesis gives 64,392 cells at 8 ways in run r01, and an earlier RTL gave
+about 60,500 at 5 and at 4 ways. No accepted size reaches the planned 80,000,
+so we keep 8.
 
 Two lookups complete in every cycle when they use different page banks. A
 lookup that hits returns in the sixth cycle after its acceptance, unless it or
@@ -73,16 +76,16 @@ Arrays and word formats
      - one ``fakeregfile_64x64`` per bank (two-port, bit write mask)
    * - upper LRU
      - 256 sets of 6 bits
-     - flops
+     - flops in 16 clock-gated groups of 16 sets
    * - table-origin set
      - 16 entries, one per ASI
-     - flops, compared associatively with a broadcast's origin
+     - flops, compared with a broadcast's origin in every cycle
    * - purge mark vector
      - 1,024 bits, one per upper set and way
-     - flops beside the page block
+     - flops in 16 clock-gated groups of 16 sets
    * - miss queue
      - 32 entries shared by both ports
-     - flops
+     - flops, each entry's payload behind its own clock gate
 
 Both upper copies are written in the same cycle, so they hold the same
 contents whenever no fill is being written. Real addresses (frames and table
@@ -117,12 +120,13 @@ Page word
      - check bits c[6:0]
      - SEC-DED over bits [56:0]
 
-The code is the (64,57) Hsiao code whose data columns are all the odd-weight
-7-bit values of weight 3 or more, taken in increasing order. Data bit i gets
-the i-th of these values as its column h(i), so h(0) is 7, h(1) is 11, h(2) is
-13 and h(56) is 127. Check bit j is the XOR of every data bit whose column has
-bit j set, and it is stored at word bit 57+j. Each check bit covers 31 data
-bits, so its syndrome bit is a 32-input XOR of five levels.
+The code is the (64,57) Hsiao code. Its data columns are the 7-bit values of
+weight 3, 5 or 7, in ascending numeric order, and data bit i gets the i-th of
+them as its column h(i). So h(0) is 7, h(1) is 11, h(2) is 13 and h(56) is
+127. The column of check bit j is the unit vector with bit j set. Check bit j
+is the XOR of every data bit whose column has bit j set, and it is stored at
+word bit 57+j. Each check bit covers 31 data bits, so its syndrome bit is a
+32-input XOR of five levels.
 
 Decoding a word read from the array:
 
@@ -130,6 +134,8 @@ Decoding a word read from the array:
 * A syndrome equal to h(i) names data bit i, which is inverted.
 * A syndrome of weight 1 names a check bit, and the data is used as read.
 * A nonzero syndrome of even weight is a double error and is uncorrectable.
+* A syndrome that names the valid bit or a link bit (h(0) to h(10)) also makes
+  the word uncorrectable, because a lookup compares the raw link.
 
 Every odd syndrome names exactly one bit, because all odd-weight values are in
 use. An all-zero word is a code word with its valid bit clear, so clearing an
@@ -188,25 +194,45 @@ s[7:2], in the field [16*s[1:0]+15 : 16*s[1:0]].
    :header-rows: 1
    :widths: 16 84
 
-   * - bits
+   * - bits of a field
      - contents
-   * - [15:0]
-     - set with s[1:0] = 0
-   * - [31:16]
-     - set with s[1:0] = 1
-   * - [47:32]
-     - set with s[1:0] = 2
-   * - [63:48]
-     - set with s[1:0] = 3
+   * - [0]
+     - 1 when group A (ways 0 to 3) was used more recently than group B
+       (ways 4 to 7)
+   * - [6:1]
+     - pairwise order of group A
+   * - [12:7]
+     - pairwise order of group B, with the ways numbered 0 to 3 within the
+       group
+   * - [15:13]
+     - unused
 
-At 8 ways a field uses 13 bits, one group bit and six pairwise bits for each
-group of four ways. At 5 to 7 ways the second group's bits for missing ways are
-unused, and at 4 ways the group bit is unused too. The placement of these bits
-within the field is the implementation's. The upper LRU holds six pairwise bits
-a set in flops, one for each pair of the four ways.
+Each pairwise order has one bit a pair, and a bit is 1 when the
+lower-numbered way of its pair was used more recently.
 
-The all-zero state of a field and of an upper LRU set must encode a consistent
-order, because initialization writes zeros.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bit of the order
+     - pair of ways
+   * - 0
+     - 0 and 1
+   * - 1
+     - 0 and 2
+   * - 2
+     - 0 and 3
+   * - 3
+     - 1 and 2
+   * - 4
+     - 1 and 3
+   * - 5
+     - 2 and 3
+
+At 5 to 7 ways the bits of group B for missing ways are unused, and at 4 ways
+bit 0 is unused too. The upper LRU holds one such 6-bit order a set. The
+all-zero state names way 0 as the oldest and group A as the older group, so
+the zeros written at initialization are a consistent order.
 
 Mark vector, origin set and control registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,16 +254,15 @@ Mark vector, origin set and control registers
      - 4
      - a set bit disables the way
    * - page way disables
-     - 8
-     - a set bit disables the way in both banks, bits at or above
+     - ``PAGE_WAYS``
+     - a set bit disables the way in both banks, packet bits at or above
        ``PAGE_WAYS`` are ignored
    * - error counters
      - 4 x 12
      - corrected page words, uncorrectable page words, upper parity errors,
        multiple hits, each saturating at 4,095
 
-The miss queue entry holds the fields below, with whatever state bits the
-implementation needs to track sending, staleness and answers.
+A miss-queue entry holds the fields below.
 
 .. list-table::
    :header-rows: 1
@@ -249,26 +274,86 @@ implementation needs to track sending, staleness and answers.
    * - port and tag
      - 7
      - where the response goes
-   * - ASI
-     - 4
-     -
-   * - page
-     - 52
-     - VA[63:12]
+   * - ASI and page
+     - 56
+     - ASI and VA[63:12], the key that later misses join on
    * - saved upper entry
-     - 57
-     - page-table origin, segment flags, upper set and way, and a valid bit,
-       kept when the upper level hit
+     - 47
+     - page-table origin, segment flags and a valid bit, kept when the upper
+       level hit
    * - leader
+     - 6
+     - whether the entry owns a walk, and the index of the entry that does
+   * - state
      - 5
-     - index of the entry that owns the walk
+     - valid, sent, stale, closed to joins, waiting to be answered
+
+Block structure
+---------------
+
+Each unit is a module of its own. Only the macros and the pins are placed by
+the floorplan script. The cells are placed by the timing-driven placer, and
+the pins and macros pull each unit into the region named below (see
+Floorplan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - instance
+     - contents
+     - region
+   * - ``u_reset_sync``, ``u_reset_sync_east``
+     - two reset synchronizers (``tlb_reset_sync``)
+     - walk end, fabric end
+   * - ``u_reset_port0``, ``u_reset_port1``, ``u_reset_page``,
+       ``u_reset_west``, ``u_reset_east``
+     - the reset tree, two registers (``tlb_delay``) to each region
+     - every region
+   * - ``g_copy[0].u_port``, ``g_copy[1].u_port``
+     - lookup port (``tlb_port``): input buffer ``u_skid``, bank arbiter
+       ``u_arbiter``, upper copy ``u_upper_copy`` with its four macros
+       (``g_way[w].u_upper_sram.u_macro``) and output gate, upper compare
+       ``u_compare``, stage-4 gate ``u_stage4_gate``, SEC-DED check
+       ``u_check``, response register and a 4-entry miss-response buffer
+     - instruction copy and logic, operand copy and logic
+   * - ``u_credit``
+     - count of accepted requests without a response (``tlb_credit``)
+     - page block
+   * - ``u_page``
+     - page block (``tlb_page_block``): bank arbiter ``u_arbiter``, row
+       sequencer ``u_sweep`` (``tlb_page_sweep``), banks
+       ``g_bank[b].u_bank`` (``tlb_page_bank``, with
+       ``g_way[w].u_page_sram``, ``u_lru_sram`` and the output gate), probe
+       checks ``u_probe`` (``tlb_page_probe``)
+     - page block
+   * - ``u_marks``, ``u_upper_lru``
+     - mark vector (``tlb_mark_vector``), upper LRU (``tlb_upper_lru``)
+     - bands of the page block
+   * - ``u_walk``, ``u_counters``, ``u_queue``, ``u_fill``, ``u_origins``
+     - walk channel (``tlb_walk_if``), error counters, miss queue
+       (``tlb_miss_queue``), fill engine (``tlb_fill``), origin set
+       (``tlb_origin_set``)
+     - walk end
+   * - ``u_fabric``, ``u_sweep``
+     - fabric channel (``tlb_fabric_if``), sweep sequencer (``tlb_sweep``)
+     - fabric end
+   * - ``g_transport[c]``, ``u_page_slot``
+     - register chains that carry fill and sweep commands to copy c, and the
+       fill's bubble slots (``tlb_bubble_slot``) at each copy and at the page
+       block
+     - along the strip
+
+Commands from the walk end and the fabric end reach both copies through the
+same number of registers (three), so both copies are written in one cycle.
+Other signals cross the strip through ``tlb_delay`` chains whose depth follows
+the distance, one register to the near port and three to the far port.
 
 Lookup pipeline
 ---------------
 
-Each port has its own input register and upper copy, and both share the page
-banks. The port logic sits next to its copy, and each bank's way macros have
-their output registers beside them.
+Each port has its own input buffer and upper copy, and both share the page
+banks.
 
 .. list-table::
    :header-rows: 1
@@ -282,22 +367,24 @@ their output registers beside them.
        ``*_req_ready`` driven from a flop
      -
    * - t+1
-     - bank arbitration against the other port, fills and sweeps, own upper
+     - bank arbitration of the buffer head against the other port, own upper
        copy addressed
      - page set registered at the bank
    * - t+2
-     - upper copy read, outputs registered in the port logic
+     - upper copy read, ASI and tag of every way compared and both parities
+       formed beside the copy, results registered
      - bank macros addressed
    * - t+3
-     - upper compare, hit way registered at the bank, upper LRU updated
+     - hit way from the registered compare bits, registered at the bank
+       beside every way
      - bank macros read, outputs registered beside each macro
    * - t+4
      -
-     - linked compare and way select, selected word registered at the port,
-       page LRU written
+     - linked compare and way select, selected word registered at the port
    * - t+5
-     - SEC-DED check and correction, error classes, response registered
-     -
+     - SEC-DED check and correction, error classes, response registered,
+       upper LRU written
+     - page LRU written
    * - t+6
      - response on the port
      -
@@ -311,17 +398,35 @@ whose error touches the link is caught at t+5 instead (see Errors).
 A hit returns status hit, the corrected frame, and the page flags ORed with the
 segment flags of the upper entry.
 
-When both ports want one bank in a cycle, the port that lost the last conflict
-wins and the other holds in its input buffer for a cycle. After reset the
-operand port wins the first conflict. Fills and sweeps use the upper copies and
-the banks only in cycles that no accepted lookup needs, which the port bubbles
-described below provide. A lookup therefore never loses a cycle to a fill or a
-sweep.
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each port and the page block hold identical copies of the bank arbiter. Every
+copy sees the head of both input buffers and its bank bit, so all three grant
+the same port without a signal between them. When both heads want one bank
+the favoured port wins, and the favoured port flips on every conflict, so the
+port that lost the last conflict wins the next. After reset the operand port
+is favoured. The loser stays at the head of its buffer for the next cycle.
 
 Both ports may update one upper LRU set in the same cycle. The instruction
 port's update is applied first, so the operand port's way ends as the most
 recent. The banks serve one port a cycle, so each page LRU file sees at most
 one write a cycle.
+
+Fill bubbles
+~~~~~~~~~~~~
+
+A fill reaches the arrays only in bubbles of both ports, so a lookup never
+loses a cycle to a fill. The fill engine sends each bubble command along the
+strip, where it waits in a slot at each upper copy and at the page block. The
+three slots see the same two heads and act together in the first cycle in
+which neither port has a head waiting. Both ports' ready is low in the cycle
+before the slots can act and in that cycle, and it stays low while they wait.
+Each bubble therefore costs each port two acceptance cycles when no conflict
+is pending.
+
+Sweeps use the upper copies and the banks only after the ports have been held
+and the pipelines have drained (see Sweeps).
 
 Misses and fills
 ----------------
@@ -337,43 +442,66 @@ Miss queue
 
 Every missing request takes an entry of the 32-entry miss queue. The first
 request to a page (ASI and VA[63:12]) is the leader. It owns the walk, and its
-entry index is the miss id. A later miss to the same page joins the leader if
-the leader's answer has not yet arrived, and no second walk is sent. Up to 14
-requests are in flight on the two ports before their outcome is known, so a
-port accepts a request only while the entries in use plus the requests in
-flight stay under 32. Every request that may miss then has a free entry, and a
-miss is never replayed. With 18 misses outstanding both ports still accept a
-lookup every cycle.
+entry index is the miss id. A later miss to the same page joins the leader
+while the leader is open, and no second walk is sent.
 
-Walk requests are sent one at a time on the walk channel. Counter reports go
-first. Leaders go oldest first or round robin, and the engine must not depend
-on the order. No walk is sent during any sweep or from a quiesce acknowledge to
+The join check takes two stages. In the first the arriving misses of both
+ports are compared with the key of every open leader, 32 compares each. In the
+second a miss joins a matching leader, or the leader of a miss to the same
+page that was recorded in the cycle before (forwarded from the previous
+stage). An operand miss also joins an instruction miss to the same page in the
+same cycle. Otherwise the miss allocates a free entry, the lowest for the
+instruction port and the highest for the operand port.
+
+A port accepts a request only while the accepted requests without a response
+stay at or below 28 in the next cycle. Up to four more are taken before the
+ports see the limit, so at most 32 requests are ever outstanding and every one
+that misses finds a free entry. A miss is never replayed. With 16 walks held by
+the engine both ports still accept a lookup every cycle.
+
+The next walk is chosen a cycle ahead, round robin over the unsent leaders
+from the entry after the last one sent, and counter reports go first. The walk
+request register loads only while it is empty, so at most one walk request is
+presented every two cycles. It also loads only while ``walk_fill_ready`` is
+low, so ``walk_fill_ready`` drops for one cycle when a walk is waiting to be
+loaded. No walk is loaded during any sweep, from the acceptance of an origin
+load until its handling ends, or from the acknowledge until a few cycles after
 the release. A walk request already presented stays presented, because the
 channel cannot withdraw it.
 
 Fills
 ~~~~~
 
-The walk channel takes one fill at a time. ``walk_fill_ready`` stays low from
-the acceptance of a page fill or a segment and page fill until its last array
-write, which keeps two fills of one set from choosing the same way. A fill
-whose id is not an outstanding walk, or whose walk is stale, is accepted and
-dropped. A fill runs these steps:
+The walk channel takes one packet at a time. ``walk_fill_ready`` stays low
+from the acceptance of a packet until the fill engine is idle again, which
+for a fill is after its answers have been handed to the ports, and it stays
+low while any sweep runs or is pending. A fill whose id is not an outstanding
+walk, or whose walk is stale, is accepted and dropped. A fill runs these
+steps:
 
-#. Probe. In a one-cycle bubble of both ports the fill reads the upper set and
-   the page set with its LRU field. The probe classifies every way, whether it
-   is disabled or not.
-#. Choice of ways. The upper way and the page way are chosen by the rules
-   below.
-#. Replacement sweep, when the upper entry to be overwritten is valid or has
-   bad parity (see Replacement).
-#. Writes. In a second one-cycle bubble the fill writes the upper entry into
-   both copies in the same cycle, if it brings a new one, and writes the page
-   entry into its bank. Both LRUs make the written or linked ways the most
-   recent.
-#. Answer. Every request that joined the miss is marked answered with status
-   filled, the fill's frame, and the page flags ORed with the segment flags
-   from the fill.
+#. Check. The fill engine reads the miss entry and drops the packet if the
+   walk is not outstanding or is stale.
+#. Probe. In one bubble the fill reads the upper set in the instruction copy
+   (upper copy 0) and the page set with its LRU field. The probe classifies
+   every way, whether it is disabled or not. The page words' syndromes are
+   formed in one cycle and decoded in the next.
+#. Decide. The upper way and the page way are chosen by the rules below, and
+   the upper LRU order of the set is read for the victim.
+#. Replacement sweep, when the upper victim is valid or has bad parity (see
+   Replacement sweep).
+#. Write. In a second bubble the fill writes the upper entry into both copies,
+   if it brings a new one, and writes the page entry into its bank. Both LRUs
+   make the written or linked ways the most recent.
+#. Answer. The miss queue closes the leader to joins and waits two cycles, so
+   that every miss still in the join stages finds it. It then answers every
+   request that joined, with status filled, the fill's frame, and the page
+   flags ORed with the segment flags from the fill.
+
+Every fill that writes takes two bubbles. A fill that writes nothing (a page
+fill whose segment is gone, or one with no enabled way) takes only the probe
+bubble, and a fault takes none. In the testbench runs a fill keeps
+``walk_fill_ready`` low for 30 cycles from its acceptance, and for 317 cycles
+when it needs a replacement sweep.
 
 The upper way is chosen in this order:
 
@@ -399,6 +527,12 @@ Within each step the lowest-numbered way is taken. A fill that needs a new
 entry at either level and finds no enabled way for it writes nothing and
 answers its requests.
 
+The probe reads only the instruction copy, so a parity error in the operand
+copy alone is not seen by a fill. The instruction copy still holds the way's
+true valid bit, so the victim choice and its replacement sweep are unchanged.
+Lookups on the operand port miss on that way until a sweep marks it or a fill
+overwrites it.
+
 The probe makes a fill safe against lookups of its own page that read the
 arrays just before it. Such a lookup misses and either joins the miss still in
 the queue or walks again. The second fill then finds the entry present and
@@ -407,37 +541,38 @@ rewrites it in place, so no entry is ever written twice.
 Responses to misses
 ~~~~~~~~~~~~~~~~~~~
 
-An answered entry returns its response in a cycle in which its port has no hit
-response, and its entry is then freed. A fault (kind 2) answers every joined
-request with status fault and writes nothing. A miss response that has waited
-16 cycles makes its port drop ``*_req_ready`` for one cycle, which frees a
-response cycle six cycles later.
+Answers reach each port through a 4-entry miss-response buffer, and the miss
+queue holds an answer back while the port's buffer is full. An entry is freed
+when its answer enters the buffer. A buffered answer is sent in a cycle in
+which no lookup is in the port's check stage (t+5), so hits keep their fixed
+latency. A fault (kind 2) answers every joined request with status fault and
+writes nothing. A miss response that has waited 16 cycles makes its port drop
+``*_req_ready`` for one cycle, which frees a response cycle six cycles later.
 
 Replacement
 -----------
 
-Both levels use the pairwise order of the survey's section 3.2. Each pair of
-ways has one bit that records which of the two was used last. A hit or a write
-sets every bit of its way so that the way becomes the most recent, and the
-victim is the way that every other way has been used after.
+Both levels use the pairwise order of the survey's section 3.2. A hit or a
+write sets the bits of its way so that the way becomes the most recent, and
+the victim is the way that every other way has been used after.
 
-The upper LRU is this order over four ways, six bits a set. It lives in flops
-so that both ports can update it in the same cycle.
+The upper LRU is this order over four ways, in flops so that both ports can
+update it in the same cycle. A fill reads it in two steps, the group of 16
+sets first and the set next, because the flops are spread over the band.
 
 The page LRU is grouped for eight ways, as the survey suggests to avoid the 28
-bits of a full order. Ways 0 to 3 form one group and ways 4 to ``PAGE_WAYS``-1
-the other. One bit orders the two groups, and six pairwise bits order each
-group, 13 bits a set at eight ways. A page hit writes the group bit and the
-three pairwise bits of its way under the write mask, without a read. A fill
-reads the field in its probe to choose the victim.
+bits of a full order. A page hit writes the group bit and the three pairwise
+bits of its way under the write mask, without a read. A fill reads the field
+in its probe to choose the victim.
 
 Victim choice among the enabled ways:
 
 * The victim comes from the older group, or from the other group when the
   older group has no enabled way.
 * Within the group the victim is the least recent enabled way.
-* The decode must name one enabled way from any state of the bits, because
-  the LRU files carry no check bits and a flipped bit can break the order.
+* When the bits name no order among the enabled ways, the lowest-numbered
+  enabled way is taken. The LRU files carry no check bits, and a flipped bit
+  can break the order.
 
 Disabled ways are never hit and never chosen. Probes and sweeps ignore the
 disables, so a purge never skips an entry in a disabled way and re-enabling a
@@ -450,88 +585,173 @@ Replacement sweep
 
 Overwriting a valid upper entry would strand the page entries linked to it,
 and a later lookup would hit them under the new segment. Before the new upper
-entry is written, the old (set, way) is therefore marked in the mark vector and
-a page sweep clears its linked entries in the 128 page sets of each bank that
-can hold them. Both banks are swept together, reading and writing in turn, in
-about 265 cycles and at most 300. The ports are held not ready for the whole
-sweep, and no walk is sent.
+entry is written, the old (set, way) is therefore marked in the mark vector
+and a page sweep clears its linked entries in the 128 page rows of both banks
+that can hold them. The victim is invalidated in both copies in the same
+sweep. The ports are held not ready for 279 cycles (``test=misses`` and
+``test=errors``), and no walk is sent.
 
 The sweeps keep one invariant that the fills rely on. An invalid upper way
 never has a valid page entry linked to it, so a fill can take an invalid way
 without a sweep.
 
-This is the cost of every segment miss once its upper set is full, about 530
-lookup slots at two lookups a cycle. The workload run counts the slots lost to
-replacement sweeps.
+Every segment miss into a full upper set costs one such sweep, about 560
+lookup slots at two lookups a cycle.
+
+Sweeps
+------
+
+One sequencer at the fabric end runs every sweep: the initialization, the
+purges, origin-load sweeps and replacement sweeps. A purge goes through these
+phases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - phase
+     - what happens
+   * - quiet
+     - At least 12 cycles, and until the fill engine has finished or dropped
+       its fill or origin load.
+   * - compose
+     - 3 cycles, in which the covered spaces are read from the origin set.
+   * - drain
+     - At least 12 cycles, and until both ports and the miss queue have no
+       request left in their pipelines.
+   * - upper
+     - The upper copies are read and every matching way is marked.
+   * - tail
+     - 12 cycles, for the last marks to reach the vector.
+   * - page
+     - Page rows are read and the ways linked to marked entries are cleared.
+       The marked upper entries are invalidated in both copies at the same
+       time.
+   * - clear
+     - The marks are cleared and the ports and the fill channel are released.
+
+A local sweep starts at the drain phase. The upper phase reads one set in the
+copy that holds its half (sets 0 to 127 in the instruction copy, 128 to 255 in
+the operand copy), or all sets in 128 cycles with both copies reading at once.
+The page phase reads both banks at one row every second cycle and writes each
+row's clears seven cycles after its read, so every macro alternates between a
+read and a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 16 22 22
+
+   * - sweep
+     - upper phase
+     - page rows
+     - upper entries invalidated
+     - measured
+   * - page broadcast
+     - one set
+     - 1, in one bank
+     - none
+     - 59 cycles from acknowledge to release
+   * - segment broadcast
+     - one set
+     - 128, both banks
+     - marked ways of the set
+     - 313
+   * - space broadcast
+     - all sets
+     - 256
+     - every marked way
+     - 696
+   * - origin-load sweep
+     - all sets
+     - 256
+     - every marked way
+     - fill channel closed for 689 cycles
+   * - replacement sweep
+     - none, the victim is marked directly
+     - 128
+     - the victim
+     - ports held 279 cycles
+
+The release figures come from ``test=workload``. A page broadcast that finds a
+way with bad parity in its upper set is widened to the segment broadcast's 128
+rows and invalidates the marked ways of the set.
+
+The page rows link only to upper sets whose low bit equals the row's top bit,
+so the vector's half is chosen once a row. Eight mark-lookup units, one per
+page way, are shared by both banks. The links of bank 0 are taken three cycles
+after the read and those of bank 1 a cycle later, and each lookup takes two
+pipelined steps. The first selects a group of eight sets (32 marks) in the
+vector by link bits [7:4], and the second selects the set and way beside the
+sequencer. A way is cleared, by writing a zero word, when its link names a
+marked entry.
+
+The marked upper entries are invalidated one set a cycle from the first set of
+the sweep. The set's marks are registered beside the vector, and both copies
+are written two cycles after the set is read.
 
 Invalidation
 ------------
 
 A broadcast carries a table origin and, for the page and segment kinds, a
-virtual address. The block accepts one broadcast at a time.
+virtual address. The block accepts one broadcast at a time. A broadcast of kind
+3 is accepted and dropped without a quiesce.
 
-#. After accepting a broadcast the block raises ``fab_quiesce_req``, for every
-   broadcast whatever it matches. It keeps serving lookups and fills until
-   ``fab_quiesce_ack`` rises, so a core that still needs a translation to reach
-   its quiesce point is never blocked.
-#. At the acknowledge the ports are held, ``walk_fill_ready`` stays low and no
-   walk is sent. Every walk sent before the acknowledge, and the walk request
-   being presented, becomes stale.
-#. A fill whose writes have begun finishes, which takes a few cycles. A fill
-   whose writes have not begun is dropped and walked again after the release.
-   A replacement sweep does not count as a write of its fill.
-#. The broadcast's origin is compared with the origin set now, after the fill
-   or origin load in progress has finished or been dropped. The covered spaces
+#. After accepting a broadcast the block raises ``fab_quiesce_req`` in the next
+   cycle, whatever the broadcast matches. It keeps serving lookups and fills
+   until ``fab_quiesce_ack`` rises, so a core that still needs a translation
+   to reach its quiesce point is never blocked.
+#. The acknowledge is registered at the fabric end. From the next cycle the
+   registered acknowledge holds both ports' ready and stops the walk request
+   register from loading, so ready is low from the second cycle after the
+   acknowledge is sampled. The purge start reaches the miss queue through
+   three registers and marks every sent walk stale within six cycles of the
+   acknowledge, and the walk being presented is one of them.
+#. The fill engine learns of the purge about six cycles after the
+   acknowledge. A fill that has issued its write bubble by then finishes, and
+   the sweep waits for it. Any other fill is dropped and walked again after
+   the release. A replacement sweep does not count as a write of its fill.
+#. The broadcast's origin is compared with the origin set after the fill or
+   origin load in progress has finished or been dropped. The covered spaces
    are the ASIs whose entry is valid and equal to the origin.
 #. The block purges, as described below.
 #. The marks are cleared and ``fab_quiesce_req`` drops. That is the release.
    The fabric then drops the acknowledge, and only then is the next broadcast
    accepted.
 
-The compare at the acknowledge matters because an origin load may arrive
+The compare after the acknowledge matters because an origin load may arrive
 between acceptance and acknowledge. A space loaded with the broadcast's origin
 in that time is covered.
 
 Purges
 ~~~~~~
 
-The upper compare in a purge matches a way when it is valid, its ASI is
-covered, and its tag equals VA[63:28] for a segment broadcast. An upper way
-with bad parity in either half counts as valid and matching, whatever its ASI
-and tag. Purges ignore the way disables.
+The upper compare in a purge marks a way when it is valid, its ASI is covered,
+and for a page or segment broadcast its tag equals VA[63:28]. An upper way with
+bad parity in either half is marked too, whatever its ASI and tag. Purges
+ignore the way disables.
 
-* A page broadcast probes upper set VA[27:20] and page set VA[20:13] of bank
-  VA[12], and clears every page way linked to a matching upper way, in a few
-  cycles. The upper entries themselves stay. A bad-parity way matched here
-  keeps its other pages until a fill replaces it with a replacement sweep.
-* A segment or space broadcast sweeps the upper level. Both copies take part,
-  each reading half of the sets, and every matching way is marked (128
-  cycles). The page sweep then follows. A segment broadcast could probe only
-  its one upper set, but it shares the space broadcast's sequence to keep a
-  single path.
-* The page sweep reads every page set of both banks from set 0 and clears
-  every valid way whose link is marked, writing a zero word, in at most 512
-  cycles. Each word read looks its link up in the mark vector, 16 lookups a
-  cycle at 8 ways, so the vector sits beside the page block. The marked upper
-  entries are invalidated in both copies during the page sweep, while the
-  upper macros are idle.
+* A page broadcast reads upper set VA[27:20] and clears, in page set VA[20:13]
+  of bank VA[12], every way linked to a marked upper way. The upper entries
+  themselves stay.
+* A segment broadcast reads upper set VA[27:20], clears the linked pages in the
+  128 rows of both banks that can hold them, and invalidates the marked ways.
+* A space broadcast reads every upper set, clears the linked pages in all 256
+  rows, and invalidates every marked way.
 
 A local sweep that is running at the acknowledge stops, keeps its marks and is
 folded into the purge.
 
-* A replacement sweep's fill is dropped. Its victim is still valid in both
-  copies, so the pages that the sweep has cleared are lost but none is
-  stranded. The victim's mark is kept for the purge's page sweep when there is
-  one, and dropped otherwise.
-* An interrupted origin-load sweep makes the purge run the full upper sweep,
-  matching the reloaded ASI as well as the broadcast's spaces, and the full
-  page sweep, whatever the broadcast's kind. Otherwise the reloaded space's
-  entries in the sets that the origin-load sweep had not reached would
-  survive.
+* An interrupted origin-load sweep makes the purge mark the reloaded ASI as
+  well as the covered spaces, read every upper set and sweep all 256 rows,
+  whatever the broadcast's kind. Otherwise the reloaded space's entries in the
+  sets that the origin-load sweep had not reached would survive.
+* An interrupted replacement sweep makes the purge sweep all 256 rows and
+  invalidate every marked way, the victim included. Its fill is dropped and
+  walked again after the release.
 
-The worst case from the acknowledge to the release is about 10 cycles to finish
-a fill, 128 for the upper sweep, 512 for the page sweep and 15 to close, 665
-cycles in all, against the 1,100 allowed.
+The longest release measured is 705 cycles, for a page or a segment broadcast
+that folded an origin-load sweep (``test=origin`` and ``test=random``), against
+the 1,100 allowed.
 
 Origin loads
 ~~~~~~~~~~~~
@@ -541,9 +761,13 @@ entry, whether the entry was valid before or not, every walk of that ASI that
 was sent or is being presented becomes stale. Otherwise a request accepted
 after the load could join a walk sent before it and return its answer. If the
 entry was valid with another origin, the block also runs an origin-load sweep.
-This is the space purge for that ASI without the fabric handshake, about 645
-cycles with the ports held and the fill channel closed, and no walk at all is
-sent during it.
+This is the space purge for that ASI without the fabric handshake. It holds
+the ports and closes the fill channel, and no walk at all is sent during it.
+Reloading the same origin changes nothing.
+
+From the acceptance of an origin load until its handling ends, lookups of that
+ASI that reach the check stage miss and keep no saved upper entry. When the
+load changes a valid origin, every unsent leader drops its saved upper entry.
 
 Stale walks and unsent leaders
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,16 +780,42 @@ learned before the acknowledge may be written after the purge.
   be taken as the answer to the new walk.
 * A stale walk is sent again as a segment miss under the same id, with no
   saved upper entry.
-* A leader still unsent at the release, or at the end of an origin-load
-  sweep, discards its saved upper entry and is sent as a segment miss. The
-  page-table origin it saved may be one that the purge removed. This includes
-  the leaders made by lookups that drain from the pipeline after the
-  acknowledge.
+* At the release, and at the end of an origin-load sweep, every leader still
+  unsent drops its saved upper entry and is sent as a segment miss. The
+  page-table origin it saved may be one that the purge removed.
 * A fill dropped at the acknowledge is walked again in the same way after the
   release.
 
-A lookup accepted before the acknowledge may still return a translation that
-the purge removes. A lookup accepted after the release never does.
+A lookup accepted before the acknowledge takes effect may still return a
+translation that the purge removes. A lookup accepted after the release never
+does.
+
+Rules from the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two protocol models (see Verification) made us decide the points below.
+
+* Saved upper entries are discarded at the release, not at the acknowledge.
+  This also catches the leaders made by lookups that drain from the pipeline
+  after the acknowledge.
+* Any origin load that changes an entry, a first load included, makes the
+  walks of that space stale. Only a change of a valid origin needs the sweep.
+* The purge's upper phase waits until the fill in progress has finished and
+  every lookup accepted before the hold has read its copy. The quiet and drain
+  phases provide this.
+* A fill probe that meets bad parity makes that way its victim, with a
+  replacement sweep. The models read both copies in the probe. The RTL reads
+  the instruction copy only (see Fills), and the models have not been run in
+  that form.
+* A fill counts as begun once its write is issued. A fill taken in the cycle
+  in which the acknowledge is sampled answers a walk that is stale, and it is
+  dropped.
+* Within a purge a marked upper entry may be invalidated before its linked
+  pages are cleared, because nothing writes the upper level before the
+  release. Outside a purge a valid page entry always has a valid upper entry.
+* We assume that the tables change only while the block holds its ports after
+  the acknowledge, which is the quiesce's purpose. The testbench's engine model
+  follows the same rule.
 
 Errors
 ------
@@ -583,13 +833,15 @@ miss, and the fill's probe rewrites the damaged entry.
   the wrong way match, so such a word is never trusted.
 * A way with bad parity in either upper half never hits. The lookup hits
   another way that matches cleanly, and misses otherwise.
-* More than one hitting upper way, or more than one valid page way linked to
-  the hit way, is a multiple hit, and the lookup misses. The fill links to or
-  rewrites the lowest-numbered way, so a duplicate stays until it is replaced
-  or purged, and lookups that meet it keep being answered by walks.
+* More than one hitting upper way, or more than one enabled valid page way
+  linked to the hit way, is a multiple hit, and the lookup misses. The fill
+  links to or rewrites the lowest-numbered way, so a duplicate is never
+  cleared by fills. It stays until it is replaced or purged, and lookups that
+  meet it keep missing and are answered by walks with the right translation.
 
 Each counter counts lookups, and one lookup can count in more than one
-counter.
+counter. The events of both ports reach the counters three cycles after their
+check stage, and counter reads and clears are delayed by the same three cycles.
 
 .. list-table::
    :header-rows: 1
@@ -598,40 +850,54 @@ counter.
    * - counter
      - a lookup counts when
    * - corrected page words
-     - its selected page word had a nonzero syndrome and was corrected,
-       including an error in a check bit
+     - its upper set hit, exactly one page way matched, and that word's
+       syndrome was odd and named neither the valid bit nor a link bit, an
+       error in a check bit included
    * - uncorrectable page words
-     - its selected page word was uncorrectable
+     - its upper set hit, exactly one page way matched, and that word was
+       uncorrectable
    * - upper parity errors
      - an enabled way of its upper set had bad parity in either half
    * - multiple hits
-     - its upper set or its page set had more than one hitting way
+     - its upper set had more than one hitting enabled way, or its upper set
+       hit and more than one enabled page way matched
 
-Fill probes and purges find errors too, but they do not count them. The
-counters saturate. A counter read sends one counter report, and a counter
-clear sets all four to zero, with the ordering against same-cycle increments
-given in the interface specification.
+Fill probes and sweeps find errors too, but they do not count them. A counter
+read sends one counter report, and a counter clear sets all four to zero, with
+the ordering against same-cycle increments given in the interface
+specification.
 
 Reset and initialization
 ------------------------
 
-There is one clock domain, so ``rst_n`` is the only reset. It enters a two-flop
-synchronizer that asserts with ``rst_n`` and releases on the second clock edge
-after ``rst_n`` rises. The synchronizer's flops are the only flops with an
-asynchronous reset. Every other flop is reset synchronously by the
-synchronized reset, because no ASAP7 scan flop has an asynchronous reset.
+There is one clock domain, so ``rst_n`` is the only reset. It enters two
+synchronizers of two flops, one at the west end and one at the east end. Both
+assert with ``rst_n`` and release on the second clock edge after ``rst_n``
+rises. Their four flops are the only flops with an asynchronous reset and are
+on no scan chain. Every other flop is reset synchronously, because no ASAP7
+scan flop has an asynchronous reset.
 
-Every ready output is its flop ANDed with the inverted synchronized reset, and
-so are ``walk_req_valid``, ``*_rsp_valid`` and ``fab_quiesce_req``. No port
-accepts a transfer in a cycle in which the logic behind it is in reset, even in
-the cycles before its own flops have been reset. Requests, walks, fills and
-broadcasts in flight are dropped without a response.
+The west synchronizer gates ``ins_req_ready``, ``ins_rsp_valid``,
+``walk_req_valid`` and ``walk_fill_ready``. The east synchronizer gates
+``opd_req_ready``, ``opd_rsp_valid``, ``fab_bcast_ready`` and
+``fab_quiesce_req``, so that no output gate waits on a wire the length of the
+strip. No port accepts a transfer in a cycle in which the logic behind it is in
+reset, even in the cycles before its own flops have been reset. The east
+synchronizer may release a cycle apart from the west one, which the
+initialization covers.
 
-After reset the block clears every array in a 256-cycle initialization sweep
-with every ready low. It writes zeros to every word of the page and upper
-macros and of the LRU files, which leaves every entry invalid with good check
-bits. The reset also leaves every origin invalid, every way enabled, the
-counters at zero and the miss queue empty.
+From the west synchronizer the reset reaches every region through a tree of
+two registers, one branch each for the two ports, the page block, the walk end
+and the fabric end, so every region leaves reset in the same cycle. Requests,
+walks, fills and broadcasts in flight are dropped without a response.
+
+After reset the sweep sequencer clears every array with every ready low. It
+writes zeros to all 256 sets of both upper copies and all 256 rows of both
+banks, and to the 64 words of each page LRU file. That leaves every entry
+invalid with good check bits. The reset also leaves every origin invalid, every
+way enabled, the counters, marks and upper LRU at zero and the miss queue
+empty. In the workload run the ports first become ready 266 cycles after
+``rst_n`` rises.
 
 Clocks, clock gating and scan
 -----------------------------
@@ -643,30 +909,63 @@ delay cancels out of them. The registers on port paths must still lie within
 the sign-off window of that mean (5% of the period or 30 ps on ASAP7), and that
 includes the registers at both ends of the strip. We build the tree for that
 window, with the macros' clock pins on the register tree rather than a tree of
-their own.
+their own. The insertion delay is measured after the clock tree is built, in a
+later run.
 
-Registers that load together sit behind clock gates:
+Registers that load together sit behind the kit's clock gate
+(``ICGx1_ASAP7_75t_L``), 71 in all:
 
-* the upper output registers and the page output registers,
-* the mark vector,
-* the LRU and origin flops,
-* the miss queue.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
 
-The clock gates, the SRAMs and the reset synchronizer are reached only through
-wrappers. Each clock gate's test enable is tied to ``scan_en``.
+   * - group
+     - gates
+     - instance
+   * - upper output registers of each port
+     - 2
+     - ``u_upper_copy.u_output_gate``
+   * - stage-4 registers of each port
+     - 2
+     - ``u_stage4_gate``
+   * - page output registers of each bank
+     - 2
+     - ``u_bank.u_output_gate``
+   * - mark vector, 16 groups of 16 sets
+     - 16
+     - ``u_marks.g_group[g].u_gate``
+   * - upper LRU, 16 groups of 16 sets
+     - 16
+     - ``u_upper_lru.g_group[g].u_gate``
+   * - origin set
+     - 1
+     - ``u_origins.u_gate``
+   * - miss-queue payloads, one per entry
+     - 32
+     - ``u_queue.g_entry[e].u_gate``
 
-Every flop except the two synchronizer flops is on one of 16 scan chains. The
-chains are stitched by location from west to east, from ``scan_in`` on the west
-edge to ``scan_out`` on the east edge, and balanced in length. They shift at
-100 MHz in the mode ``shift``. ``scan_en`` reaches every scan flop and clock
-gate through a buffer tree.
+The clock gates, the SRAMs and the reset synchronizers are reached only
+through wrappers. Each clock gate's test enable is tied to ``scan_en``.
+
+Every flop except the four synchronizer flops is on one of 16 scan chains.
+The flops are split by height into 16 bands of equal count, and each chain
+runs west to east through its band, from ``scan_in`` on the west edge to
+``scan_out`` on the east edge. In run r01 the chains hold 972 or 973 flops.
+They shift at 100 MHz in the mode ``shift``. ``scan_en`` reaches every scan
+flop and clock gate through a buffer tree.
 
 Floorplan
 ---------
 
 The block is a strip with an aspect ratio of 4.5 to 1, between the fetch unit
-on the north and the load-store unit on the south. It is sized for 61% starting
-utilization, counted as standard-cell area plus macro area over core area.
+on the north and the load-store unit on the south. The outline script sizes it
+for 61% starting utilization from the synthesized netlist, counting every flop
+at the area of its scan flop (flops are swapped right after the floorplan) and
+adding the macros. The core keeps a margin of four rows (1.08 um) on every
+side, its height is a whole number of rows and its width a whole number of
+sites. The outline is recomputed from every synthesis until the RTL is frozen.
+In run r01 the die is 505.87 x 112.32 um and the core 503.71 x 110.16 um
+(55,489 um2).
 
 .. list-table::
    :header-rows: 1
@@ -698,15 +997,12 @@ utilization, counted as standard-cell area plus macro area over core area.
      -
      - 22,940
 
-The first cut took 10,000 um2 of cells as a guess. The core is then
-(10,000 + 22,940) / 0.61, about 54,000 um2, and a 4.5 to 1 strip of that area is
-about 493 x 110 um. The outline is recomputed from the synthesized area by the
-floorplan script, and the figures below are those of the first cut.
-
 All macros stand in one row along the long axis, each in R0 or MY. Their pins
-are on one side edge on M4 (the west edge in R0). The row is 84 um tall and
-centred, which leaves a band of standard-cell rows about 13 um tall on the
-north and the south. From west to east:
+are on one side edge on M4 (the west edge in R0). The row is 84 um tall,
+centred on a multiple of the M4 pitch, which leaves a band of standard-cell
+rows 13.1 um tall on the north and the south. The floorplan script finds the
+macros by their master and by the ``g_copy``, ``g_bank`` and ``g_way`` indices
+in their names. From west to east, with the widths of r01:
 
 .. list-table::
    :header-rows: 1
@@ -716,73 +1012,94 @@ north and the south. From west to east:
      - width (um)
      - contents
    * - walk end
-     - 45
-     - walk-channel registers, miss queue, fill pipeline, check-bit encoders,
-       way disables, error counters
+     - 38.9
+     - walk channel, miss queue, fill engine with its check-bit encoder, way
+       disables, error counters, origin set
    * - instruction copy
-     - 75
+     - 84.88
      - 4 ``fakeram_256x128`` in MY, pins facing east
    * - instruction logic
-     - 40
-     - input buffer and stage registers, upper output registers and compare,
-       response correction, with the ``ins_*`` pins above it
+     - 34.6
+     - input buffer, stage registers, upper compare, SEC-DED check and
+       response, with the ``ins_*`` pins above it
    * - page block
-     - 185
+     - 195.48
      - bank 0 in the north half of the row and bank 1 in the south half, in 8
        columns mirrored in pairs so that each pair's pins face a shared
        channel that holds the pair's output registers, link compares and
        select, with the page LRU files at its ends and the mark vector and
        upper LRU in the bands
    * - operand logic
-     - 40
+     - 34.6
      - as the instruction logic, with the ``opd_*`` pins below it
    * - operand copy
-     - 75
+     - 84.88
      - 4 ``fakeram_256x128`` in R0, pins facing west
    * - fabric end
-     - 35
-     - broadcast registers, origin set, sweep sequencer
+     - 30.3
+     - broadcast registers, sweep sequencer
 
-The widths add up to 495 um against the 493 um outline. The floorplan script
-therefore takes the macro regions from the macro sizes and their pin channels,
-and shares the rest of the width among the four logic regions in the
-proportions of the first cut (45, 40, 40 and 35).
+The macro regions are fixed by the macro sizes and their channels:
+
+* Each upper copy is 4 x 16.72 um of macros and three 6.0 um channels behind
+  the macros' pins, 84.88 um. The channels carry the pins over to the port
+  logic and hold no cell rows, because row pieces under 6 um are dropped.
+* The page block is two LRU files (8.36 um each), eight page columns
+  (16.72 um each), a 10.0 um pin channel for each of the four column pairs,
+  which keeps its rows, and five 1.0 um gaps where macros stand back to back,
+  195.48 um in all. Bank 0's LRU file stands at the west end in the north
+  half, pins facing west, and bank 1's at the east end in the south half,
+  pins facing east.
+* Cell rows are cut 1.0 um east and west and 2.0 um north and south of every
+  macro.
+
+The four logic regions share the rest of the core width, 138.47 um in r01, in
+the proportion 45 : 40 : 40 : 35.
 
 Each port's copy, its logic and its pins lie together, and the page block sits
 between the two ports at equal distance from both. The linked-compare cycle
 runs from the bank's hit-way register across the page block and back to the
 nearer port logic, about 250 um of wire. Fills from the west end and sweeps
 from the east end are not latency critical, so they reach both copies in the
-same cycle through pipelines of equal depth.
+same cycle through chains of equal depth.
 
 The macros block M1 to M4. Over the macro row M5 and M7 run across the strip,
 so M6 is the only signal layer along it, with 84 um / 64 nm = 1,312 tracks.
 The long-axis buses need about 1,250 to 1,500 nets. No M6 power strap crosses
 the macro row, and the long-axis buses use M6 over the macros and M4 and M6 in
-the bands, which add about 470 tracks each.
+the bands, which add about 470 tracks each. In r01 the global router still
+found 0.6% of the die over capacity, in the south band on M4 and M6 under
+the page block, and this must be removed before detailed routing.
 
 Pins:
 
-* ``ins_*`` and ``clk`` on the north edge, ``ins_*`` over the instruction
-  logic and ``clk`` at the middle,
+* ``ins_*`` on the north edge over the instruction logic (4 um beyond it on
+  each side), and ``clk`` on M5 at the middle of the north edge,
 * ``opd_*`` on the south edge under the operand logic,
 * ``walk_*``, ``rst_n``, ``scan_en`` and ``scan_in`` on the west edge,
 * ``fab_*`` and ``scan_out`` on the east edge.
 
-.. PENDING-FIGURE floorplan: replace this comment with the placed-block
-   picture that the floorplan script writes, as a figure directive with a
-   one-line caption.
+.. figure:: ../runs/r01_placed.png
+   :width: 100%
+
+   The placed block of run r01, north up, the walk end on the left.
 
 Timing budgets
 --------------
 
 The budgets below are estimates at SS, 0.63 V and 100 C from the kit's
-Liberty, with LVT cells, and the placed runs replace them. LVT is the base
-threshold for flops and clock buffers. RVT serves paths with slack, and SLVT
-goes only where it is needed. The cap is 28% of cells, and we aim at about 20%
-in the base revision so that the 1.2 GHz rounds have room. The SRAMs have a
-typical view only, so every figure that involves an SRAM arc is an estimate
-and carries a 10% derate on that arc.
+Liberty, with LVT cells. LVT is the base threshold for flops and clock
+buffers. RVT serves paths with slack, and SLVT goes only where it is needed.
+The cap is 28% of cells, and we aim at about 20% in the base revision so that
+the 1.2 GHz rounds have room. The SRAMs have a typical view only, so every
+figure that involves an SRAM arc is an estimate and carries a 10% derate on
+that arc.
+
+The placed design of r01 meets 869.5 ps with a worst slack of +25.8 ps, with
+ideal clocks before the clock tree. Its worst paths are the fill probe's
+check-bit tree, the walk request register and the sweep's mark read, and the
+t+4 and t+5 cycles have more slack than those. The base revision has not been
+timed at 833.3 ps.
 
 The linked compare (t+4) is fixed at one cycle by the 6-cycle hit latency. It
 starts from the registered hit way and the registered page outputs, so it
@@ -875,10 +1192,21 @@ The SRAM cycles are short. The macros give 218 ps clock to output and need
      - 533.3
      - 436.3
 
+A few single-cycle paths cross a large part of the strip, up to about 450 um,
+because a register on them would cost a cycle that the protocol needs:
+
+* the other port's head valid bit and bank bit to each port's arbiter, and
+  both heads' valid bits to every bubble slot,
+* the buffer heads to the page block's bank crossbar,
+* the hit way to the bank and the selected word back (t+4),
+* the credit check to both ports' ready registers,
+* the registered acknowledge from the fabric end to both ports' ready
+  registers and to the walk request register.
+
 Every interface is registered at the block edge, so the inside of a port path
 is one flop and its buffering. The inside share below is the period less the
 outside delay and the 25 ps setup uncertainty. The outside delays are the same
-in both revisions, and those of reset and scan are 40% of the period.
+in both revisions, and those of scan are 40% of the period.
 
 .. list-table::
    :header-rows: 1
@@ -919,15 +1247,18 @@ in both revisions, and those of reset and scan are 40% of the period.
      - 404.5
      - 368.3
      - fabric end
-   * - reset and scan
+   * - ``scan_in``, ``scan_out``
      - 347.8 and 333.3
      - 496.7
      - 475.0
-     - synchronizer, scan ends
+     - scan ends
 
-Hold is checked at FF with 8 ps of uncertainty. Both corners carry 5% OCV. The
-SRAM inputs need about 50 ps of hold, so room is left for hold buffers at the
-macro pins.
+``rst_n`` is asynchronous. Its path from the pin to the synchronizer flops and
+through the output gates is bounded to one period, and its hold is not timed.
+``scan_en`` changes only at the 10 ns shift period, so the layout flow keeps
+its hold check and drops its setup at 869.5 ps. Hold is checked at FF with
+8 ps of uncertainty. Both corners carry 5% OCV. The SRAM inputs need about
+50 ps of hold, so room is left for hold buffers at the macro pins.
 
 For the 1.2 GHz revision the RTL, floorplan, macros, pins, power grid and
 clock-tree structure are frozen, and clock buffers may only be resized. Each
@@ -938,15 +1269,48 @@ and the SLVT cap still holds.
 Power grid
 ----------
 
-Signals use M1 to M7, and M8 and M9 carry only power.
+Signals use M1 to M7, and M8 and M9 carry only power. The grid script builds
+these straps:
 
-* The standard-cell rows have their rails on M1 and M2.
-* M5 straps run across the strip over every macro and reach its M4 supply
-  pins. They also cross the cell regions.
-* M6 straps run along the strip in the bands only. None crosses the macro
-  row, where M6 is the only long-axis signal layer.
-* M8 and M9 form a mesh over the whole strip, joined to the straps below by
-  via stacks. The long-axis current runs in M8, so M8 is wide and dense.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 14 42
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - where
+   * - M1, M2
+     - along
+     - 0.018
+     - rows
+     - rails on every standard-cell row
+   * - M5
+     - across
+     - 0.12
+     - 5.4
+     - the whole core
+   * - M5
+     - across
+     - 0.12
+     - 2.7
+     - over every macro, reaching its M4 supply pins
+   * - M6
+     - along
+     - 0.288
+     - 5.4
+     - the bands only, none over the macro row
+   * - M8
+     - along
+     - 1.6
+     - 10.8
+     - the whole strip, carrying the long-axis current
+   * - M9
+     - across
+     - 1.6
+     - 25.2
+     - the whole strip, the block's supply pins
 
 Static IR drop must stay within 3% on each rail (about 19 mV at 0.63 V).
 
@@ -986,27 +1350,27 @@ grows with the square of the bump spacing. A drop of about 38 mV at 300 um
 spacing becomes about 4 mV at 100 um, which leaves most of the budget to M9,
 the via stacks and the rails. These figures are estimates, because the macro
 powers are given rather than measured and the cell power depends on the
-workload's activity.
+workload's activity. The IR analysis has not been run yet.
 
 Verification
 ------------
 
 The specification and a reference model come before the RTL. The reference
-model holds the translations that the bench's walk-engine model serves and,
-for each request, the translations that it may legally return. A response may
-return the translation current at the request's acceptance or a later one,
-never one that a purge released before the acceptance removed, and never one
-of a space whose origin was reloaded before the acceptance. The bench's engine
+model holds the translations that the testbench's walk-engine model serves
+and, for each request, the translations that it may legally return. A response
+may return the translation current at the request's acceptance or a later
+one, never one that a purge released before the acceptance removed, and never
+one of a space whose origin was reloaded before the acceptance. The engine
 model changes its page and segment tables only between an acknowledge and the
 release, answers walks in spaces whose origin was never loaded with a fault,
 and can hold, reorder and delay its answers.
 
 The self-checking testbench is written from this specification and the
 interface specification by someone other than the RTL's author. It checks
-every response against the reference model, and its assertions cover the
-channel rules, one requester a cycle on every macro, equal upper copies
-outside a fill, and that no upper set holds two valid ways with the same space
-and tag.
+every response against the reference model, and the RTL's own assertions cover
+one requester a cycle on every macro, both copies written in the same cycle,
+the three bubble slots acting together and a free miss-queue entry for every
+miss.
 
 .. list-table::
    :header-rows: 1
@@ -1015,41 +1379,57 @@ and tag.
    * - run
      - contents
    * - ``test=workload``
-     - both ports streaming hits to different banks while the engine holds 3,
-       9 and 16 walks, then with segment misses, fills and replacement sweeps
-       mixed in. It gives ``lookups_per_cycle``, ``hit_latency_cycles``, the
-       lookups lost to replacement sweeps, and the activity for power.
+     - both ports streaming hits to different banks while the engine holds 0,
+       3, 9 and 16 walks, segment fills under streaming, segment misses into
+       crowded sets, and purges of each kind under traffic, two of them
+       interrupting an origin-load sweep. It gives ``lookups_per_cycle``,
+       ``hit_latency_cycles``, ``purge_release_cycles`` and the activity for
+       power.
    * - ``test=conflicts``
-     - both ports on one bank, with latency classified by lost and waited
-       conflicts
+     - both ports on random banks and on one bank, requests behind a loser,
+       sparse traffic with misses
    * - ``test=misses``
-     - joins, fills to one set a cycle apart, out-of-order answers, a segment
-       replaced while its page walk is out
+     - two fills into one upper set, a segment replaced while its page walk is
+       out, joins, two pages of one absent segment, faults, out-of-order
+       answers
    * - ``test=broadcasts``
-     - every kind, fills and origin loads near the acknowledge, stale answers
-       held past the release, back-to-back broadcasts with a late acknowledge,
-       broadcasts that match no space at acceptance. It gives
-       ``purge_release_cycles``.
+     - every kind in mid-traffic, back-to-back broadcasts with the acknowledge
+       held, fills into the first swept sets just before the acknowledge,
+       origins that start or stop matching before the acknowledge, walks
+       waiting at the engine across an acknowledge, stale answers held past
+       the release
    * - ``test=origin``
-     - origin reloads with walks out, broadcasts acknowledged during
-       origin-load and replacement sweeps at several points
+     - origin loads and replacing fills 1 to 200 cycles before an acknowledge,
+       walks and misses in flight at an origin load
    * - ``test=reset``
-     - reset in mid-traffic with valid held on every channel, an access in the
-       first cycle after reset and after the initialization sweep
+     - five resets in mid-traffic with valid held on every channel, the held
+       accesses taken at the first ready cycle
    * - ``test=errors``
-     - bit flips in page words, upper halves and LRU words through the
-       macro models, with the counters read and cleared
+     - bit flips in page words and upper halves through the macro models, bad
+       parity met by a sweep and by a fill probe, multiple hits, the counters
+       read, cleared and saturated
    * - ``test=ways``
      - way disables against lookups, fills and purges, and re-enabling
    * - ``test=random``
-     - mixed traffic against the reference model, two seeds
-   * - ``PAGE_WAYS=5``
-     - a second configuration of the bench, running ``test=ways`` with way 4
-       disabled
+     - mixed traffic against the reference model, seeds 1 and 2
+   * - ``test=ways5``
+     - the testbench built with ``BELPERITE_PAGE_WAYS`` at 5: way 4 disabled,
+       hits in ways 0 to 3 and two fills into one set
 
-Two protocol models in Murphi check the fill-versus-purge protocol before its
-RTL is written, and ``make model`` runs them outside CI. Each runs at the
-smallest size at which requests collide.
+The sign-off bench runs the first nine rows, ``test=random`` with both seeds.
+In its latest result nine runs pass and ``test=origin`` fails. Its
+replacing-fill case waits for a fill before it raises the acknowledge, the
+engine model answers that walk with a fault, and the run stops with the
+quiesce never released. The runs give 2.0 lookups a cycle with up to 16 walks held,
+6 cycles for every clean hit and 705 cycles for the longest release.
+``test=ways5`` is not in the sign-off list. Run outside sign-off on the same
+RTL, it passes. Simulations outside sign-off need a model of the clock-gate
+cell ``ICGx1_ASAP7_75t_L``, because the kit's Verilog has only the RVT clock
+gate. Sign-off supplies the kit's cell models itself.
+
+Two protocol models in Murphi check the fill-versus-purge protocol, and
+``make model`` runs them outside CI. Each runs at the smallest size at which
+requests collide.
 
 * ``model/messages.m`` holds the messages between the lookup side, the miss
   queue, the walk engine and the fabric, with origin loads, two broadcasts
@@ -1057,17 +1437,17 @@ smallest size at which requests collide.
 * ``model/pipeline.m`` holds the fill and sweep stages cycle by cycle with
   their tables, two fills, and only the stalls and bypasses stated here.
 
-They check ownership, data, order and deadlock. Each counterexample becomes a
-bench case.
+They check ownership, data, order and deadlock, and both pass. Each earlier
+form of the protocol that they caught is kept as a fault run and has a
+testbench case. The protocol models document gives their sizes and what they
+leave out.
 
 Sign-off is the machine's ``signoff`` command, configured in signoff/. It runs
-the bench on the RTL and the netlists with coverage and mutants, equivalence,
-timing in both modes at SS and FF with extracted parasitics, the electrical
-and layout checks, static IR drop, DRC and LVS. Our own scripts cover a scan
-shift simulation through every chain, a four-state simulation in which no
-control output is unknown after reset, the clock arrival of every port
-register against the mean, and the floorplan and scan targets of the placed
-design.
-
-None of these runs has been made against this text yet. The design review
-table lists each run with its status.
+the testbench on the RTL and the netlists with coverage and mutants,
+equivalence, timing in both modes at SS and FF with extracted parasitics, the
+electrical and layout checks, static IR drop, DRC and LVS. Our own scripts
+are to cover a scan shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset, the clock
+arrival of every port register against the mean, and the floorplan and scan
+targets of the placed design. So far only the floorplan and scan check
+exists. The design review table gives the state of each run.

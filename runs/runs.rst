@@ -40,4 +40,14 @@ the placed design's cells and macros (``Design area``) and the core.
      - not routed
      - 34,713 of 55,489
 
-Records: ``r01_placement.rst``.
+   * - r02
+     - 8dc3666
+     - detailed placement
+     - +48.9
+     - 0
+     - -4.2
+     - 684 edges, 0.8% of the die
+     - not routed
+     - 34,828 of 55,679
+
+Records: ``r01_placement.rst``, ``r02_placement.rst``.

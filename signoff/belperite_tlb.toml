@@ -45,3 +45,12 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the asynchronous reset enters through the two-flop synchronizer"
+
+# OWN CHECKS
+# The floorplan check must fail on a placed design with a page macro turned upside down.
+[[fault]]
+name = "turned_page_macro"
+build = "bash tests/faults/turn_macro.sh"
+command = "python3 scripts/check_floorplan.py --config flow/config.mk --floorplan build/flow/results/asap7/belperite_tlb/base/2_floorplan.def --placed build/flow/results/asap7/belperite_tlb/base/3_place.def"
+says = "FAIL  macro orientation"
+needs = ["build/flow/results/asap7/belperite_tlb/base/2_floorplan.def", "build/flow/results/asap7/belperite_tlb/base/3_place.def"]
