@@ -157,6 +157,7 @@ module tlb_sweep
       job_origin <= 1'b0;
       job_replace <= 1'b0;
       escalate <= 1'b0;
+      rows <= ROWS_ALL;
     end else begin
       if (wait_count != 4'd0) begin
         wait_count <= wait_count - 4'd1;
