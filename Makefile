@@ -10,6 +10,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
 
 # FUNCTION
 bench:

@@ -54,3 +54,35 @@ build = "bash tests/faults/turn_macro.sh"
 command = "python3 scripts/check_floorplan.py --config flow/config.mk --floorplan build/flow/results/asap7/belperite_tlb/base/2_floorplan.def --placed build/flow/results/asap7/belperite_tlb/base/3_place.def"
 says = "FAIL  macro orientation"
 needs = ["build/flow/results/asap7/belperite_tlb/base/2_floorplan.def", "build/flow/results/asap7/belperite_tlb/base/3_place.def"]
+
+# Each chain must be flushed end to end; a chain cut in the netlist must fail the shift simulation.
+[[fault]]
+name = "cut_scan_chain"
+build = "bash tests/faults/cut_scan_chain.sh"
+command = "make check-scan"
+says = "FAIL  chain"
+needs = ["build/flow/results/asap7/belperite_tlb/base/3_place.odb", "build/flow/logs/asap7/belperite_tlb/base/3_1_place_gp_skip_io.log"]
+
+# No control output may be unknown after reset; an undriven ready must fail the four-state run.
+[[fault]]
+name = "undriven_ready"
+build = "bash tests/faults/undriven_ready.sh"
+command = "make check-reset-x"
+says = "FAIL  cycle"
+needs = ["build/flow/results/asap7/belperite_tlb/base/3_place.odb"]
+
+# The specification's SLVT cap of 28%.
+[[fault]]
+name = "slvt_everywhere"
+build = "bash tests/faults/slvt_everywhere.sh"
+command = "python3 scripts/check_vt.py --layout build/flow/results/asap7/belperite_tlb/base/3_place.def"
+says = "FAIL  SLVT share"
+needs = ["build/flow/results/asap7/belperite_tlb/base/3_place.def"]
+
+# Utilization of the placed design against the bound of the check.
+[[fault]]
+name = "half_core"
+build = "bash tests/faults/half_core.sh"
+command = "python3 scripts/check_utilization.py --def build/flow/results/asap7/belperite_tlb/base/3_place.def"
+says = "FAIL  utilization"
+needs = ["build/flow/results/asap7/belperite_tlb/base/3_place.def"]

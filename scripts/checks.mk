@@ -1,0 +1,78 @@
+include tools/tools.mk
+include tools/checks.mk
+
+CHECKS_BUILD ?= build/checks
+CHECK_THREADS ?= 3
+CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+CHECK_DEF ?= $(PLACED_DEF)
+STITCH_LOG ?= $(FLOW_LOGS)/3_1_place_gp_skip_io.log
+PORT_CLOCK_DB ?= $(FLOW_RESULTS)/4_cts.odb
+RESET_X_SOURCE ?= netlist
+
+CHECK_NETLIST = $(CHECKS_BUILD)/$(basename $(notdir $(CHECK_DB))).v
+CELL_MODELS = $(CHECKS_BUILD)/cells/asap7_cells.v
+KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS = tb/macros/tlb_inject_pkg.sv tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_64x64.sv
+RTL_SOURCES = rtl/tlb_pkg.sv $(filter-out rtl/tlb_pkg.sv,$(RTL_FILES))
+SIM_LINES = '^(PASS|FAIL|INFO|ERROR)'
+
+.PHONY: checks check-scan check-reset-x check-vt check-utilization check-port-clocks edit-database
+
+checks: check-scan check-reset-x check-vt check-utilization check-port-clocks
+
+# CELL MODELS
+# The kit's Verilog has RVT cells only, so the LVT and SLVT cells are renamed copies.
+$(CELL_MODELS):
+	mkdir -p $(@D)
+	for vt in R L SL; do \
+		sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_VERILOG)/asap7sc7p5t_*.v $(KIT_VERILOG)/empty.v; \
+	done > $@
+
+# NETLIST OF THE LAYOUT
+$(CHECK_NETLIST): $(CHECK_DB)
+	mkdir -p $(@D)
+	$(call netlist_command,$<,$@)
+
+# SCAN SHIFT
+check-scan: $(CELL_MODELS) $(CHECK_NETLIST)
+	mkdir -p $(CHECKS_BUILD)/scan
+	python3 scripts/scan_record.py --log $(STITCH_LOG) --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan/scan_chains.svh
+	printf '%s\n' -I$(CHECKS_BUILD)/scan -Iscripts $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_NETLIST) scripts/scan_shift_tb.sv \
+		> $(CHECKS_BUILD)/scan/files.f
+	$(call simulation_command,$(CHECKS_BUILD)/scan/files.f,scan_shift_tb) > $(CHECKS_BUILD)/scan/sim.log 2>&1 \
+		|| { grep -E $(SIM_LINES) $(CHECKS_BUILD)/scan/sim.log; exit 1; }
+	grep -E $(SIM_LINES) $(CHECKS_BUILD)/scan/sim.log
+
+# CONTROL OUTPUTS AFTER RESET
+# RESET_X_SOURCE=rtl runs the same testbench on the RTL.
+check-reset-x: $(CELL_MODELS) $(if $(filter rtl,$(RESET_X_SOURCE)),,$(CHECK_NETLIST))
+	mkdir -p $(CHECKS_BUILD)/reset_x
+	printf '%s\n' -Irtl -Iscripts $(CELL_MODELS) $(MACRO_MODELS) \
+		$(if $(filter rtl,$(RESET_X_SOURCE)),$(RTL_SOURCES),$(CHECK_NETLIST)) scripts/reset_x_tb.sv \
+		> $(CHECKS_BUILD)/reset_x/files.f
+	$(call simulation_command,$(CHECKS_BUILD)/reset_x/files.f,reset_x_tb) > $(CHECKS_BUILD)/reset_x/sim.log 2>&1 \
+		|| { grep -E $(SIM_LINES) $(CHECKS_BUILD)/reset_x/sim.log; exit 1; }
+	grep -E $(SIM_LINES) $(CHECKS_BUILD)/reset_x/sim.log
+
+# THRESHOLD MIX AND UTILIZATION
+check-vt: $(CHECK_DEF)
+	python3 scripts/check_vt.py --layout $(CHECK_DEF)
+
+check-utilization: $(CHECK_DEF)
+	python3 scripts/check_utilization.py --def $(CHECK_DEF)
+
+# CLOCK ARRIVAL AT THE PORT REGISTERS
+check-port-clocks: $(PORT_CLOCK_DB)
+	mkdir -p $(CHECKS_BUILD)/port_clocks
+	status=0; \
+	for corner in SS TT FF; do \
+		$(call port_clocks_command,$$corner,$(PORT_CLOCK_DB),$(FLOW_SDC)) > $(CHECKS_BUILD)/port_clocks/$$corner.log 2>&1 \
+			|| status=1; \
+		grep -E '^(PASS|FAIL|INFO)|Error' $(CHECKS_BUILD)/port_clocks/$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# DATABASE EDIT
+# Rewrites DATABASE in place with the OpenROAD script EDIT, for the fault runs.
+edit-database:
+	$(call database_edit_command,$(DATABASE),$(EDIT))
