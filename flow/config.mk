@@ -42,6 +42,7 @@ export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
 
 # SCAN
 export SCAN_CHAINS = 16
@@ -50,11 +51,18 @@ export SCAN_EXCLUDE = *u_reset_sync*
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
-export PLACE_DENSITY = 0.68
+# Cells are spread with two sites of padding on each side, so that the bands beside the
+# macro row keep room for the long-axis wires and the miss queue does not pack the bands
+# over the instruction copy.
+export PLACE_DENSITY = 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CLOCK TREE
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 20

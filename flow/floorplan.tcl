@@ -126,6 +126,40 @@ for {set way 0} {$way < $page_ways} {incr way} {
 }
 put_macro [dict get $lru_macros 1] $x $row_y MY
 
+# CHANNEL MOUTHS
+# Wires from the pins in a channel between macro columns turn into the bands at its two ends.
+# Soft blockages keep the placer's cells out of those mouths, and leave them to the legalizer.
+set mouth_depth 3.0
+set columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend columns [list [$box xMin] [$box xMax]]
+    }
+}
+set merged {}
+foreach column [lsort -integer -index 0 $columns] {
+    lassign $column x0 x1
+    if {[llength $merged] && $x0 <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max($x1, [lindex $merged end 1])}]
+    } else {
+        lappend merged [list $x0 $x1]
+    }
+}
+set mouths 0
+foreach left [lrange $merged 0 end-1] right [lrange $merged 1 end] {
+    set gap [expr {([lindex $right 0] - [lindex $left 1]) / double($dbu)}]
+    if {$gap < 2.0 || $gap > 12.0} continue
+    set x0 [lindex $left 1]
+    set x1 [lindex $right 0]
+    foreach {y0 y1} [list $row_top [expr {$row_top + $mouth_depth}] [expr {$row_y - $mouth_depth}] $row_y] {
+        set blockage [odb::dbBlockage_create $block $x0 [expr {round($y0 * $dbu)}] $x1 [expr {round($y1 * $dbu)}]]
+        $blockage setSoft
+        incr mouths
+    }
+}
+puts "Floorplan: $mouths soft blockages at channel mouths"
+
 # PINS
 # Lookup ports sit over their own port logic, the walk channel, reset and scan inputs on the
 # west edge, the fabric and scan outputs on the east edge, and the clock at the middle of the

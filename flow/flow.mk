@@ -11,12 +11,21 @@ SYNTH_NETLIST = $(SYNTH_BUILD)/belperite_tlb.v
 FLOORPLAN_DEF = $(FLOW_RESULTS)/2_floorplan.def
 GLOBAL_PLACE_DEF = $(FLOW_RESULTS)/3_3_place_gp.def
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+CTS_DEF = $(FLOW_RESULTS)/4_cts.def
+GLOBAL_ROUTE_DEF = $(FLOW_RESULTS)/5_1_grt.def
+ROUTED_DEF = $(FLOW_RESULTS)/5_route.def
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 
-FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl \
+FLOORPLAN_SCRIPTS = flow/config.mk flow/fastroute.tcl flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl \
 	flow/layer_rc.tcl tools/tools.mk
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl flow/place_repair.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_SCRIPTS = flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_SCRIPTS = scripts/check_global_route.py
+FINAL_SCRIPTS = flow/final_image.tcl
 
-.PHONY: synth floorplan place place-report early equivalence equivalence-placed check-floorplan content-stamps
+.PHONY: synth floorplan place place-report cts route final route-report early equivalence equivalence-placed \
+	equivalence-routed check-floorplan content-stamps
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage is redone when
@@ -33,6 +42,18 @@ $(FLOW_BUILD)/floorplan.sha: $(SYNTH_NETLIST) content-stamps
 
 $(FLOW_BUILD)/place.sha: $(FLOW_BUILD)/floorplan.sha content-stamps
 	@cat $(FLOW_BUILD)/floorplan.sha $(PLACE_SCRIPTS) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_BUILD)/cts.sha: $(FLOW_BUILD)/place.sha content-stamps
+	@cat $(FLOW_BUILD)/place.sha $(CTS_SCRIPTS) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_BUILD)/route.sha: $(FLOW_BUILD)/cts.sha content-stamps
+	@cat $(FLOW_BUILD)/cts.sha $(ROUTE_SCRIPTS) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_BUILD)/final.sha: $(FLOW_BUILD)/route.sha content-stamps
+	@cat $(FLOW_BUILD)/route.sha $(FINAL_SCRIPTS) | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # SYNTHESIS
@@ -61,11 +82,46 @@ $(PLACED_DEF): $(FLOW_BUILD)/place.sha $(FLOORPLAN_DEF)
 	$(call def_command,$(FLOW_RESULTS)/3_3_place_gp.odb,$(GLOBAL_PLACE_DEF))
 	$(call def_command,$(FLOW_RESULTS)/3_place.odb,$@)
 
+# CLOCK TREE
+cts: $(CTS_DEF)
+
+$(CTS_DEF): $(FLOW_BUILD)/cts.sha $(PLACED_DEF)
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_LOGS)/4_*
+	$(call pnr_command,$(abspath $(FLOW_BUILD)),$(abspath $(SYNTH_NETLIST)),do-cts)
+	$(call def_command,$(FLOW_RESULTS)/4_cts.odb,$@)
+
+# ROUTING
+# Detailed routing starts only from a global route without overflow and with setup nearly met.
+route: $(ROUTED_DEF)
+
+$(ROUTED_DEF): $(FLOW_BUILD)/route.sha $(CTS_DEF)
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_LOGS)/5_*
+	$(call pnr_command,$(abspath $(FLOW_BUILD)),$(abspath $(SYNTH_NETLIST)),do-grt)
+	$(call def_command,$(FLOW_RESULTS)/5_1_grt.odb,$(GLOBAL_ROUTE_DEF))
+	python3 scripts/check_global_route.py --log $(FLOW_LOGS)/5_1_grt.log \
+		--report $(FLOW_BUILD)/reports/asap7/belperite_tlb/base/5_global_route.rpt --setup-floor -10
+	$(call pnr_command,$(abspath $(FLOW_BUILD)),$(abspath $(SYNTH_NETLIST)),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call def_command,$(FLOW_RESULTS)/5_route.odb,$@)
+
+# FINAL DATABASE AND GDS
+# The SRAMs have no layout and stay black boxes in the merged GDS.
+final: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FLOW_BUILD)/final.sha $(ROUTED_DEF)
+	rm -f $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/6_*
+	$(call pnr_command,$(abspath $(FLOW_BUILD)),$(abspath $(SYNTH_NETLIST)),do-finish do-gds)
+
 # REPORTS
 place-report: $(PLACED_DEF)
 	$(call pnr_command,$(abspath $(FLOW_BUILD)),$(abspath $(SYNTH_NETLIST)),run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_report)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(abspath $(FLOW_BUILD))/placed.png \
 		openroad -no_splash -exit flow/layout_image.tcl
+
+route-report: $(ROUTED_DEF)
+	$(call pnr_command,$(abspath $(FLOW_BUILD)),$(abspath $(SYNTH_NETLIST)),run RUN_SCRIPT=$(CURDIR)/flow/report_routed.tcl RUN_LOG_NAME_STEM=5_report)
+	python3 scripts/check_global_route.py --log $(FLOW_LOGS)/5_1_grt.log --drc $(FLOW_BUILD)/reports/asap7/belperite_tlb/base/5_route_drc.rpt
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ROUTED_DEF) IMAGE_FILE=$(abspath $(FLOW_BUILD))/routed.png \
+		openroad -no_splash -exit flow/final_image.tcl
 
 # CHECKS
 early: $(PLACED_DEF)
@@ -76,6 +132,9 @@ check-floorplan: $(PLACED_DEF)
 
 equivalence-placed: $(PLACED_DEF)
 	$(call equivalence_placed_recipe,$(FLOW_BUILD),$(PAGE_WAYS),$(RTL_FILES),$(FLOW_RESULTS)/3_place.odb,$(SYNTH_BUILD)/stages)
+
+equivalence-routed: $(FINAL_GDS)
+	$(call equivalence_placed_recipe,$(FLOW_BUILD)/routed,$(PAGE_WAYS),$(RTL_FILES),$(FLOW_RESULTS)/6_final.odb,$(SYNTH_BUILD)/stages)
 
 equivalence: $(SYNTH_NETLIST)
 	$(call equivalence_recipe,$(SYNTH_BUILD),$(PAGE_WAYS),$(RTL_FILES),$(SYNTH_NETLIST))
