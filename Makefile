@@ -3,7 +3,7 @@ SHELL := /bin/bash
 ROOT  := $(CURDIR)
 BUILD := $(ROOT)/build
 
-.PHONY: all test ci bench signoff model clean
+.PHONY: all test ci bench mutants function signoff model clean checks-placed
 
 all: place
 
@@ -19,8 +19,14 @@ bench:
 mutants:
 	signoff run signoff/belperite_tlb.toml --only mutants --out build/signoff_mutants
 
+function:
+	signoff run signoff/belperite_tlb.toml --only lock,design,bench,mutants --out build/signoff_function
+
 # CONTINUOUS INTEGRATION
-test ci: bench place early check-floorplan equivalence
+test ci: function place early check-floorplan checks-placed equivalence equivalence-placed
+
+# OWN CHECKS ON THE PLACED DESIGN
+checks-placed: check-scan check-reset-x check-vt check-utilization
 
 # SIGN-OFF
 signoff:
