@@ -118,8 +118,9 @@ which frees a response cycle six cycles later.
 
 * while ``rst_n`` or the synchronized reset is asserted, and during the 256-cycle
   initialization sweep after reset;
-* while the requests accepted on both ports and not yet answered would exceed
-  28, which keeps a miss-queue entry free for every request that may miss;
+* while one more request could bring the requests accepted on both ports and not
+  yet answered above 32, which keeps a miss-queue entry for every request that
+  may miss;
 * from a quiesce acknowledge to the release, during an origin-load sweep and
   during a replacement sweep;
 * around each of a fill's two port bubbles, its probe and its write (in which

@@ -86,3 +86,11 @@ build = "bash tests/faults/half_core.sh"
 command = "python3 scripts/check_utilization.py --def build/flow/results/asap7/belperite_tlb/base/3_place.def"
 says = "FAIL  utilization"
 needs = ["build/flow/results/asap7/belperite_tlb/base/3_place.def"]
+
+# SECOND BENCH CONFIGURATION
+# Five page ways, so that the second LRU group has one way (review row R14).
+[[extra_bench]]
+top = "tb"
+files = ["tb/tlb_ref_model.sv", "tb/tb.sv"]
+defines = ["BELPERITE_PAGE_WAYS=5"]
+plusargs = ["+test=ways5", "+test=random +seed=3"]

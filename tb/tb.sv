@@ -167,6 +167,7 @@ module tb;
   // CORE PORT AGENTS
   page_ref_t directed      [2][$];
   page_ref_t pool          [2][$];
+  int        hot_spread;
   bit        streaming     [2];
   int        valid_percent [2];
   longint    lost_slots    [2];
@@ -357,7 +358,7 @@ module tb;
         return model.last_origin_load >= ack_armed
                && cycle + 1 >= model.last_origin_load + active_broadcast.ack_delay;
       ACK_AFTER_FILL:
-        return model.last_fill_accepted >= ack_armed && model.last_fill_kind <= FILL_SEGMENT
+        return model.last_fill_accepted >= ack_armed && model.last_fill_kind <= FILL_FAULT
                && cycle + 1 >= model.last_fill_accepted + active_broadcast.ack_delay;
       default:
         return cycle >= ack_target;
@@ -465,6 +466,9 @@ module tb;
       model.note($sformatf("quiesce request %0d", s.fab_quiesce_req));
     if (model.trace && s.fab_quiesce_ack != model.previous.fab_quiesce_ack)
       model.note($sformatf("quiesce acknowledge %0d", s.fab_quiesce_ack));
+    if (model.trace && s.walk_req_valid && (!model.previous.walk_req_valid || model.walk_transfer_previous
+                                            || s.walk_req_id != model.previous.walk_req_id))
+      model.note($sformatf("walk presented id %0d kind %0d asi %0d", s.walk_req_id, s.walk_req_kind, s.walk_req_asi));
     if (model.trace && s.walk_fill_ready != model.previous.walk_fill_ready)
       model.note($sformatf("walk_fill_ready %0d", s.walk_fill_ready));
     if (model.trace && (s.req_ready[0] != model.previous.req_ready[0] || s.req_ready[1] != model.previous.req_ready[1]))
@@ -538,7 +542,8 @@ module tb;
   // The sequencer runs at the falling edge, once every drive of the rising
   // edge has settled.
   always @(negedge clk)
-    -> stepped;
+    if (cycle > 0)
+      -> stepped;
 
   // SEQUENCING TASKS
   task automatic cycles(int count);
@@ -865,7 +870,7 @@ module tb;
       layout = layout_of(asi_space[asi] >= 0 ? asi_space[asi] : 0);
       kind = model.random.below(100);
       if (kind < 75)
-        item = hot_page(asi, model.random.below(2), model.random.below(48));
+        item = hot_page(asi, model.random.below(2), model.random.below(hot_spread));
       else if (kind < 88)
         item = page_ref(asi, page_in(regular_segment(layout, model.random.below(16)), model.random.below(256)));
       else if (kind < 92)
@@ -1007,6 +1012,7 @@ module tb;
              test_name, cycle, model.responses, model.hits, model.filled, model.faults, model.walks_sent,
              model.stale_walks, model.stale_resends, model.quiesce_count);
     $display("NOTE lookup slots lost to ports held outside purges: ins %0d, opd %0d", lost_slots[0], lost_slots[1]);
+    $display("NOTE most lookups outstanding at once: %0d", model.most_outstanding);
     for (int kind = 0; kind < 4; kind++)
       if (model.release_count[kind] > 0)
         $display("NOTE kind %0d broadcasts: %0d released, mean %0d and longest %0d cycles from acknowledge to release",
@@ -1467,6 +1473,7 @@ module tb;
     for (int delay = 1; delay <= 3; delay++)
       for (int half = 0; half < 2; half++) begin
         page = page_in(special_segment(3, (delay - 1) * 2 + half), 7);
+        model.tables.make_valid_now(space_origin[asi_space[0]], page);
         broadcast(BCAST_SEGMENT, space_origin[asi_space[0]], page, ACK_AFTER_FILL, delay);
         wait_quiesce_request();
         lookup(delay % 2, 0, page);
@@ -1523,6 +1530,24 @@ module tb;
     end
     settle();
 
+    // WALKS WAITING AT THE ENGINE ACROSS AN ACKNOWLEDGE
+    for (int round = 0; round < 3; round++) begin
+      item = pool_page_of(1);
+      broadcast(BCAST_SEGMENT, space_origin[asi_space[1]], item.vpage, ACK_COMMAND);
+      wait_quiesce_request();
+      engine_ready_percent = 0;
+      for (int n = 0; n < 6; n++) begin
+        item = unused_page(n % 3, 120 + n + round * 8);
+        lookup(n % 2, item.asi, item.vpage);
+      end
+      cycles(30);
+      ack_command = 1'b1;
+      cycles(2 + round * 20);
+      engine_ready_percent = 100;
+      wait_release();
+      settle();
+    end
+
     // STALE WALKS HELD PAST THE RELEASE
     hold_stale = 1'b1;
     poison_percent = 0;
@@ -1568,7 +1593,7 @@ module tb;
     swap_asis[4] = 2;
 
     // ORIGIN LOAD SHORTLY BEFORE THE ACKNOWLEDGE
-    delays = '{1, 2, 3, 7, 20, 64, 120, 200};
+    delays = '{1, 2, 3, 7, 20, 64, 120, 135, 142, 150, 165, 200};
     valid_percent[0] = 45;
     valid_percent[1] = 45;
     streaming[0] = 1'b1;
@@ -1595,11 +1620,12 @@ module tb;
     lookup_and_wait(0, 0, page_in(crowded_segment(layout_of(asi_space[0]), 4), 3));
     lookup_and_wait(1, 1, page_in(crowded_segment(layout_of(asi_space[1]), 0), 3));
     lookup_and_wait(1, 1, page_in(crowded_segment(layout_of(asi_space[1]), 4), 3));
-    delays = '{1, 4, 30, 100, 200, 2};
+    delays = '{1, 4, 30, 100, 140, 150, 200, 2};
     foreach (delays[i]) begin
       asi = 4 + i % 4;
       layout = layout_of(asi_space[asi]);
       item = page_ref(asi, page_in(crowded_segment(layout, (i / 4) * 4), 3));
+      model.tables.make_valid_now(space_origin[asi_space[asi]], item.vpage);
       broadcast(i % 3, space_origin[asi_space[i % 2]], pool_page_of(i % 2).vpage, ACK_AFTER_FILL, delays[i]);
       wait_quiesce_request();
       lookup(i % 2, item.asi, item.vpage);
@@ -1631,6 +1657,71 @@ module tb;
       settle();
     end
 
+    // MISSES IN FLIGHT AT AN ORIGIN LOAD
+    // Page misses in resident segments go in just before or just after the
+    // load, and later lookups of the same pages join them after it.
+    for (int round = 0; round < 6; round++) begin
+      for (int n = 0; n < 4; n++) begin
+        item = hot_page(0, n % 2, n + round * 4);
+        lookup_and_wait(n % 2, item.asi, item.vpage);
+      end
+      if (round >= 4)
+        swap_space(0);
+      for (int n = 0; n < 4; n++) begin
+        item = hot_page(0, n % 2, n + round * 4);
+        lookup(n % 2, item.asi, item.vpage ^ 52'h80);
+      end
+      cycles(round % 4);
+      if (round < 4)
+        swap_space(0);
+      cycles(4);
+      for (int n = 0; n < 4; n++) begin
+        item = hot_page(0, n % 2, n + round * 4);
+        lookup((n + 1) % 2, item.asi, item.vpage ^ 52'h80);
+      end
+      settle();
+    end
+
+    // WALKS WAITING AT THE ENGINE ACROSS AN ORIGIN LOAD
+    for (int round = 0; round < 3; round++) begin
+      engine_ready_percent = 0;
+      for (int n = 0; n < 6; n++) begin
+        item = unused_page(0, 100 + n + round * 8);
+        lookup(n % 2, item.asi, item.vpage);
+      end
+      cycles(30);
+      swap_space(0);
+      cycles(2 + round * 15);
+      engine_ready_percent = 100;
+      settle();
+    end
+
+    // MISSES WAITING FOR THE WALK CHANNEL AT AN ORIGIN LOAD
+    // Page misses of the reloaded space and of others queue behind a slow
+    // engine while the load arrives, and the same pages are looked up again
+    // after it.
+    for (int round = 0; round < 8; round++) begin
+      for (int n = 0; n < 12; n++) begin
+        item = hot_page(n < 8 ? 0 : 1 + n % 2, n % 2, n + round * 12);
+        lookup(n % 2, item.asi, item.vpage);
+      end
+      settle();
+      engine_ready_percent = 30 + round * 5;
+      for (int n = 0; n < 12; n++) begin
+        item = hot_page(n < 8 ? 0 : 1 + n % 2, n % 2, n + round * 12);
+        lookup(n % 2, item.asi, item.vpage ^ 52'h40);
+      end
+      cycles(2 + round * 2);
+      swap_space(0);
+      cycles(3);
+      for (int n = 0; n < 8; n++) begin
+        item = hot_page(0, n % 2, n + round * 12);
+        lookup((n + 1) % 2, item.asi, item.vpage ^ 52'h40);
+      end
+      engine_ready_percent = 100;
+      settle();
+    end
+
     // ORIGIN LOAD INTO A NEW ENTRY, AND A RELOAD OF THE SAME ORIGIN
     asi_space[9] = 9;
     load_origin(4'(9), space_origin[9]);
@@ -1646,6 +1737,29 @@ module tb;
       lookup((n + 1) % 2, item.asi, item.vpage);
     end
     settle();
+
+    // FIRST ORIGIN LOAD WITH WALKS OUTSTANDING
+    // The walks were answered with faults before the load, so those answers
+    // must be dropped, and lookups taken after the load get the translation.
+    for (int round = 0; round < 2; round++) begin
+      hold_new = 1'b1;
+      for (int n = 0; n < 6; n++) begin
+        item = hot_page(11 - round, n % 2, n + 20);
+        lookup(n % 2, item.asi, item.vpage);
+      end
+      wait_walks(6);
+      asi_space[11 - round] = 7;
+      load_origin(4'(11 - round), space_origin[7]);
+      cycles(20);
+      for (int n = 0; n < 6; n++) begin
+        item = hot_page(11 - round, n % 2, n + 20);
+        lookup((n + 1) % 2, item.asi, item.vpage);
+      end
+      cycles(20);
+      hold_new = 1'b0;
+      release_held();
+      settle();
+    end
 
     // ORIGIN-LOAD SWEEPS UNDER TRAFFIC
     valid_percent[0] = 50;
@@ -1805,6 +1919,30 @@ module tb;
     lookup_and_wait(0, 0, pages[2]);
     expect_status(0, STATUS_HIT, "lookup after the fill rewrote a word with a double error");
     expect_counters("double error", 0, 1, 0, 0);
+
+    // DAMAGED WORD CHOSEN BY A FILL
+    // Two flipped bits in the link leave a word that no lookup selects, and
+    // the next fill into that set must take it before any free way.
+    page = page_in(regular_segment(layout_of(asi_space[0]), 4), 20 + 2 * 2);
+    model.tables.make_page(space_origin[asi_space[0]], page, 1'b1);
+    if (page_set(page) == page_set(pages[2]) && page[0] == pages[2][0]) begin
+      find_page_way(pages[2], upper_ways[2], way);
+      if (way < 0)
+        model.fail("page for the damaged-word case not found");
+      else begin
+        flip_bits(0, pages[2][0], way, page_set(pages[2]), (128'(1) << 7) | (128'(1) << 8));
+        lookup_and_wait(1, 0, page);
+        peek_word(0, pages[2][0], way, page_set(pages[2]), word);
+        if (word[8:1] !== upper_set(page))
+          model.fail($sformatf("the fill into page set %0d did not take the way with an uncorrectable word",
+                               page_set(page)));
+        lookup_and_wait(0, 0, pages[2]);
+        lookup_and_wait(1, 0, page);
+        expect_status(1, STATUS_HIT, "lookup of the page written over a damaged word");
+        expect_counters("damaged word taken by a fill", 0, 0, 0, 0);
+      end
+    end else
+      model.fail("the damaged-word case needs two pages in one page set (bench)");
 
     // ERROR IN THE LINK
     // The same segment number in the twin space takes another upper way, and
@@ -2065,6 +2203,7 @@ module tb;
     int event_kind;
 
     cycle_limit = 80000;
+    hot_spread = seed % 2 == 0 ? 48 : 12;
     for (int n = 0; n < 8; n++)
       asis.push_back(n);
     build_hot_pools(asis, 40, 1'b0);
@@ -2149,6 +2288,7 @@ module tb;
     finishing = 1'b0;
     window_responses = 0;
     lookups_per_cycle = 0.0;
+    hot_spread = 12;
     presented = '{default: 0};
     active_broadcast = '{default: 0};
 

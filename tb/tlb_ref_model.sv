@@ -30,6 +30,8 @@ package tlb_ref_pkg;
   localparam int HIT_LATENCY   = 6;
   localparam int RELEASE_LIMIT = 1100;
   localparam int INIT_CYCLES   = 256;
+  localparam int ACK_REACH     = 6;   // cycles from a sampled acknowledge to its effect in the block
+  localparam int CREDITS       = 32;  // lookups accepted and not yet answered, on both ports
   localparam int COUNTER_MAX   = 4095;
 
   // Frames handed out by the tables start with 1, page-table origins with 2
@@ -405,6 +407,30 @@ package tlb_ref_pkg;
           change_segment(origin, space.known[i]);
     endfunction
 
+    // Turns a fault into a translation. Only for a quiet block, because a
+    // walk answered before the change would carry the fault.
+    function void make_valid_now(bit [39:0] origin, bit [51:0] vpage);
+      segment_state_t segment;
+      page_state_t    page;
+      segment = segment_now(origin, vpage[51:8]);
+      if (!spaces.exists(origin) || !spaces[origin].segments.exists(vpage[51:8]))
+        return;
+      if (!segment.valid) begin
+        next_version();
+        segment.valid = 1'b1;
+        segment.table_origin = new_table_origin();
+        segment.flags = new_flags();
+        set_segment(origin, vpage[51:8], segment);
+      end
+      page = page_now(segment.table_origin, vpage[7:0]);
+      if (!page.valid) begin
+        next_version();
+        page.valid = 1'b1;
+        page.frame = new_frame();
+        set_page(segment.table_origin, vpage[7:0], page);
+      end
+    endfunction
+
     function void unload_all();
       for (int asi = 0; asi < 16; asi++)
         set_asi(4'(asi), 1'b0, '0);
@@ -544,6 +570,7 @@ package tlb_ref_pkg;
     int          broadcast_kind;
     bit          walk_held_at_ack;
     int          quiesce_count;
+    int          most_outstanding;
     int          ack_version;
     int          release_count [4];
     int          release_longest [4];
@@ -554,7 +581,7 @@ package tlb_ref_pkg;
     // origin-load sweep
     bit          origin_window;
     bit          origin_sweep;
-    bit          origin_presented;
+    int          origin_presented;
     edge_sample_t now_sample;
     bit [3:0]    origin_window_asi;
     longint      origin_window_from;
@@ -586,7 +613,6 @@ package tlb_ref_pkg;
     int          walks_sent;
     int          stale_walks;
     int          stale_resends;
-    int          quiesce_ready_slack;
 
     function new(int unsigned seed);
       random = new(seed);
@@ -608,6 +634,7 @@ package tlb_ref_pkg;
       stale_walks = 0;
       stale_resends = 0;
       quiesce_count = 0;
+      most_outstanding = 0;
       walk_serial = 0;
       report_count = 0;
       counter_reads = 0;
@@ -615,7 +642,6 @@ package tlb_ref_pkg;
       in_reset = 1'b0;
       last_origin_load = -1000;
       last_fill_accepted = -1000;
-      quiesce_ready_slack = 1;
       ready_after_ack = 0;
       init_ready_reported = 1'b0;
       for (int kind = 0; kind < 4; kind++) begin
@@ -676,7 +702,7 @@ package tlb_ref_pkg;
       quiesce_phase = QUIESCE_IDLE;
       origin_window = 1'b0;
       origin_sweep = 1'b0;
-      origin_presented = 1'b0;
+      origin_presented = 0;
       walk_held_at_ack = 1'b0;
       walk_transfer_previous = 1'b0;
       fill_ready_must_drop = 1'b0;
@@ -856,6 +882,11 @@ package tlb_ref_pkg;
       lookups[port][tag].lost = 1'b0;
       lookups[port][tag].uncertain = cycle - last_loss[1 - port] <= 3;
       bank_queue[port].push_back(int'(tag));
+      if (outstanding_lookups() > most_outstanding)
+        most_outstanding = outstanding_lookups();
+      if (outstanding_lookups() > CREDITS)
+        fail($sformatf("%0d lookups accepted and not answered, more than %0d", outstanding_lookups(), CREDITS),
+             "credit limit exceeded");
     endfunction
 
     // WALK REQUESTS
@@ -895,7 +926,7 @@ package tlb_ref_pkg;
         return 0;
       end
       walks_sent++;
-      if (quiesce_phase == QUIESCE_ACKED && cycle >= ack_cycle + 2) begin
+      if (quiesce_phase == QUIESCE_ACKED && cycle > ack_cycle + ACK_REACH) begin
         if (walk_held_at_ack)
           walk_held_at_ack = 1'b0;
         else
@@ -904,9 +935,9 @@ package tlb_ref_pkg;
       end
       // A walk of the reloaded space that was already presented at the load
       // may still go out, and is stale.
-      if (origin_window && asi == origin_window_asi && origin_presented) begin
-        origin_presented = 1'b0;
-        origin_stale_now = 1'b1;
+      if (origin_window && asi == origin_window_asi && origin_presented != 0) begin
+        origin_stale_now = origin_presented == 1;
+        origin_presented = 0;
       end else if (origin_sweep && asi == origin_window_asi)
         fail($sformatf("%s sent during the sweep of the origin load at %0d", what, origin_window_from));
       if (walks[id].active)
@@ -1038,16 +1069,16 @@ package tlb_ref_pkg;
         return;
       tables.next_version();
       tables.set_asi(asi, 1'b1, origin);
+      for (int id = 0; id < 32; id++)
+        if (walks[id].active && walks[id].asi == asi && !walks[id].stale)
+          mark_stale(id);
       if (was_loaded) begin
         origin_window = 1'b1;
         origin_sweep = 1'b0;
         origin_presented = now_sample.walk_req_valid && !now_sample.walk_req_ready
-                           && now_sample.walk_req_kind != WALK_REPORT && now_sample.walk_req_asi == asi;
+                           && now_sample.walk_req_kind != WALK_REPORT && now_sample.walk_req_asi == asi ? 1 : 0;
         origin_window_asi = asi;
         origin_window_from = cycle;
-        for (int id = 0; id < 32; id++)
-          if (walks[id].active && walks[id].asi == asi && !walks[id].stale)
-            mark_stale(id);
       end
     endfunction
 
@@ -1055,7 +1086,7 @@ package tlb_ref_pkg;
     // Readiness is judged against the phase of the previous edge, because a
     // ready output sampled now was set before this edge.
     function void quiesce_edge(edge_sample_t s, bit bcast_transfer);
-      if (quiesce_phase == QUIESCE_ACKED && cycle >= ack_cycle + 1 + quiesce_ready_slack
+      if (quiesce_phase == QUIESCE_ACKED && cycle > ack_cycle + ACK_REACH
           && (s.req_ready[0] || s.req_ready[1])) begin
         if (ready_after_ack == 0)
           ready_after_ack_first = cycle;
@@ -1095,7 +1126,7 @@ package tlb_ref_pkg;
           end
         end
         QUIESCE_ACKED: begin
-          if (cycle == ack_cycle + 1)
+          if (cycle <= ack_cycle + ACK_REACH)
             walk_held_at_ack = s.walk_req_valid && !s.walk_req_ready;
           if (!s.fab_quiesce_req) begin
             if (ready_after_ack > 0)
@@ -1171,6 +1202,11 @@ package tlb_ref_pkg;
       // The sweep of an origin load is taken to run from the first cycle,
       // within 40 of the load, in which both ports and the fill channel are
       // held, until one of them is ready again.
+      // A walk that goes up in the cycle after the load was chosen before the
+      // block saw the load, so it may still go out during the sweep.
+      if (origin_window && cycle == origin_window_from + 1 && origin_presented == 0 && s.walk_req_valid
+          && !s.walk_req_ready && s.walk_req_kind != WALK_REPORT && s.walk_req_asi == origin_window_asi)
+        origin_presented = 2;
       if (origin_window && cycle >= origin_window_from + 2) begin
         if (!origin_sweep && cycle > origin_window_from + 40)
           origin_window = 1'b0;
