@@ -50,4 +50,14 @@ the placed design's cells and macros (``Design area``) and the core.
      - not routed
      - 34,828 of 55,679
 
-Records: ``r01_placement.rst``, ``r02_placement.rst``.
+   * - r03
+     - 4b9baa8
+     - detailed placement
+     - +33.3
+     - 0
+     - +0.5
+     - 92 edges, 0.5% of the die
+     - not routed
+     - 34,925 of 55,637
+
+Records: ``r01_placement.rst``, ``r02_placement.rst``, ``r03_placement.rst``.
