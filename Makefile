@@ -3,7 +3,7 @@ SHELL := /bin/bash
 ROOT  := $(CURDIR)
 BUILD := $(ROOT)/build
 
-.PHONY: all test ci bench mutants function signoff model clean checks-placed
+.PHONY: all test ci bench mutants function signoff model clean checks-placed checks-routed
 
 all: place
 
@@ -23,13 +23,22 @@ function:
 	signoff run signoff/belperite_tlb.toml --only lock,design,bench,mutants --out build/signoff_function
 
 # CONTINUOUS INTEGRATION
-test ci: function place early check-floorplan checks-placed equivalence equivalence-placed
+test ci: function place early check-floorplan checks-placed equivalence equivalence-placed \
+	final route-report equivalence-routed checks-routed
 
 # OWN CHECKS ON THE PLACED DESIGN
 checks-placed: check-scan check-reset-x check-vt check-utilization
 
+# OWN CHECKS ON THE ROUTED DESIGN
+checks-routed: final
+	$(MAKE) check-scan check-reset-x check-vt check-utilization check-port-clocks \
+		CHECK_DB=$(FLOW_RESULTS)/6_final.odb CHECK_DEF=$(FLOW_RESULTS)/6_final.def \
+		PORT_CLOCK_DB=$(FLOW_RESULTS)/6_final.odb
+
 # SIGN-OFF
-signoff:
+# Rebuilds every stage that changed, runs the own checks on the routed design, then the
+# whole sign-off.
+signoff: final route-report equivalence-routed checks-routed
 	signoff run signoff/belperite_tlb.toml
 
 clean:

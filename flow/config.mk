@@ -65,7 +65,9 @@ export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+# The constraints already hold 8 ps of hold uncertainty, so a small margin is enough. At 20 ps
+# hold repair added about 9,000 buffers, most of them on scan hops between leaves.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # REPORTS

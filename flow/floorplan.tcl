@@ -59,8 +59,9 @@ if {[dict size $upper_ins] != 4 || [dict size $upper_opd] != 4 || [dict size $lr
 
 # REGIONS
 # The macro regions take their macros and fixed channels. The four logic regions share what
-# is left of the core width in the proportion 45 : 40 : 40 : 35 (walk end, instruction logic,
-# operand logic, fabric end).
+# is left of the core width in the proportion 57 : 34 : 34 : 35 (walk end, instruction logic,
+# operand logic, fabric end). The walk end holds the miss queue, whose registers spilled into
+# the bands over the instruction copy at 45 parts and crowded them.
 set copy_gap 6.0                       ;# routing channel behind each upper macro's pins
 set back_gap 1.0                       ;# between macros that stand back to back
 set page_channel 10.0                  ;# pin channel of a page column pair
@@ -72,9 +73,9 @@ set logic_span [expr {$core_width - 2 * $copy_span - $page_span}]
 if {$logic_span < 80.0} {
     error "core width $core_width um leaves only $logic_span um for the logic regions"
 }
-set walk_span [expr {$logic_span * 45.0 / 160.0}]
-set ins_span [expr {$logic_span * 40.0 / 160.0}]
-set opd_span [expr {$logic_span * 40.0 / 160.0}]
+set walk_span [expr {$logic_span * 57.0 / 160.0}]
+set ins_span [expr {$logic_span * 34.0 / 160.0}]
+set opd_span [expr {$logic_span * 34.0 / 160.0}]
 
 set ins_copy_x [expr {$core_x0 + $walk_span}]
 set ins_logic_x [expr {$ins_copy_x + $copy_span}]
@@ -112,12 +113,15 @@ for {set way 0} {$way < 4} {incr way} {
 # Bank 0 stands in the north half of the row and bank 1 in the south half. Columns pair up
 # mirrored (MY, R0), so that both columns of a pair put their pins into the shared channel.
 # Each bank's LRU file stands at one end, pins facing the port logic beside it.
+# The banks stand 0.192 um apart (four M4 pitches). Abutted, the wire on the lowest pin of a
+# bank 0 macro (rd_out[0], 0.048 um above its edge) broke M4 spacing to the macro below.
+set bank_gap 0.192
 set x [expr {$page_x + $lru_width + $back_gap}]
 put_macro [dict get $lru_macros 0] $page_x [expr {$row_top - $lru_height}] R0
 for {set way 0} {$way < $page_ways} {incr way} {
     set orientation [expr {$way % 2 ? "R0" : "MY"}]
-    put_macro [dict get $page_macros 0 $way] $x [expr {$row_y + $page_height}] $orientation
-    put_macro [dict get $page_macros 1 $way] $x $row_y $orientation
+    put_macro [dict get $page_macros 0 $way] $x [expr {$row_y + $page_height + $bank_gap / 2}] $orientation
+    put_macro [dict get $page_macros 1 $way] $x [expr {$row_y - $bank_gap / 2}] $orientation
     if {$way % 2 == 0 && $way + 1 < $page_ways} {
         set x [expr {$x + $page_width + $page_channel}]
     } else {

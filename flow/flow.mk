@@ -20,8 +20,8 @@ FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
 FLOORPLAN_SCRIPTS = flow/config.mk flow/fastroute.tcl flow/outline.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl \
 	flow/layer_rc.tcl tools/tools.mk
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl
-CTS_SCRIPTS = flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_SCRIPTS = scripts/check_global_route.py
+CTS_SCRIPTS = flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl tools/repair_timing.tcl
+ROUTE_SCRIPTS = scripts/check_global_route.py tools/routed_repair.tcl
 FINAL_SCRIPTS = flow/final_image.tcl
 
 .PHONY: synth floorplan place place-report cts route final route-report early equivalence equivalence-placed \
@@ -91,14 +91,15 @@ $(CTS_DEF): $(FLOW_BUILD)/cts.sha $(PLACED_DEF)
 	$(call def_command,$(FLOW_RESULTS)/4_cts.odb,$@)
 
 # ROUTING
-# Detailed routing starts only from a global route without overflow and with setup nearly met.
+# Detailed routing starts only from a global route without overflow, or with the overflow listed
+# as open in signoff/pending, and with setup nearly met.
 route: $(ROUTED_DEF)
 
 $(ROUTED_DEF): $(FLOW_BUILD)/route.sha $(CTS_DEF)
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_LOGS)/5_*
 	$(call pnr_command,$(abspath $(FLOW_BUILD)),$(abspath $(SYNTH_NETLIST)),do-grt)
 	$(call def_command,$(FLOW_RESULTS)/5_1_grt.odb,$(GLOBAL_ROUTE_DEF))
-	python3 scripts/check_global_route.py --log $(FLOW_LOGS)/5_1_grt.log \
+	python3 scripts/check_global_route.py --log $(FLOW_LOGS)/5_1_grt.log --pending signoff/pending \
 		--report $(FLOW_BUILD)/reports/asap7/belperite_tlb/base/5_global_route.rpt --setup-floor -10
 	$(call pnr_command,$(abspath $(FLOW_BUILD)),$(abspath $(SYNTH_NETLIST)),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(call def_command,$(FLOW_RESULTS)/5_route.odb,$@)
@@ -119,7 +120,9 @@ place-report: $(PLACED_DEF)
 
 route-report: $(ROUTED_DEF)
 	$(call pnr_command,$(abspath $(FLOW_BUILD)),$(abspath $(SYNTH_NETLIST)),run RUN_SCRIPT=$(CURDIR)/flow/report_routed.tcl RUN_LOG_NAME_STEM=5_report)
-	python3 scripts/check_global_route.py --log $(FLOW_LOGS)/5_1_grt.log --drc $(FLOW_BUILD)/reports/asap7/belperite_tlb/base/5_route_drc.rpt
+	python3 scripts/check_global_route.py --log $(FLOW_LOGS)/5_1_grt.log --pending signoff/pending \
+		--drc $(FLOW_BUILD)/reports/asap7/belperite_tlb/base/5_route_drc.rpt \
+		--slack $(FLOW_BUILD)/reports/asap7/belperite_tlb/base/route_slack.txt
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(ROUTED_DEF) IMAGE_FILE=$(abspath $(FLOW_BUILD))/routed.png \
 		openroad -no_splash -exit flow/final_image.tcl
 

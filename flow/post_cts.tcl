@@ -75,11 +75,16 @@ puts "Clock: $count macro clock pins hung on [dict size $leaf_drivers] register 
 global_connect
 detailed_placement
 
+source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
+
 # TIMING AFTER THE TREE
 # Port budgets count from the mean clock arrival, which only exists once the tree is built,
 # so the constraints are read again before repair.
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
+if {[info exists ::env(REPAIR_TIMING_TCL)]} {
+    source $::env(REPAIR_TIMING_TCL)
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper

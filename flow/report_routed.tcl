@@ -5,15 +5,18 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set report_dir $::env(REPORTS_DIR)
 
+# Timing sees the extracted wires only once they are read back.
+write_spef $::env(RESULTS_DIR)/5_route_report.spef
+read_spef $::env(RESULTS_DIR)/5_route_report.spef
+
 # SLACK
-# Setup is judged at the slow corner and hold at the fast one.
+# The worst slacks are taken over both corners. Setup is judged at the slow corner and hold at
+# the fast one, and the path reports below show each at its own corner.
 set summary $report_dir/route_slack.txt
-report_worst_slack -max -corner slow -digits 1 > $summary
+report_worst_slack -max -digits 1 > $summary
 report_tns -max -digits 1 >> $summary
-report_worst_slack -min -corner fast -digits 1 >> $summary
+report_worst_slack -min -digits 1 >> $summary
 report_tns -min -digits 1 >> $summary
-report_worst_slack -max -corner fast -digits 1 >> $summary
-report_worst_slack -min -corner slow -digits 1 >> $summary
 
 # WORST PATHS
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \

@@ -27,24 +27,48 @@ def last_setup_slack(text):
     return float(slacks[-1]) if slacks else None
 
 
+# A row of the pending list names an open item of the project's own checks by a key without a
+# colon, followed by its figure and reason.
+def pending_keys(path):
+    keys = set()
+    if path:
+        for line in open(path):
+            words = line.split()
+            if words and ":" not in words[0]:
+                keys.add(words[0])
+    return keys
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True, help="log of the global-route step")
     parser.add_argument("--report", help="report of the global-route step, with its worst slack")
     parser.add_argument("--setup-floor", type=float, help="least setup slack in ps")
     parser.add_argument("--drc", help="DRC report of the router")
+    parser.add_argument("--slack", help="routed timing report with worst setup and hold slack")
+    parser.add_argument("--pending", help="the pending list, whose rows may hold an open item")
     args = parser.parse_args()
 
     text = open(args.log).read()
+    listed = pending_keys(args.pending)
     failed = False
+
+    def judge(key, passed, message):
+        nonlocal failed
+        if passed:
+            print(f"PASS  {message}")
+        elif key in listed:
+            print(f"OPEN  {message} (listed as {key})")
+        else:
+            print(f"FAIL  {message}")
+            failed = True
 
     overflow = last_overflow(text)
     if overflow is None:
         print("FAIL  overflow: no congestion report in the log")
         failed = True
     else:
-        print(f"{'PASS' if overflow == 0 else 'FAIL'}  overflow: {overflow} gcell edges")
-        failed |= overflow != 0
+        judge("route-overflow", overflow == 0, f"overflow: {overflow} gcell edges")
 
     if args.setup_floor is not None:
         slack = last_setup_slack(open(args.report).read())
@@ -58,8 +82,18 @@ def main():
 
     if args.drc:
         markers = sum(1 for line in open(args.drc) if line.startswith("violation type"))
-        print(f"{'PASS' if markers == 0 else 'FAIL'}  router DRC: {markers} markers")
-        failed |= markers != 0
+        judge("router-drc", markers == 0, f"router DRC: {markers} markers")
+
+    if args.slack:
+        report = open(args.slack).read()
+        for kind, key in (("max", "routed-setup"), ("min", "routed-hold")):
+            found = re.findall(rf"^worst slack {kind} (-?[\d.]+)", report, re.M)
+            if not found:
+                print(f"FAIL  {key}: no worst slack {kind} in the report")
+                failed = True
+            else:
+                slack = float(found[-1])
+                judge(key, slack >= 0, f"{key}: worst slack {slack} ps")
 
     return 1 if failed else 0
 

@@ -1,10 +1,19 @@
 include = "signoff/belperite_tlb.limits.toml"
 design = "design.json"
 
+patience = 2
+
 [files]
 synth = "build/synth/belperite_tlb.v"
 def = "build/flow/results/asap7/belperite_tlb/base/6_final.def"
 gds = "build/flow/results/asap7/belperite_tlb/base/6_final.gds"
+
+# POWER FEED
+# The chip's bumps of each rail stand 100.8 um apart along the strip (four M9 strap pitches),
+# VDD and VSS staggered, each on its rail's own M9 strap at mid-height.
+[power]
+sources.VDD = [["M9", 34.28, 56.3], ["M9", 135.08, 56.3], ["M9", 235.88, 56.3], ["M9", 336.68, 56.3], ["M9", 437.48, 56.3]]
+sources.VSS = [["M9", 80.68, 56.3], ["M9", 181.48, 56.3], ["M9", 282.28, 56.3], ["M9", 383.08, 56.3], ["M9", 483.88, 56.3]]
 
 # MODES
 
@@ -37,6 +46,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement and the scan outputs are tied low in the RTL"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ins_req_vaddr[0]", "ins_req_vaddr[1]", "ins_req_vaddr[2]", "ins_req_vaddr[3]", "ins_req_vaddr[4]", "ins_req_vaddr[5]", "ins_req_vaddr[6]", "ins_req_vaddr[7]", "ins_req_vaddr[8]", "ins_req_vaddr[9]", "ins_req_vaddr[10]", "ins_req_vaddr[11]", "opd_req_vaddr[0]", "opd_req_vaddr[1]", "opd_req_vaddr[2]", "opd_req_vaddr[3]", "opd_req_vaddr[4]", "opd_req_vaddr[5]", "opd_req_vaddr[6]", "opd_req_vaddr[7]", "opd_req_vaddr[8]", "opd_req_vaddr[9]", "opd_req_vaddr[10]", "opd_req_vaddr[11]"]
+reason = "the byte offset within a 4 KiB page takes no part in translation; the port keeps the full address as the core sends it"
 
 # RESET
 
@@ -94,3 +109,11 @@ top = "tb"
 files = ["tb/tlb_ref_model.sv", "tb/tb.sv"]
 defines = ["BELPERITE_PAGE_WAYS=5"]
 plusargs = ["+test=ways5", "+test=random +seed=3"]
+
+# The routed-design gate must fail on a router DRC marker that the pending list does not name.
+[[fault]]
+name = "router_marker"
+build = "bash tests/faults/router_marker.sh"
+command = "python3 scripts/check_global_route.py --log build/flow/logs/asap7/belperite_tlb/base/5_1_grt.log --pending signoff/pending --drc build/flow/reports/asap7/belperite_tlb/base/5_route_drc.rpt --slack build/flow/reports/asap7/belperite_tlb/base/route_slack.txt"
+says = "FAIL  router DRC"
+needs = ["build/flow/logs/asap7/belperite_tlb/base/5_1_grt.log", "build/flow/reports/asap7/belperite_tlb/base/5_route_drc.rpt", "build/flow/reports/asap7/belperite_tlb/base/route_slack.txt"]

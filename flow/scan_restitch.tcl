@@ -1,0 +1,120 @@
+# SCAN ORDER BY CLOCK LEAF
+# The chains were stitched by location before the tree existed, so neighbours in a chain often
+# sit on different leaves and every such hop needs hold buffers. Each chain keeps its flops and
+# its ports, and is ordered again leaf by leaf, the leaves taken west to east by their mean x.
+set block [ord::get_db_block]
+
+proc scan_successors {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $inst
+        } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                lappend found {*}[scan_successors [$output getNet]]
+            }
+        }
+    }
+    return $found
+}
+
+proc drives_port {net port} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} { return 1 }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL" && [drives_port [$output getNet] $port]} { return 1 }
+        }
+    }
+    return 0
+}
+
+set moved_hops 0
+set leaf_hops_before 0
+set leaf_hops_after 0
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set out_port "scan_out\[$chain\]"
+
+    # Trace the chain
+    set flops {}
+    set net $in_net
+    while {![drives_port $net $out_port] || [llength $flops] == 0} {
+        set next [scan_successors $net]
+        if {[llength $next] != 1} {
+            error "scan chain $chain: [llength $next] successors after [llength $flops] flops"
+        }
+        set flop [lindex $next 0]
+        lappend flops $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+
+    # Group by leaf
+    set leaves [dict create]
+    set previous_leaf ""
+    foreach flop $flops {
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr leaf_hops_before }
+        set previous_leaf $leaf
+        lassign [$flop getLocation] x y
+        dict lappend leaves $leaf [list $flop $x]
+    }
+    set groups {}
+    dict for {leaf members} $leaves {
+        set sum 0
+        foreach member $members { incr sum [lindex $member 1] }
+        lappend groups [list [expr {$sum / [llength $members]}] [lsort -integer -index 1 $members]]
+    }
+    set order {}
+    foreach group [lsort -integer -index 0 $groups] {
+        foreach member [lindex $group 1] { lappend order [lindex $member 0] }
+    }
+    incr leaf_hops_after [expr {[dict size $leaves] - 1}]
+
+    # Stitch again
+    set source $in_net
+    foreach flop $order {
+        set scan_input [$flop findITerm SI]
+        if {[$scan_input getNet] ne $source} {
+            $scan_input disconnect
+            $scan_input connect $source
+            incr moved_hops
+        }
+        set source [[$flop findITerm QN] getNet]
+    }
+    set out_bterm [$block findBTerm $out_port]
+    if {[$out_bterm getNet] ne $source} {
+        $out_bterm disconnect
+        $out_bterm connect $source
+    }
+}
+
+# Buffers of the old order
+# Buffers and inverter pairs that the placement repair put on the old hops now drive nothing,
+# and go.
+set removed 1
+set buffers_removed 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr buffers_removed
+            set removed 1
+        }
+    }
+}
+
+puts "Scan: $moved_hops scan inputs moved, leaf changes along the chains $leaf_hops_before -> $leaf_hops_after,\
+$buffers_removed buffers removed"
