@@ -53,10 +53,13 @@ define equivalence_recipe
 endef
 
 # PLACE AND ROUTE
-# $(1) WORK_HOME of the run, $(2) netlist, $(3) targets of the stock flow
+# $(1) WORK_HOME of the run, $(2) netlist, $(3) targets of the stock flow. repair_timing.tcl is
+# read before each timing repair after the tree, and routed_repair.tcl after detailed routing.
 pnr_command = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(1) SYNTH_NETLIST_FILES=$(2) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOOL_THREADS) \
+	REPAIR_TIMING_TCL=$(CURDIR)/tools/repair_timing.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/repair_timing.tcl \
+	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_repair.tcl \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1*" $(3)
 
 # $(1) database, $(2) DEF
@@ -99,7 +102,7 @@ define equivalence_placed_recipe
 	rm -rf $(1)/stages
 	cp -r $(5) $(1)/stages
 	echo "$$eqcheck_placed_job" > $(1)/eq/job.yaml
-	cd $(realpath $(1)) && $(EQCHECK) --config eq/job.yaml
+	cd "$$(realpath $(1))" && $(EQCHECK) --config eq/job.yaml
 endef
 
 comma := ,
