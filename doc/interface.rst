@@ -423,6 +423,7 @@ Where two requests meet
    * - Reset against everything in flight
      - Everything in flight is dropped without a response.
    * - A counter read against a counter increment
-     - The report holds the counts from before the cycle in which the read is
-       accepted; that cycle's increments are counted afterwards. A clear
-       discards the increments of its own cycle.
+     - The report counts every lookup answered before the cycle in which the
+       read is accepted. A lookup answered in that cycle or later is counted
+       afterwards. A clear discards the counts of lookups answered in its own
+       cycle.

@@ -1130,6 +1130,28 @@ module tb;
       model.fail($sformatf("%s: hit, which the case does not allow", what));
   endtask
 
+  task automatic expect_hit(int port, bit [3:0] asi, bit [51:0] vpage, string what);
+    lookup_and_wait(port, asi, vpage);
+    expect_status(port, STATUS_HIT, $sformatf("%s, va %h", what, {vpage, 12'h000}));
+  endtask
+
+  task automatic expect_miss(int port, bit [3:0] asi, bit [51:0] vpage, string what);
+    lookup_and_wait(port, asi, vpage);
+    expect_no_hit(port, $sformatf("%s, va %h", what, {vpage, 12'h000}));
+  endtask
+
+  // Gives a page that nothing has walked yet a chosen frame and flags.
+  task automatic set_page_translation(bit [39:0] origin, bit [51:0] vpage, bit [39:0] frame, bit [5:0] flags);
+    segment_state_t segment;
+    page_state_t    state;
+    segment = model.tables.segment_now(origin, vpage[51:8]);
+    state = '0;
+    state.valid = 1'b1;
+    state.frame = frame;
+    state.flags = flags;
+    model.tables.set_page(segment.table_origin, vpage[7:0], state);
+  endtask
+
   function automatic int pick_loaded_asi();
     int asi;
     asi = model.random.below(8);
@@ -1319,14 +1341,82 @@ module tb;
     $display("NOTE all phases: %0d clean hits, %0d hits delayed by a conflict", model.clean_hits, model.late_hits);
   endtask
 
+  // UPPER REPLACEMENT ORDER
+  // Four segments fill an upper set in ways 0 to 3. Hits on both ports then
+  // leave way 2 as the least recent, and after its replacement way 0. The
+  // sets lie in different groups of the upper LRU and of the mark vector.
+  function automatic bit [51:0] order_page(bit [7:0] set, int number, int segment);
+    return page_in(segment_number(36'ha00 + 36'(segment), set), 8'(number * 32 + 3));
+  endfunction
+
+  task automatic expect_upper_way(bit [7:0] set, bit [51:0] vpage, int expected);
+    int way;
+    for (int copy = 0; copy < 2; copy++) begin
+      find_upper_way(0, vpage, copy, way);
+      if (way != expected)
+        model.fail($sformatf("segment %h of upper set %0d in way %0d of copy %0d, expected way %0d",
+                             vpage[51:8], set, way, copy, expected));
+    end
+  endtask
+
+  task automatic upper_order();
+    bit [7:0]  sets [5];
+    bit [39:0] origin;
+
+    sets = '{8'h1b, 8'h6e, 8'h92, 8'hd5, 8'he0};
+    origin = space_origin[asi_space[0]];
+    foreach (sets[n])
+      for (int segment = 0; segment < 6; segment++) begin
+        model.tables.add_segment(origin, segment_number(36'ha00 + 36'(segment), sets[n]));
+        model.tables.make_page(origin, order_page(sets[n], n, segment), 1'b1);
+      end
+
+    foreach (sets[n]) begin
+      for (int segment = 0; segment < 4; segment++)
+        lookup_and_wait(segment % 2, 0, order_page(sets[n], n, segment));
+      for (int segment = 0; segment < 4; segment++)
+        expect_upper_way(sets[n], order_page(sets[n], n, segment), segment);
+
+      // Ways from least to most recent: 2, 0, 1, 3
+      expect_hit(0, 0, order_page(sets[n], n, 2), "lookup that sets the upper order");
+      expect_hit(1, 0, order_page(sets[n], n, 0), "lookup that sets the upper order");
+      expect_hit(0, 0, order_page(sets[n], n, 1), "lookup that sets the upper order");
+      expect_hit(1, 0, order_page(sets[n], n, 3), "lookup that sets the upper order");
+      lookup_and_wait(0, 0, order_page(sets[n], n, 4));
+      expect_upper_way(sets[n], order_page(sets[n], n, 4), 2);
+      expect_miss(1, 0, order_page(sets[n], n, 2), "lookup of the replaced segment");
+
+      // The refill of segment 2 replaced way 0, the least recent, and the
+      // hits below leave way 3 as the least recent.
+      expect_upper_way(sets[n], order_page(sets[n], n, 2), 0);
+      expect_hit(1, 0, order_page(sets[n], n, 3), "lookup that sets the upper order");
+      expect_hit(0, 0, order_page(sets[n], n, 1), "lookup that sets the upper order");
+      expect_hit(1, 0, order_page(sets[n], n, 4), "lookup that sets the upper order");
+      expect_hit(0, 0, order_page(sets[n], n, 2), "lookup that sets the upper order");
+      lookup_and_wait(1, 0, order_page(sets[n], n, 5));
+      expect_upper_way(sets[n], order_page(sets[n], n, 5), 3);
+      check_upper_set(sets[n]);
+    end
+
+    // Later replacement sweeps cover the rows of the earlier sets, and the
+    // entries that they did not mark must survive them.
+    foreach (sets[n])
+      for (int segment = 1; segment < 6; segment++)
+        if (segment != 3)
+          for (int port = 0; port < 2; port++)
+            expect_hit(port, 0, order_page(sets[n], n, segment), "lookup of an entry that no sweep marked");
+  endtask
+
   // MISSES
   task automatic test_misses();
     page_ref_t item;
     bit [51:0] page;
     int        waited;
+    longint    fills_before;
 
     cycle_limit = 60000;
     model.keep_completions = 1'b1;
+    upper_order();
 
     // TWO FILLS INTO ONE UPPER SET
     hold_new = 1'b1;
@@ -1384,6 +1474,35 @@ module tb;
     check_upper_set(upper_set(page_in(fresh_segment(1, 0), 0)));
     check_upper_set(upper_set(page_in(fresh_segment(1, 1), 0)));
 
+    // STRAY FILL FOR A LEADER NOT YET SENT
+    // The engine takes no walk, so the first miss stays presented and the
+    // second waits in the queue as entry 1, the lowest free one after the
+    // first. A fill with that id answers no walk and must be dropped.
+    engine_ready_percent = 0;
+    item = unused_page(0, 300);
+    lookup(0, item.asi, item.vpage);
+    waited = 0;
+    while (walk_req_valid !== 1'b1 && waited < 300) begin
+      cycles(1);
+      waited++;
+    end
+    if (walk_req_valid !== 1'b1 || walk_req_id !== 5'd0)
+      model.fail("first miss after an empty queue not presented as walk id 0");
+    item = unused_page(0, 301);
+    lookup(0, item.asi, item.vpage);
+    cycles(20);
+    fills_before = model.last_fill_accepted;
+    bogus_fill(5'd1, FILL_PAGE);
+    waited = 0;
+    while (model.last_fill_accepted == fills_before && waited < 300) begin
+      cycles(1);
+      waited++;
+    end
+    if (model.last_fill_accepted == fills_before)
+      model.note("the stray fill waited for the walk channel, so the case was not made");
+    engine_ready_percent = 100;
+    settle();
+
     // FAULTS
     lookup_and_wait(0, 13, page_in(regular_segment(0, 2), 7));
     expect_status(0, STATUS_FAULT, "lookup in a space whose origin was never loaded");
@@ -1423,6 +1542,60 @@ module tb;
     settle();
   endtask
 
+  // PURGED AND KEPT ENTRIES
+  // Segment A is purged by a segment broadcast and one of its pages by a page
+  // broadcast. Segment B shares A's page rows and segment C lies in the other
+  // half, and both must keep every entry. Segment D then takes the upper way
+  // that A left, and no page of A may answer for it.
+  function automatic bit [51:0] purge_page(int segment, int index);
+    bit [7:0] sets [4];
+    sets = '{8'h3a, 8'h3c, 8'h3b, 8'h3a};
+    return page_in(segment_number(36'hb00 + 36'(segment), sets[segment]), 8'(index));
+  endfunction
+
+  task automatic purge_checks();
+    bit [39:0] origin;
+    bit [51:0] page;
+    int        indexes [4];
+
+    origin = space_origin[asi_space[0]];
+    indexes = '{0, 1, 8'h80, 8'h81};
+    for (int segment = 0; segment < 4; segment++) begin
+      page = purge_page(segment, 0);
+      model.tables.add_segment(origin, page[51:8]);
+      for (int index = 0; index < 256; index++)
+        model.tables.make_page(origin, purge_page(segment, index), 1'b1);
+    end
+    for (int segment = 0; segment < 3; segment++)
+      foreach (indexes[i]) begin
+        lookup_and_wait(i % 2, 0, purge_page(segment, indexes[i]));
+        expect_hit(1 - i % 2, 0, purge_page(segment, indexes[i]), "lookup of a page filled for the purge case");
+      end
+
+    // SEGMENT BROADCAST
+    broadcast(BCAST_SEGMENT, origin, purge_page(0, 0), ACK_AUTO, 3, 0, 1'b0);
+    settle();
+    lookup_and_wait(0, 0, purge_page(3, 2));
+    foreach (indexes[i]) begin
+      expect_miss(i % 2, 0, purge_page(3, indexes[i]), "lookup of a page of the segment that took a purged way");
+      expect_hit(1 - i % 2, 0, purge_page(1, indexes[i]), "lookup of a page of a segment that no purge covered");
+      expect_hit(i % 2, 0, purge_page(2, indexes[i]), "lookup of a page of a segment that no purge covered");
+    end
+    foreach (indexes[i])
+      expect_miss(i % 2, 0, purge_page(0, indexes[i]), "lookup of a page of a purged segment");
+
+    // PAGE BROADCAST
+    foreach (indexes[i])
+      expect_hit(1 - i % 2, 0, purge_page(0, indexes[i]), "lookup of a page filled again after the purge");
+    broadcast(BCAST_PAGE, origin, purge_page(0, 8'h80), ACK_AUTO, 3, 0, 1'b0);
+    settle();
+    expect_hit(0, 0, purge_page(0, 0), "lookup of a page that a page broadcast did not name");
+    expect_hit(1, 0, purge_page(0, 1), "lookup of a page that a page broadcast did not name");
+    expect_hit(0, 0, purge_page(0, 8'h81), "lookup of a page that a page broadcast did not name");
+    expect_hit(1, 0, purge_page(1, 8'h80), "lookup of a page that a page broadcast did not name");
+    expect_miss(1, 0, purge_page(0, 8'h80), "lookup of the page that a page broadcast named");
+  endtask
+
   // BROADCASTS
   task automatic test_broadcasts();
     int        asis [$];
@@ -1431,6 +1604,8 @@ module tb;
     int        modes [3];
 
     cycle_limit = 80000;
+    model.keep_completions = 1'b1;
+    purge_checks();
     for (int asi = 0; asi < 8; asi++)
       asis.push_back(asi);
     build_hot_pools(asis, 48, 1'b0);
@@ -1577,6 +1752,7 @@ module tb;
     int        layout;
 
     cycle_limit = 90000;
+    model.keep_completions = 1'b1;
     for (int n = 0; n < 8; n++)
       asis.push_back(n);
     build_hot_pools(asis, 40, 1'b0);
@@ -1723,11 +1899,14 @@ module tb;
     end
 
     // ORIGIN LOAD INTO A NEW ENTRY, AND A RELOAD OF THE SAME ORIGIN
+    // A reload changes nothing, so once the second one has been handled
+    // every page filled before it still hits.
     asi_space[9] = 9;
     load_origin(4'(9), space_origin[9]);
     settle();
     for (int n = 0; n < 6; n++) begin
       item = hot_page(9, n % 2, n);
+      make_hot_valid(item);
       lookup(n % 2, item.asi, item.vpage);
     end
     settle();
@@ -1737,6 +1916,13 @@ module tb;
       lookup((n + 1) % 2, item.asi, item.vpage);
     end
     settle();
+    load_origin(4'(9), space_origin[9]);
+    settle();
+    cycles(20);
+    for (int n = 0; n < 6; n++) begin
+      item = hot_page(9, n % 2, n);
+      expect_hit(n % 2, item.asi, item.vpage, "lookup after a reload of the same origin");
+    end
 
     // FIRST ORIGIN LOAD WITH WALKS OUTSTANDING
     // The walks were answered with faults before the load, so those answers
@@ -1875,6 +2061,12 @@ module tb;
     bit [51:0]    page;
     int           hits_before;
     page_ref_t    item;
+    int           waited;
+    int           completions_before;
+    int           reports_before;
+    int           reads_before;
+    longint       read_cycle;
+    int           counted;
 
     cycle_limit = 90000;
     model.keep_completions = 1'b1;
@@ -1895,6 +2087,17 @@ module tb;
       return;
     clear_counters();
     settle();
+
+    // SINGLE ERROR IN EVERY BIT
+    // Each frame, flag and check bit of one word is flipped in turn and
+    // looked up from both ports, then flipped back.
+    for (int bit_index = 11; bit_index < 64; bit_index++) begin
+      flip_bits(0, pages[0][0], page_ways[0], page_set(pages[0]), 128'(1) << bit_index);
+      for (int port = 0; port < 2; port++)
+        expect_hit(port, 0, pages[0], $sformatf("lookup of a word with bit %0d flipped", bit_index));
+      flip_bits(0, pages[0][0], page_ways[0], page_set(pages[0]), 128'(1) << bit_index);
+    end
+    expect_counters("single error in every frame, flag and check bit", 2 * 53, 0, 0, 0);
 
     // SINGLE ERROR IN A FRAME BIT
     flip_bits(0, pages[0][0], page_ways[0], page_set(pages[0]), 128'(1) << 20);
@@ -2014,6 +2217,30 @@ module tb;
       settle();
       check_upper_set(upper_set(item.vpage));
     end
+
+    // BAD PARITY MET BY A PAGE BROADCAST
+    // Only the instruction copy, which the sweep reads for this set, gets the
+    // bad parity. The widened sweep invalidates the way in both copies and
+    // clears every page of the segment, so the operand port misses on a page
+    // that the broadcast did not name.
+    item = page_ref(1, page_in(regular_segment(layout_of(asi_space[1]), 4), 33));
+    page = item.vpage + 52'd4;
+    model.tables.make_page(space_origin[asi_space[1]], item.vpage, 1'b1);
+    model.tables.make_page(space_origin[asi_space[1]], page, 1'b1);
+    lookup_and_wait(0, item.asi, item.vpage);
+    lookup_and_wait(1, item.asi, page);
+    expect_hit(1, item.asi, page, "lookup of a page filled for the widened page broadcast");
+    find_upper_way(1, item.vpage, 0, way);
+    if (way < 0)
+      model.fail("segment for the widened page broadcast not found");
+    else begin
+      flip_bits(1, 0, way, upper_set(item.vpage), 128'(1) << 127);
+      broadcast(BCAST_PAGE, space_origin[asi_space[1]], item.vpage, ACK_AUTO, 3, 0, 1'b0);
+      settle();
+      expect_miss(1, item.asi, page, "lookup of a page of a segment whose upper way had bad parity at a page broadcast");
+      lookup_and_wait(0, item.asi, item.vpage);
+      check_upper_set(upper_set(item.vpage));
+    end
     clear_counters();
     settle();
 
@@ -2039,8 +2266,64 @@ module tb;
     if (counters != '0)
       model.fail($sformatf("counters %h after a clear", counters));
 
-    // SATURATION
+    // COUNTER READ UNDER TRAFFIC
+    // A walk held at the engine keeps the report waiting while corrected hits
+    // go on from both ports. The report must still give the count from before
+    // the cycle in which the read was accepted. The bench sees answers rather
+    // than check stages, so the hit answered in the read's own cycle may fall
+    // on either side.
+    clear_counters();
+    settle();
     flip_bits(0, pages[7][0], page_ways[7], page_set(pages[7]), 128'(1) << 40);
+    engine_ready_percent = 0;
+    item = unused_page(0, 400);
+    lookup(0, item.asi, item.vpage);
+    waited = 0;
+    while (walk_req_valid !== 1'b1 && waited < 300) begin
+      cycles(1);
+      waited++;
+    end
+    completions_before = model.completions.size();
+    for (int port = 0; port < 2; port++) begin
+      pool[port].delete();
+      pool[port].push_back(page_ref(0, pages[7]));
+    end
+    stream(40, 100, 100);
+    streaming[0] = 1'b1;
+    streaming[1] = 1'b1;
+    reports_before = model.report_count;
+    reads_before = model.counter_reads;
+    send_config(FILL_READ, '0, '0, '0);
+    waited = 0;
+    while (model.counter_reads == reads_before && waited < 300) begin
+      cycles(1);
+      waited++;
+    end
+    read_cycle = model.last_fill_accepted;
+    cycles(100);
+    streaming[0] = 1'b0;
+    streaming[1] = 1'b0;
+    engine_ready_percent = 100;
+    waited = 0;
+    while (model.report_count == reports_before && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    counted = 0;
+    for (int i = completions_before; i < model.completions.size(); i++)
+      if (model.completions[i].status == STATUS_HIT && model.completions[i].vpage == pages[7]
+          && model.completions[i].answered <= read_cycle)
+        counted++;
+    $display("NOTE counter read at cycle %0d under traffic: report %0d, hits answered before it %0d",
+             read_cycle, model.last_report[11:0], counted);
+    if (model.report_count == reports_before)
+      model.fail("no counter report after a read under traffic");
+    else if (model.last_report[11:0] > 12'(counted + 1) || model.last_report[11:0] + 12'd1 < 12'(counted))
+      model.fail($sformatf("counter report %0d for %0d corrected hits answered before the read",
+                           model.last_report[11:0], counted));
+    settle();
+
+    // SATURATION
     pool[1].delete();
     pool[1].push_back(page_ref(0, pages[7]));
     streaming[1] = 1'b1;
@@ -2055,6 +2338,189 @@ module tb;
       model.fail($sformatf("corrected-error counter %0d after more than 4,095 corrected lookups", counters[11:0]));
   endtask
 
+  // FULL PAGE ROWS
+  // Eight segments in two upper sets fill every page way of two rows in each
+  // bank. The two sets differ in every link bit above bit 0, and the frames
+  // of the two rows are complements, so each bit of each way's word is seen
+  // at both values.
+  function automatic bit [7:0] row_upper_set(int segment);
+    return segment < 4 ? 8'h39 : segment < 8 ? 8'hc7 : 8'h5b;
+  endfunction
+
+  function automatic bit [7:0] row_set(int row);
+    return row == 0 ? 8'haa : 8'hd5;
+  endfunction
+
+  function automatic bit [51:0] row_page(int segment, int row, int bank);
+    bit [7:0] set;
+    set = row_set(row);
+    return page_in(segment_number(36'h900 + 36'(segment), row_upper_set(segment)), {set[6:0], 1'(bank)});
+  endfunction
+
+  function automatic bit [39:0] row_frame(int segment, int row, int bank);
+    bit [39:0] pattern;
+    pattern = row == 0 ? {4'h6, 36'h5_5555_5555} : {4'h9, 36'ha_aaaa_aaaa};
+    return pattern ^ (40'({4'(segment), 1'(bank)}) << 16);
+  endfunction
+
+  function automatic bit [5:0] row_flags(int row);
+    return row == 0 ? 6'h15 : 6'h2a;
+  endfunction
+
+  // Way k of each row holds segment k, linked to upper way k mod 4.
+  task automatic check_row(int row, int bank);
+    logic [127:0] word;
+    for (int way = 0; way < 8; way++) begin
+      peek_word(0, bank, way, row_set(row), word);
+      if (word[0] !== 1'b1 || word[8:1] !== row_upper_set(way) || word[10:9] !== 2'(way % 4)
+          || word[50:11] !== row_frame(way, row, bank) || word[56:51] !== row_flags(row))
+        model.fail($sformatf("page row %0d of bank %0d, way %0d holds %h, not the page of segment %0d",
+                             row_set(row), bank, way, word[63:0], way));
+    end
+  endtask
+
+  task automatic full_rows();
+    bit [39:0]    origin;
+    int           way;
+    logic [127:0] words [2];
+    logic [127:0] mask;
+    int           order [4][8];
+    int           victims [4];
+    int           row;
+    int           bank;
+
+    origin = space_origin[asi_space[0]];
+    for (int segment = 0; segment < 9; segment++) begin
+      model.tables.add_segment(origin, segment_number(36'h900 + 36'(segment), row_upper_set(segment)));
+      for (int r = 0; r < 2; r++)
+        for (int b = 0; b < 2; b++)
+          set_page_translation(origin, row_page(segment, r, b), row_frame(segment, r, b), row_flags(r));
+    end
+
+    // FILL IN WAY ORDER
+    for (int r = 0; r < 2; r++)
+      for (int b = 0; b < 2; b++)
+        for (int segment = 0; segment < 8; segment++)
+          lookup_and_wait(segment % 2, 0, row_page(segment, r, b));
+    for (int segment = 0; segment < 8; segment++) begin
+      find_upper_way(0, row_page(segment, 0, 0), 0, way);
+      if (way != segment % 4)
+        model.fail($sformatf("segment %0d of set %0d in upper way %0d, expected %0d",
+                             segment, row_upper_set(segment), way, segment % 4));
+    end
+    check_upper_set(row_upper_set(0));
+    check_upper_set(row_upper_set(4));
+    for (int r = 0; r < 2; r++)
+      for (int b = 0; b < 2; b++)
+        check_row(r, b);
+
+    // EVERY WAY HITS ON BOTH PORTS
+    for (int r = 0; r < 2; r++)
+      for (int b = 0; b < 2; b++)
+        for (int segment = 0; segment < 8; segment++)
+          for (int port = 0; port < 2; port++)
+            expect_hit(port, 0, row_page(segment, r, b), "lookup of a page in a full row");
+    expect_counters("full page rows", 0, 0, 0, 0);
+
+    // MULTIPLE HITS ON EVERY PAIR OF WAYS
+    // The second way gets a copy of the first one's word. The fill after the
+    // miss rewrites the first way in place, so flipping the same bits again
+    // restores the second way.
+    for (int b = 0; b < 2; b++) begin
+      for (int first = 0; first < 8; first++)
+        for (int second = first + 1; second < 8; second++) begin
+          peek_word(0, b, first, row_set(0), words[0]);
+          peek_word(0, b, second, row_set(0), words[1]);
+          mask = words[0] ^ words[1];
+          flip_bits(0, b, second, row_set(0), mask);
+          expect_miss((first + second) % 2, 0, row_page(first, 0, b),
+                      $sformatf("lookup with page ways %0d and %0d of bank %0d linked to one upper way", first, second, b));
+          flip_bits(0, b, second, row_set(0), mask);
+        end
+      check_row(0, b);
+    end
+    expect_counters("page multiple hits on every pair of ways", 0, 0, 0, 56);
+
+    // EACH UPPER AND PAGE WAY DISABLED
+    for (int disabled = 0; disabled < 4; disabled++) begin
+      set_way_disables(4'(1 << disabled), '0);
+      settle();
+      expect_miss(0, 0, row_page(disabled, 1, 0), $sformatf("lookup of a segment in disabled upper way %0d", disabled));
+      expect_miss(1, 0, row_page(disabled + 4, 1, 1), $sformatf("lookup of a segment in disabled upper way %0d", disabled));
+      expect_hit(1, 0, row_page((disabled + 1) % 4, 1, 0), "lookup of a segment in an enabled upper way");
+      expect_hit(0, 0, row_page((disabled + 1) % 4 + 4, 1, 1), "lookup of a segment in an enabled upper way");
+    end
+    for (int disabled = 0; disabled < 8; disabled++) begin
+      set_way_disables('0, 8'(1 << disabled));
+      settle();
+      expect_miss(0, 0, row_page(disabled, 1, 0), $sformatf("lookup of a page in disabled page way %0d", disabled));
+      expect_miss(1, 0, row_page(disabled, 1, 1), $sformatf("lookup of a page in disabled page way %0d", disabled));
+      expect_hit(1, 0, row_page((disabled + 1) % 8, 1, 0), "lookup of a page in an enabled page way");
+      expect_hit(0, 0, row_page((disabled + 3) % 8, 1, 1), "lookup of a page in an enabled page way");
+    end
+    set_way_disables('0, '0);
+    settle();
+    for (int r = 0; r < 2; r++)
+      for (int b = 0; b < 2; b++)
+        check_row(r, b);
+
+    // PAGE REPLACEMENT ORDER
+    // Hits on all eight ways in a known order set the whole page LRU field,
+    // and a ninth page must take the least recent way of the older group.
+    order[0] = '{6, 4, 5, 7, 0, 1, 2, 3};
+    order[1] = '{1, 0, 2, 3, 4, 5, 6, 7};
+    order[2] = '{3, 0, 1, 2, 4, 5, 6, 7};
+    order[3] = '{5, 4, 7, 6, 0, 1, 2, 3};
+    victims = '{6, 1, 3, 5};
+    for (int n = 0; n < 4; n++) begin
+      row = n / 2;
+      bank = n % 2;
+      for (int step = 0; step < 8; step++)
+        expect_hit(step % 2, 0, row_page(order[n][step], row, bank), "lookup that sets the page order");
+      lookup_and_wait(n % 2, 0, row_page(8, row, bank));
+      peek_word(0, bank, victims[n], row_set(row), words[0]);
+      if (words[0][0] !== 1'b1 || words[0][8:1] !== row_upper_set(8) || words[0][50:11] !== row_frame(8, row, bank))
+        model.fail($sformatf("the ninth page of row %0d of bank %0d is not in way %0d, the least recent",
+                             row_set(row), bank, victims[n]));
+      expect_hit(1 - n % 2, 0, row_page(8, row, bank), "lookup of the ninth page of a row");
+      expect_miss(n % 2, 0, row_page(victims[n], row, bank), "lookup of the page that the ninth one replaced");
+    end
+  endtask
+
+  // NEW SEGMENT BESIDE A PAGE OF UPPER WAY 0
+  // A segment that misses in its upper set has no hit way, and the probe of
+  // its fill must not take the page of another segment of that set for its
+  // own. Ways 0 to 5 of the row hold pages of two other sets, way 6 a page of
+  // upper way 0, so the new page must go to way 7.
+  function automatic bit [7:0] beside_set(int segment);
+    return segment < 3 ? 8'h45 : segment < 6 ? 8'h47 : 8'h43;
+  endfunction
+
+  function automatic bit [51:0] beside_page(int segment);
+    return page_in(segment_number(36'hc00 + 36'(segment), beside_set(segment)), 8'h22);
+  endfunction
+
+  task automatic fill_beside_way0();
+    bit [39:0]    origin;
+    logic [127:0] word;
+
+    origin = space_origin[asi_space[0]];
+    for (int segment = 0; segment < 8; segment++) begin
+      model.tables.add_segment(origin, segment_number(36'hc00 + 36'(segment), beside_set(segment)));
+      model.tables.make_page(origin, beside_page(segment), 1'b1);
+    end
+    for (int segment = 0; segment < 8; segment++)
+      lookup_and_wait(segment % 2, 0, beside_page(segment));
+    for (int way = 6; way < 8; way++) begin
+      peek_word(0, 0, way, page_set(beside_page(0)), word);
+      if (word[0] !== 1'b1 || word[8:1] !== 8'h43 || word[10:9] !== 2'(way - 6))
+        model.fail($sformatf("page way %0d of row %0d holds %h, not the page of upper way %0d of set 67",
+                             way, page_set(beside_page(0)), word[63:0], way - 6));
+    end
+    for (int segment = 0; segment < 8; segment++)
+      expect_hit(1 - segment % 2, 0, beside_page(segment), "lookup of a page in a row filled beside upper way 0");
+  endtask
+
   // WAY DISABLES
   task automatic test_ways();
     page_ref_t item;
@@ -2064,6 +2530,8 @@ module tb;
 
     cycle_limit = 60000;
     model.keep_completions = 1'b1;
+    full_rows();
+    fill_beside_way0();
 
     // DISABLE, PURGE, RE-ENABLE, LOOK UP
     for (int round = 0; round < 3; round++) begin
