@@ -39,9 +39,12 @@ proc drives_port {net port} {
 set moved_hops 0
 set leaf_hops_before 0
 set leaf_hops_after 0
+set buffer_master [[ord::get_db] findMaster BUFx3_ASAP7_75t_R]
+set core [$block getCoreArea]
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set out_port "scan_out\[$chain\]"
+    $in_net setDoNotTouch 0
 
     # Trace the chain
     set flops {}
@@ -80,6 +83,13 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 
     # Stitch again
     set source $in_net
+    set in_loads [$in_net getITerms]
+    if {[llength $in_loads] == 1} {
+        set in_buffer [[lindex $in_loads 0] getInst]
+        if {[string match BUF* [[$in_buffer getMaster] getName]]} {
+            set source [[$in_buffer findITerm Y] getNet]
+        }
+    }
     foreach flop $order {
         set scan_input [$flop findITerm SI]
         if {[$scan_input getNet] ne $source} {
@@ -89,12 +99,42 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         }
         set source [[$flop findITerm QN] getNet]
     }
+    $in_net setDoNotTouch 1
+
+    # Scan output buffer
+    # The last flop also feeds functional logic, so scan_out gets a buffer of its own. The port
+    # buffer is kept where it already follows the chain, and its net is kept from repair.
     set out_bterm [$block findBTerm $out_port]
-    if {[$out_bterm getNet] ne $source} {
-        $out_bterm disconnect
-        $out_bterm connect $source
+    set out_net [$out_bterm getNet]
+    $out_net setDoNotTouch 0
+    set port_driver ""
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set port_driver [$iterm getInst]
+        }
     }
+    if {$out_net ne $source && $port_driver ne "" && [llength [$out_net getITerms]] == 1} {
+        set port_input [$port_driver findITerm A]
+        if {[$port_input getNet] ne $source} {
+            $port_input disconnect
+            $port_input connect $source
+        }
+    } else {
+        set port_driver [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+        set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+        $out_bterm disconnect
+        $out_bterm connect $out_net
+        [$port_driver findITerm A] connect $source
+        [$port_driver findITerm Y] connect $out_net
+        set box [$out_bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+        $port_driver setLocation $x $y
+        $port_driver setPlacementStatus PLACED
+    }
+    $out_net setDoNotTouch 1
 }
+global_connect
 
 # Buffers of the old order
 # Buffers and inverter pairs that the placement repair put on the old hops now drive nothing,
