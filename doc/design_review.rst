@@ -11,9 +11,14 @@ A row stays open until the run named in it has passed. Bench runs are named
 as ``test=NAME``, and "bench run passes" is written only where the latest
 sign-off bench result shows that run passing. The sign-off bench runs
 ``test=workload``, ``conflicts``, ``misses``, ``broadcasts``, ``origin``,
-``reset``, ``errors``, ``ways`` and ``random`` with seeds 1 and 2.
+``reset``, ``errors``, ``ways`` and ``random`` with seeds 1 and 2, and builds
+the five-way configuration for ``test=ways5`` and ``test=random`` with seed 3.
+All twelve runs pass in the sign-off bench check from commit fd13b75 on.
 The protocol models run with ``make model``. Both pass, and every fault run
-named below fails as it must. Placed and routed runs are recorded in runs/.
+named below fails as it must. Placed runs r01 to r03 and the routed run r04
+are recorded in runs/. The figures of R10, R11, R16 and R17 come from the
+whole sign-off run on r04 at commit 7f7ab5e, and from the flow and our own
+checks on the same database.
 
 .. list-table::
    :header-rows: 1
@@ -38,10 +43,9 @@ named below fails as it must. Placed and routed runs are recorded in runs/.
        interrupt an origin-load sweep. ``purge_release_cycles``.
        ``model/messages.m`` with origin loads (no fault run replays this
        case).
-     - ``test=workload`` bench run passes, 696 cycles. ``test=origin`` runs
-       its origin-load cases without an error, then fails in its
-       replacing-fill case, whose acknowledge never comes. The longest
-       release measured is 705 cycles.
+     - bench runs pass. The longest release is 696 cycles in
+       ``test=workload`` and 705 cycles in ``test=origin`` and
+       ``test=random`` with seed 1.
    * - R2
      - A fill into upper set 0 is accepted 3 cycles before the acknowledge.
        Its write to the far copy races the sweep's read of that set, so the
@@ -141,9 +145,13 @@ named below fails as it must. Placed and routed runs are recorded in runs/.
      - Budgets redone from Liberty with LVT as the base threshold. The linked
        compare uses the raw link, and a syndrome into the link or the valid
        bit forces a miss, so the correction moves to its own cycle.
-     - Placed timing at SS in runs/, run r01 at 869.5 ps.
-     - r01 placed at 869.5 ps meets with +25.8 ps and ideal clocks.
-       833.3 ps and routed timing not run yet.
+     - Sign-off timing in both modes at SS, TT and FF with extracted
+       parasitics. Placed runs r01 to r03 and routed run r04 in runs/.
+     - r04 routed at 869.5 ps: sign-off setup met at every corner, worst
+       +59.4 ps at SS, TNS 0. Hold at FF misses by up to 0.8 ps on 2 of
+       33,453 endpoints in both modes (scan hops into the miss queue), so
+       the row stays open. The flow's estimate gave +52.2 ps and +3.6 ps.
+       833.3 ps has not been run, which is a later milestone.
    * - R11
      - At 833.3 ps the insertion delay to the east end seemed to exceed the
        fabric output budget. Budgets count from the mean clock arrival, so
@@ -152,9 +160,11 @@ named below fails as it must. Placed and routed runs are recorded in runs/.
      - minor
      - The clock tree balances the port registers to the mean arrival, with
        the macros on the register tree.
-     - Own script on the clock arrival of every port register against the
-       mean, at every corner after the clock tree. Sign-off clock check.
-     - script not written yet, a later milestone after the clock tree
+     - ``make check-port-clocks`` on the clock arrival of every port
+       register against the mean, at SS, TT and FF. Sign-off clock check.
+     - passes in r04. The 699 port registers arrive at SS between 361 and
+       380 ps, and spread 18.9, 19.2 and 20.3 ps at SS, TT and FF against
+       30 ps (own check). The sign-off clock check passes.
    * - R12
      - A request accepted right behind a conflict loser has no conflict of its
        own but responds in 7 cycles.
@@ -185,8 +195,7 @@ named below fails as it must. Placed and routed runs are recorded in runs/.
      - ``test=ways5``, the testbench built with ``BELPERITE_PAGE_WAYS``
        at 5, with way 4 disabled, hits in ways 0 to 3 and two fills into one
        set.
-     - not in the sign-off list. A run outside sign-off on the same RTL
-       passes.
+     - bench runs pass, in the sign-off bench's five-way configuration
    * - R15
      - A disabled upper way holds segment S. A purge skips it, the way is
        enabled again, and S hits with its old translation.
@@ -200,20 +209,29 @@ named below fails as it must. Placed and routed runs are recorded in runs/.
        apart give about 38 mV of drop in M8, twice the limit.
      - minor
      - Cell power counted, M8 wide and dense, and each rail's bumps assumed
-       100 um apart and stated in the integration notes.
+       100.8 um apart (four M9 strap pitches) and stated in the integration
+       notes.
      - Static IR drop at the workload's power with sources at the bump
-       sites, in the sign-off run.
-     - not run yet
+       sites (100.8 um apart), in the sign-off run.
+     - fails in r04: sign-off finds 20.9% (146 mV) on VDD and 13.7%
+       (95.6 mV) on VSS, both in the south half of the page block, against
+       3%. Open, cause not found yet.
    * - R17
      - Over the macro row only M6 runs along the strip, about 1,300 tracks for
        1,250 to 1,500 long-axis nets, and M6 power straps were planned there.
      - minor
-     - No M6 power strap crosses the macro row. Long-axis buses use M6 over
-       the macros and M4 and M6 in the bands.
-     - Global-route congestion by layer and the layout picture, in the
-       record of run r01.
-     - r01 shows the south band overflowing on M4 and M6, 0.6% of the die.
-       Open until the router has a clean run.
+     - No M6 power strap at all, and M6 keeps only 10% of its tracks in
+       reserve at global route. Long-axis buses use M6 over the macros and
+       M4 and M6 in the bands.
+     - Global-route congestion by layer and the layout pictures in the
+       records of runs r01 to r04. Router DRC and the sign-off routing
+       check.
+     - r04: 9 gcell edges still overflow by one track at global route and
+       are listed as open (route-overflow). Detailed routing leaves 0
+       router DRC markers and 0 antenna violations, and the sign-off routing
+       check passes. Sign-off DRC fails M6.W.2 (465 markers) and
+       V7.M7.EN.1 (83), which stock blocks do not break, on 123 of the die's
+       612 windows. Open.
    * - S1
      - A page miss on segment Z saved page-table origin P and is still unsent
        at the acknowledge of a segment broadcast for Z, which moves Z's page
@@ -240,8 +258,7 @@ named below fails as it must. Placed and routed runs are recorded in runs/.
      - ``test=origin`` with walks and misses in flight at an origin load,
        including the first load of a space. ``test=random``.
        ``model/messages.m`` faults 6 and 7.
-     - bench runs pass (sign-off bench check at the commit that makes a first
-       load stale as well).
+     - bench runs pass
    * - S3
      - An origin-load sweep of ASI 2 has marked upper sets 0 to 99 when a page
        broadcast is acknowledged. The purge folds the marks but runs only the
@@ -255,8 +272,7 @@ named below fails as it must. Placed and routed runs are recorded in runs/.
      - ``test=origin`` with broadcasts acknowledged at several points of an
        origin-load sweep, ``test=workload`` with two such purges, and
        ``purge_release_cycles``. ``model/messages.m`` fault 8.
-     - ``test=workload`` bench run passes. ``test=origin`` runs these cases
-       without an error and fails in a later case.
+     - bench runs pass
    * - S4
      - A space broadcast for origin X is accepted while no ASI holds X, so a
        compare at acceptance covers nothing. Before the acknowledge an origin

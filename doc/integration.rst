@@ -14,9 +14,9 @@ Outline and pins
 
 The block is a strip with an aspect ratio of 4.5 to 1, with its long axis east
 to west. The floorplan script sizes it from the synthesized area at 61%
-starting utilization. The figures below are those of the first placement at
-full size (run r01). The outline is recomputed from every synthesis until the
-RTL is frozen, so it can still change slightly.
+starting utilization. The figures below are those of the routed run r04 at
+commit 7f7ab5e. The outline is recomputed from every synthesis until the RTL
+is frozen, so it can still change slightly.
 
 .. list-table::
    :header-rows: 1
@@ -25,20 +25,21 @@ RTL is frozen, so it can still change slightly.
    * - item
      - value
    * - outline width (east to west)
-     - 505.87 um
+     - 505.98 um
    * - outline height (north to south)
-     - 112.32 um
+     - 112.59 um
    * - core, inside a 1.08 um margin
-     - 503.71 x 110.16 um
+     - 503.82 x 110.43 um (55,637 um2), 63.3% used by cells and macros
    * - routing layers used by the block
      - M1 to M7 for signals, M8 and M9 for power
    * - macros
      - 26, in one row along the long axis, 84 um tall and centred, with a
        13.1 um band of cell rows on the north and the south
 
-.. PENDING-FIGURE outline: replace this comment with the layout picture of the
-   routed base revision, north up, as a figure directive with a one-line
-   caption.
+.. figure:: ../runs/r04_routed.png
+   :width: 100%
+
+   The routed base revision (run r04), north up, the walk end on the left.
 
 Pins stand on the routing layers that run across their edge.
 
@@ -72,12 +73,29 @@ Clock and port budgets
 ----------------------
 
 The clock enters at the middle of the north edge and drives one tree inside
-the block. The insertion delay is not measured yet. It is measured after the
-clock tree is built, in a later run. The port budgets count from the mean
-clock arrival at the block's registers, not from the ``clk`` pin, so the
-chip's timing of these paths must use the block's timing views, in which the
-insertion delay is part of every arc. The registers on port paths lie within
-the sign-off window of that mean arrival.
+the block. The port budgets count from the mean clock arrival at the block's
+registers, not from the ``clk`` pin, so the chip's timing of these paths must
+use the block's timing views, in which the insertion delay is part of every
+arc. The registers on port paths lie within the sign-off window of that mean
+arrival (30 ps on ASAP7).
+
+In run r04 the clock arrives at the registers as below. These figures are
+the flow's estimate on the routed database, from our own port-clock check,
+and not sign-off figures. The sign-off clock check passes on the same
+database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - clock arrival, r04
+     - value
+   * - the 699 port registers at SS
+     - 361 to 380 ps, mean 369 ps
+   * - every register at SS
+     - 356 to 408 ps
+   * - spread of the port registers at SS, TT and FF
+     - 18.9, 19.2 and 20.3 ps
 
 Every input is registered at the block edge and every output comes from a
 register, apart from the reset gating described below. The chip owns the
@@ -113,13 +131,31 @@ Power
 
 The block has one supply pair. M8 and M9 carry power only and form a mesh over
 the whole strip, with M8 along the long axis. For the static IR analysis we
-feed the supplies at bump sites, and we assume that each rail's bumps stand
-100 um apart along the strip. The chip's bump plan must give the block that
-spacing, or the drop inside the block is no longer what was signed off.
+feed the supplies at bump sites. We assume that each rail's bumps stand
+100.8 um apart along the strip (four pitches of the block's M9 straps), each
+on an M9 strap of its own rail at mid-height (y = 56.3 um), with the VDD and
+VSS bumps staggered. The analysis uses these sites:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - rail
+     - bump x on M9 (um)
+   * - VDD
+     - 34.28, 135.08, 235.88, 336.68, 437.48
+   * - VSS
+     - 80.68, 181.48, 282.28, 383.08, 483.88
+
+The chip's bump plan must give the block that spacing, or the drop inside the
+block is no longer what was signed off.
 
 The block's own static drop, from the bump sites to the cells and macros, is
-held within 3% of the supply on each rail. The drop in the chip's grid above
-the bump sites adds to it and must be budgeted at chip level.
+to be held within 3% of the supply on each rail. The drop in the chip's grid
+above the bump sites adds to it and must be budgeted at chip level. The
+block does not meet this yet. The sign-off analysis of r04 gives 20.9% on VDD
+and 13.7% on VSS, so the grid or the bump assumption may still change before
+the base revision is delivered.
 
 The power for the analysis is an estimate of about 116 mW, with 91 mW for the
 macros at their given powers and about 25 mW for the cells from the workload's
@@ -153,10 +189,13 @@ the ``ins_*`` and ``walk_*`` outputs, and the east one the ``opd_*`` and
 Scan
 ----
 
-The block has full scan on 16 chains. Chain n runs from ``scan_in[n]`` on the
-west edge to ``scan_out[n]`` on the east edge, and the chains are stitched by
-location from west to east. They shift at 100 MHz, 10 ns a cycle, in the mode
-``shift``.
+The block has full scan on 16 chains of 973 or 974 flops. Chain n runs from
+``scan_in[n]`` on the west edge to ``scan_out[n]`` on the east edge. The
+chains are stitched by location after placement and ordered again by clock
+leaf after the clock tree, west to east in both cases. Their order inside the
+block can therefore change with any new layout, and the test program must
+take it from the routed netlist of the revision it tests. They shift at
+100 MHz, 10 ns a cycle, in the mode ``shift``.
 
 * ``scan_en`` high selects shift, and it is also the test enable of every
   clock gate, so every gated register shifts. It must be held low in
@@ -204,6 +243,7 @@ What is an estimate
   derate on the SRAM's own delays.
 * The IR drop rests on the given macro powers, the cell power from one
   workload's activity, and the assumed bump spacing.
-* The outline above is that of run r01. It is fixed when the RTL is frozen,
+* The outline above is that of run r04. It is fixed when the RTL is frozen,
   and the views of the routed base revision carry the final one.
-* The insertion delay is not measured yet.
+* The clock arrival figures are the flow's estimate on the routed database,
+  not sign-off's.

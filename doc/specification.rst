@@ -45,9 +45,11 @@ The number of page ways is the top-level parameter ``PAGE_WAYS``, planned at 8
 and accepted from 4 to 8. Its default comes from the macro
 ``BELPERITE_PAGE_WAYS``, which is how the testbench builds its second
 configuration. Every figure in this document is for 8 ways unless stated.
-Synthesis gives 64,392 cells at 8 ways in run r01, and an earlier RTL gave
-about 60,500 at 5 and at 4 ways. No accepted size reaches the planned 80,000,
-so we keep 8.
+Synthesis gives 65,851 cells at 8 ways (runs r03 and r04), and an earlier RTL
+gave about 60,500 at 5 and at 4 ways. No accepted size reaches the planned
+80,000, so we keep 8. The routed design holds 80,124 standard cells without
+taps, fill and decap, once scan, the clock tree and repair have added
+theirs.
 
 Two lookups complete in every cycle when they use different page banks. A
 lookup that hits returns in the sixth cycle after its acceptance, unless it or
@@ -291,8 +293,8 @@ A miss-queue entry holds the fields below.
 Block structure
 ---------------
 
-Each unit is a module of its own. Only the macros and the pins are placed by
-the floorplan script. The cells are placed by the timing-driven placer, and
+Each unit is a module of its own. Only the macros, the pins and the soft
+blockages at the channel mouths are placed by the floorplan script. The cells are placed by the timing-driven placer, and
 the pins and macros pull each unit into the region named below (see
 Floorplan).
 
@@ -902,15 +904,46 @@ empty. In the workload run the ports first become ready 266 cycles after
 Clocks, clock gating and scan
 -----------------------------
 
-The block has one clock, ``clk``. It enters at the middle of the north edge,
-and one tree reaches every register and the clock pins of the macros. Port
-budgets count from the mean clock arrival at the registers, so the insertion
-delay cancels out of them. The registers on port paths must still lie within
-the sign-off window of that mean (5% of the period or 30 ps on ASAP7), and that
-includes the registers at both ends of the strip. We build the tree for that
-window, with the macros' clock pins on the register tree rather than a tree of
-their own. The insertion delay is measured after the clock tree is built, in a
-later run.
+The block has one clock, ``clk``. It enters at the middle of the north edge
+and drives one tree of ``BUFx12_ASAP7_75t_L`` buffers. Port budgets count from
+the mean clock arrival at the registers, so the insertion delay cancels out of
+them. The registers on port paths must still lie within the sign-off window of
+that mean (5% of the period or 30 ps on ASAP7), and that includes the
+registers at both ends of the strip.
+
+Left to itself the tree builder puts the macros on a branch of their own,
+clocked well ahead of the registers around them. The 28 macro clock pins are
+therefore taken off the clock net while the tree is built. Afterwards each pin
+gets a ``BUFx4_ASAP7_75t_L`` of its own, fed from the net above the nearest
+ungated leaf buffer, so a macro is clocked with the registers beside it and
+its 25 fF pin does not load that leaf.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - clock tree, r04
+     - value
+     - from
+   * - clock buffers
+     - 1,167
+     - tree build
+   * - insertion delay, every register
+     - 339 to 388 ps, skew 49.2 ps
+     - tree build
+   * - insertion delay at SS, every register
+     - 356 to 408 ps
+     - routed
+   * - insertion delay at SS, the 699 port registers
+     - 361 to 380 ps
+     - routed
+   * - spread of the port registers at SS, TT and FF
+     - 18.9, 19.2 and 20.3 ps
+     - routed
+
+The routed figures are the flow's own estimate from the routed database
+(``make check-port-clocks``, which fails above a 30 ps spread). The sign-off
+clock check passes on the same database.
 
 Registers that load together sit behind the kit's clock gate
 (``ICGx1_ASAP7_75t_L``), 71 in all:
@@ -947,12 +980,17 @@ Registers that load together sit behind the kit's clock gate
 The clock gates, the SRAMs and the reset synchronizers are reached only
 through wrappers. Each clock gate's test enable is tied to ``scan_en``.
 
-Every flop except the four synchronizer flops is on one of 16 scan chains.
-The flops are split by height into 16 bands of equal count, and each chain
-runs west to east through its band, from ``scan_in`` on the west edge to
-``scan_out`` on the east edge. In run r01 the chains hold 972 or 973 flops.
-They shift at 100 MHz in the mode ``shift``. ``scan_en`` reaches every scan
-flop and clock gate through a buffer tree.
+Every flop except the four synchronizer flops is on one of 16 scan chains,
+from ``scan_in`` on the west edge to ``scan_out`` on the east edge. The chains
+are first stitched after global placement. The flops are split by height into
+16 bands of equal count, and each chain runs west to east through its band.
+Neighbours in such a chain often sit on different clock leaves, and every such
+hop needs hold buffers. After the clock tree each chain is therefore ordered
+again leaf by leaf, with the leaves taken west to east by their mean x. A chain
+keeps its flops and its ends, so its length does not change, and the hops
+between two clock leaves fall from 9,071 to 2,807 over all chains. The chains
+hold 973 or 974 flops. They shift at 100 MHz in the mode ``shift``.
+``scan_en`` reaches every scan flop and clock gate through a buffer tree.
 
 Floorplan
 ---------
@@ -964,8 +1002,8 @@ at the area of its scan flop (flops are swapped right after the floorplan) and
 adding the macros. The core keeps a margin of four rows (1.08 um) on every
 side, its height is a whole number of rows and its width a whole number of
 sites. The outline is recomputed from every synthesis until the RTL is frozen.
-In run r01 the die is 505.87 x 112.32 um and the core 503.71 x 110.16 um
-(55,489 um2).
+From the 65,851 cells of runs r03 and r04 the die is 505.98 x 112.59 um and
+the core 503.82 x 110.43 um (55,637 um2).
 
 .. list-table::
    :header-rows: 1
@@ -1002,7 +1040,7 @@ are on one side edge on M4 (the west edge in R0). The row is 84 um tall,
 centred on a multiple of the M4 pitch, which leaves a band of standard-cell
 rows 13.1 um tall on the north and the south. The floorplan script finds the
 macros by their master and by the ``g_copy``, ``g_bank`` and ``g_way`` indices
-in their names. From west to east, with the widths of r01:
+in their names. From west to east, with the widths of r04:
 
 .. list-table::
    :header-rows: 1
@@ -1012,14 +1050,14 @@ in their names. From west to east, with the widths of r01:
      - width (um)
      - contents
    * - walk end
-     - 38.9
+     - 49.4
      - walk channel, miss queue, fill engine with its check-bit encoder, way
        disables, error counters, origin set
    * - instruction copy
      - 84.88
      - 4 ``fakeram_256x128`` in MY, pins facing east
    * - instruction logic
-     - 34.6
+     - 29.4
      - input buffer, stage registers, upper compare, SEC-DED check and
        response, with the ``ins_*`` pins above it
    * - page block
@@ -1030,7 +1068,7 @@ in their names. From west to east, with the widths of r01:
        select, with the page LRU files at its ends and the mark vector and
        upper LRU in the bands
    * - operand logic
-     - 34.6
+     - 29.4
      - as the instruction logic, with the ``opd_*`` pins below it
    * - operand copy
      - 84.88
@@ -1050,11 +1088,25 @@ The macro regions are fixed by the macro sizes and their channels:
   195.48 um in all. Bank 0's LRU file stands at the west end in the north
   half, pins facing west, and bank 1's at the east end in the south half,
   pins facing east.
+* Bank 0 stands 0.192 um (four M4 pitches) above bank 1. Abutted, the wire
+  on the lowest pin of a bank 0 macro broke M4 spacing to the macro below,
+  which left eight router spacing markers at the shared edge.
 * Cell rows are cut 1.0 um east and west and 2.0 um north and south of every
   macro.
 
-The four logic regions share the rest of the core width, 138.47 um in r01, in
-the proportion 45 : 40 : 40 : 35.
+The four logic regions share the rest of the core width, 138.58 um in r04, in
+the proportion 57 : 34 : 34 : 35 (walk end, instruction logic, operand logic,
+fabric end). The walk end gets the largest share because it holds the miss
+queue. At the earlier 45 : 40 : 40 : 35 the queue's registers spilled into
+the bands over the instruction copy and crowded them.
+
+Wires from the pins in a channel between two macro columns turn into the
+bands at the channel's ends. A soft placement blockage 3 um deep stands at
+both mouths of every such channel, 20 in all, which keeps the global placer's
+cells out of the mouths and leaves them to the legalizer. Placement spreads
+the cells at a density of 0.55 with two sites of padding on each side, so
+that the bands keep room for the long-axis wires. The routed design fills
+63.3% of the core (12,263 um2 of cells and 22,940 um2 of macros).
 
 Each port's copy, its logic and its pins lie together, and the page block sits
 between the two ports at equal distance from both. The linked-compare cycle
@@ -1065,11 +1117,20 @@ same cycle through chains of equal depth.
 
 The macros block M1 to M4. Over the macro row M5 and M7 run across the strip,
 so M6 is the only signal layer along it, with 84 um / 64 nm = 1,312 tracks.
-The long-axis buses need about 1,250 to 1,500 nets. No M6 power strap crosses
-the macro row, and the long-axis buses use M6 over the macros and M4 and M6 in
-the bands, which add about 470 tracks each. In r01 the global router still
-found 0.6% of the die over capacity, in the south band on M4 and M6 under
-the page block, and this must be removed before detailed routing.
+The long-axis buses need about 1,250 to 1,500 nets, so they use M6 over the
+macros and M4 and M6 in the bands, which add about 470 tracks each. No M6
+power strap runs anywhere (see Power grid).
+
+The global router keeps 10% of each M6 edge in reserve, 15% on M2 and M4 and
+25% on the other layers. In r04, 9 gcell edges on M2, M4 and M6 still
+overflow by one track each, with free tracks beside them. Detailed routing of
+the same database leaves no router DRC marker and no antenna violation. The
+overflow stays listed as open in ``signoff/pending`` under the key
+``route-overflow``. Sign-off's routing check passes, but its DRC deck finds
+465 markers of M6.W.2 (maximum vertical width of M6, 640 nm) and 83 of
+V7.M7.EN.1 (enclosure of V7 by M7 on two opposite sides, 11 nm), rules that
+stock blocks do not break. The deck ran on 123 of the die's 612 windows, so
+these counts are not the whole layout's.
 
 Pins:
 
@@ -1079,10 +1140,10 @@ Pins:
 * ``walk_*``, ``rst_n``, ``scan_en`` and ``scan_in`` on the west edge,
 * ``fab_*`` and ``scan_out`` on the east edge.
 
-.. figure:: ../runs/r01_placed.png
+.. figure:: ../runs/r04_routed.png
    :width: 100%
 
-   The placed block of run r01, north up, the walk end on the left.
+   The routed block of run r04, north up, the walk end on the left.
 
 Timing budgets
 --------------
@@ -1091,15 +1152,39 @@ The budgets below are estimates at SS, 0.63 V and 100 C from the kit's
 Liberty, with LVT cells. LVT is the base threshold for flops and clock
 buffers. RVT serves paths with slack, and SLVT goes only where it is needed.
 The cap is 28% of cells, and we aim at about 20% in the base revision so that
-the 1.2 GHz rounds have room. The SRAMs have a typical view only, so every
-figure that involves an SRAM arc is an estimate and carries a 10% derate on
-that arc.
+the 1.2 GHz rounds have room. The routed design of r04 has 5.8% SLVT cells.
+The SRAMs have a typical view only, so every figure that involves an SRAM arc
+is an estimate and carries a 10% derate on that arc.
 
-The placed design of r01 meets 869.5 ps with a worst slack of +25.8 ps, with
-ideal clocks before the clock tree. Its worst paths are the fill probe's
-check-bit tree, the walk request register and the sweep's mark read, and the
-t+4 and t+5 cycles have more slack than those. The base revision has not been
-timed at 833.3 ps.
+The routed design of r04 meets setup at 869.5 ps. The flow's estimate from
+the routed database and the sign-off timing with extracted parasitics are
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - routed, r04
+     - flow estimate
+     - sign-off
+   * - setup WNS at SS
+     - +52.2 ps
+     - +59.4 ps
+   * - setup TNS at SS
+     - 0
+     - 0
+   * - hold WNS at FF
+     - +3.6 ps
+     - -0.8 ps
+
+Sign-off finds two hold misses at FF, in both modes, out of 33,453 endpoints
+and 1.1 ps in all. Both are scan hops into miss-queue entry 24, the worst
+from ``u_origins.origin[98]`` into the scan input of
+``u_queue.g_entry[24].stored_upper_data[38]``. The flow's estimate gives at
+least +3.6 ps on the same paths, so its extraction and sign-off's differ there
+by more than 4 ps.
+
+The base revision has not been timed at 833.3 ps, which is a later milestone.
 
 The linked compare (t+4) is fixed at one cycle by the 6-cycle hit latency. It
 starts from the registered hit way and the registered page outputs, so it
@@ -1260,6 +1345,15 @@ its hold check and drops its setup at 869.5 ps. Hold is checked at FF with
 8 ps of uncertainty. Both corners carry 5% OCV. The SRAM inputs need about
 50 ps of hold, so room is left for hold buffers at the macro pins.
 
+Hold is repaired to a margin of 5 ps, because the constraints already hold
+8 ps of hold uncertainty, and each repair after the clock tree buffers only
+the ends that miss that margin. Before this and the scan reorder, hold repair
+added about 8,900 buffers, most of them on scan hops between clock leaves,
+and they crowded the bands. In r04 it adds 797 hold buffers after the clock
+tree, 307 at global route and 36 after detailed routing, 1,140 in all. The
+last repair runs on extracted wires, on which hold into the upper-copy macros
+missed by up to 4 ps at FF.
+
 For the 1.2 GHz revision the RTL, floorplan, macros, pins, power grid and
 clock-tree structure are frozen, and clock buffers may only be resized. Each
 ECO round resizes, swaps threshold, buffers or moves cells on the previous
@@ -1296,11 +1390,6 @@ these straps:
      - 0.12
      - 2.7
      - over every macro, reaching its M4 supply pins
-   * - M6
-     - along
-     - 0.288
-     - 5.4
-     - the bands only, none over the macro row
    * - M8
      - along
      - 1.6
@@ -1311,6 +1400,10 @@ these straps:
      - 1.6
      - 25.2
      - the whole strip, the block's supply pins
+
+No strap runs on M6. It is the only long-axis signal layer over the macro row,
+and in the bands the straps took about 2% of M6 without a measurable gain in
+drop. M5 therefore meets M8 directly through stacked vias.
 
 Static IR drop must stay within 3% on each rail (about 19 mV at 0.63 V).
 
@@ -1344,13 +1437,22 @@ Static IR drop must stay within 3% on each rail (about 19 mV at 0.63 V).
      - about 116
 
 The supplies are fed in the analysis at the chip's bump sites, not at every
-strap. We assume each rail's bumps 100 um apart along the strip. The current
-between two bumps of a rail is drawn evenly along the strip, so the M8 drop
-grows with the square of the bump spacing. A drop of about 38 mV at 300 um
-spacing becomes about 4 mV at 100 um, which leaves most of the budget to M9,
-the via stacks and the rails. These figures are estimates, because the macro
-powers are given rather than measured and the cell power depends on the
-workload's activity. The IR analysis has not been run yet.
+strap. We assume each rail's bumps 100.8 um apart along the strip (four M9
+strap pitches), each bump on an M9 strap of its own rail at mid-height, with
+the VDD and VSS bumps staggered. The sites are listed in the ``[power]``
+table of the sign-off configuration. The current between two bumps of a rail
+is drawn evenly along the strip, so the M8 drop grows with the square of the
+bump spacing. A drop of about 38 mV at 300 um spacing becomes about 4 mV at
+100 um, which leaves most of the budget to M9, the via stacks and the rails.
+These figures are estimates, because the macro powers are given rather than
+measured and the cell power depends on the workload's activity.
+
+The sign-off IR analysis of r04 does not bear this estimate out. It finds a
+static drop of 20.9% on VDD (146 mV, at page macro
+``u_page.g_bank[1].u_bank.g_way[4].u_page_sram.u_macro``) and 13.7% on VSS
+(95.6 mV, at bank 1's LRU file), both in the south half of the page block and
+against the 3% allowed. The cause has not been found yet, so the grid above
+is not final.
 
 Verification
 ------------
@@ -1414,18 +1516,17 @@ miss.
      - mixed traffic against the reference model, seeds 1 and 2
    * - ``test=ways5``
      - the testbench built with ``BELPERITE_PAGE_WAYS`` at 5: way 4 disabled,
-       hits in ways 0 to 3 and two fills into one set
+       hits in ways 0 to 3 and two fills into one set, then ``test=random``
+       with seed 3 in the same configuration
 
-The sign-off bench runs the first nine rows, ``test=random`` with both seeds.
-In its latest result nine runs pass and ``test=origin`` fails. Its
-replacing-fill case waits for a fill before it raises the acknowledge, the
-engine model answers that walk with a fault, and the run stops with the
-quiesce never released. The runs give 2.0 lookups a cycle with up to 16 walks held,
-6 cycles for every clean hit and 705 cycles for the longest release.
-``test=ways5`` is not in the sign-off list. Run outside sign-off on the same
-RTL, it passes. Simulations outside sign-off need a model of the clock-gate
-cell ``ICGx1_ASAP7_75t_L``, because the kit's Verilog has only the RVT clock
-gate. Sign-off supplies the kit's cell models itself.
+The sign-off bench runs the first nine rows, ``test=random`` with both seeds,
+and builds the five-way configuration for its two runs. All ten runs and both
+five-way runs pass from commit fd13b75 on. In the sign-off run of r04 the
+workload gives 2.0 lookups a cycle with up to 16 walks held and 6 cycles for
+every clean hit, and the longest release is 705 cycles (``test=origin`` and
+``test=random`` with seed 1). Simulations outside sign-off need a model of the
+clock-gate cell ``ICGx1_ASAP7_75t_L``, because the kit's Verilog has only the
+RVT clock gate. Sign-off supplies the kit's cell models itself.
 
 Two protocol models in Murphi check the fill-versus-purge protocol, and
 ``make model`` runs them outside CI. Each runs at the smallest size at which
@@ -1444,10 +1545,45 @@ leave out.
 
 Sign-off is the machine's ``signoff`` command, configured in signoff/. It runs
 the testbench on the RTL and the netlists with coverage and mutants,
-equivalence, timing in both modes at SS and FF with extracted parasitics, the
-electrical and layout checks, static IR drop, DRC and LVS. Our own scripts
-are to cover a scan shift simulation through every chain, a four-state
-simulation in which no control output is unknown after reset, the clock
-arrival of every port register against the mean, and the floorplan and scan
-targets of the placed design. So far only the floorplan and scan check
-exists. The design review table gives the state of each run.
+equivalence, timing in both modes at SS, TT and FF with extracted parasitics,
+the electrical and layout checks, static IR drop, DRC and LVS. Our own checks
+cover the rest. Each of them but the port-clock check has a fault run in the
+sign-off configuration, which must make it fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - check
+     - what it holds
+     - r04
+   * - ``make check-floorplan``
+     - utilization, keep-outs, pin sides, macro orientation, scan chains and
+       routing layers of the placed design and the flow's settings
+     - passes on the placed design
+   * - ``make check-scan``
+     - a shift simulation of the netlist through all 16 chains
+     - passes
+   * - ``make check-reset-x``
+     - a four-state simulation in which no control output is unknown from
+       the third cycle of reset on
+     - passes
+   * - ``make check-vt``
+     - the SLVT share against the 28% cap
+     - passes, 5.8%
+   * - ``make check-utilization``
+     - the utilization of the core against a bound of 70%
+     - passes, 63.3%
+   * - ``make check-port-clocks``
+     - the clock arrival of every port register within 30 ps of their mean,
+       at SS, TT and FF
+     - passes
+   * - routed gate
+     - no router DRC marker, no global-route overflow and no negative slack
+       that ``signoff/pending`` does not list
+     - passes, with the overflow listed
+
+Every check after the floorplan check ran on the routed netlist of r04. The
+synthesized, placed and routed netlists are each proved equivalent to the
+RTL. The block is one flat level, so there is no flat timing across a
+hierarchy to script. The design review table gives the state of each run.
