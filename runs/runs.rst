@@ -60,4 +60,16 @@ the placed design's cells and macros (``Design area``) and the core.
      - not routed
      - 34,925 of 55,637
 
-Records: ``r01_placement.rst``, ``r02_placement.rst``, ``r03_placement.rst``.
+   * - r04
+     - 7f7ab5e
+     - GDS, whole sign-off
+     - +59.4
+     - 0
+     - -0.8
+     - 9 edges at global route
+     - 0 router, 548 deck
+     - 35,203 of 55,637
+
+Records: ``r01_placement.rst``, ``r02_placement.rst``, ``r03_placement.rst``,
+``r04_signoff.rst``. From r04 on, WNS and hold are sign-off's, with extracted
+parasitics, and the area is sign-off's cell area plus the macros.
