@@ -15,7 +15,7 @@ sign-off bench result shows that run passing. The sign-off bench runs
 the five-way configuration for ``test=ways5`` and ``test=random`` with seed 3.
 All twelve runs pass in the sign-off bench check from commit fd13b75 on.
 The protocol models run with ``make model``. Both pass, and every fault run
-named below fails as it must. Placed runs r01 to r03 and the routed run r04
+named below fails as it must. Placed runs r01 to r03 and the routed runs r04 and r05
 are recorded in runs/. The figures of R10, R11, R16 and R17 come from the
 whole sign-off run on r04 at commit 7f7ab5e, and from the flow and our own
 checks on the same database.
@@ -147,11 +147,11 @@ checks on the same database.
        bit forces a miss, so the correction moves to its own cycle.
      - Sign-off timing in both modes at SS, TT and FF with extracted
        parasitics. Placed runs r01 to r03 and routed run r04 in runs/.
-     - r04 routed at 869.5 ps: sign-off setup met at every corner, worst
-       +59.4 ps at SS, TNS 0. Hold at FF misses by up to 0.8 ps on 2 of
-       33,453 endpoints in both modes (scan hops into the miss queue), so
-       the row stays open. The flow's estimate gave +52.2 ps and +3.6 ps.
-       833.3 ps has not been run, which is a later milestone.
+     - r05 routed at 869.5 ps passes sign-off's slack check in both modes
+       at every corner: setup +18.4 ps at SS, hold +4.1 ps at FF. (r04 had
+       missed hold by 0.8 ps on two scan hops, before the routed hold margin
+       rose to 8 ps.) 833.3 ps has not been run, which is a later milestone,
+       so the row stays open.
    * - R11
      - At 833.3 ps the insertion delay to the east end seemed to exceed the
        fabric output budget. Budgets count from the mean clock arrival, so

@@ -70,6 +70,16 @@ the placed design's cells and macros (``Design area``) and the core.
      - 0 router, 548 deck
      - 35,203 of 55,637
 
+   * - r05
+     - 424b317
+     - GDS, whole sign-off
+     - +18.4
+     - 0
+     - +4.1
+     - 10 edges at global route
+     - 0 router, 548 deck
+     - 35,176 of 55,637
+
 Records: ``r01_placement.rst``, ``r02_placement.rst``, ``r03_placement.rst``,
-``r04_signoff.rst``. From r04 on, WNS and hold are sign-off's, with extracted
+``r04_signoff.rst``, ``r05_signoff.rst``. From r04 on, WNS and hold are sign-off's, with extracted
 parasitics, and the area is sign-off's cell area plus the macros.
