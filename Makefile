@@ -39,9 +39,14 @@ checks-routed: final
 # SIGN-OFF
 # Rebuilds every stage that changed, with the ECO rounds and the views of both revisions,
 # runs the own checks, then the whole sign-off of each revision.
+# SIGNOFF_ARGS holds the release bars by default; both revisions run, and the target fails if
+# either verdict is not SIGNOFF PASS.
+SIGNOFF_ARGS ?= --release -j 6
 signoff: final route-report equivalence-routed checks-routed eco equivalence-eco$(ECO_LAST) views
-	signoff run signoff/belperite_tlb.toml
-	signoff run signoff/belperite_tlb_1200.toml -D round=eco$(ECO_LAST)
+	status=0; \
+	signoff run signoff/belperite_tlb.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/belperite_tlb_1200.toml -D round=eco$(ECO_LAST) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # DESIGN FILE OF THE 1.2 GHZ REVISION
 # design.json with the clock at 833.3 ps, so that the bench and the power workload run at the
