@@ -255,9 +255,17 @@ revision's routed database. ``SHA256SUMS`` in each folder lists them.
    * - ``belperite_tlb.v``
      - the routed netlist, with the scan chains stitched
    * - ``belperite_tlb_ss.spef`` and the other corners
-     - the extracted parasitics of the routed block
+     - the extracted parasitics of the routed block. The kit has one set of
+       RC rules for every corner, so the three files are equal (the same
+       SHA-256 in the release build)
    * - ``belperite_tlb_func.sdc``, ``belperite_tlb_shift.sdc``
      - the constraints of each mode as the layout reads them
+
+The views of release 1.0 are the ones ``make signoff`` built from a fresh
+clone of commit d89ec25 before runs r11 and r12 (``runs/r11_release.rst``
+lists their SHA-256). A rebuild at 8 threads gives the same database, DEF,
+netlist, Liberty, SPEF and SDC files byte for byte; the GDS differs only in
+the write dates of its records.
 
 The 1.2 GHz revision keeps the outline, pins, power grid and clock tree of the
 base, so its views replace the base views without any change to the chip's
