@@ -66,6 +66,7 @@
       "+test=reset",
       "+test=errors",
       "+test=ways",
+      "+test=lru",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -1407,6 +1407,120 @@ module tb;
             expect_hit(port, 0, order_page(sets[n], n, segment), "lookup of an entry that no sweep marked");
   endtask
 
+  // UPPER LRU OF EVERY SET
+  // The upper order keeps one entry per set in sixteen groups, each behind its own clock gate, and
+  // takes a touch from each port in one cycle. Every one of the 256 sets is filled in ways 0 to 3
+  // and then given an order of its own by hits that alternate between the ports: one of the 24
+  // orders, chosen by the set number, so that the sets of one group end with different orders.
+  // The sixteen sets of a group go together, so touches of one group meet in a cycle. Only when
+  // every set holds its order does each set take a fifth segment, which must replace the least
+  // recent way of that order. After every replacement sweep the three segments kept and the new
+  // one must hit from both ports, and the replaced one must be in neither upper copy.
+  // Pages lie in page row {set[0], set[7:1]}, so no page row holds more than three of them.
+  function automatic bit [51:0] lru_page(bit [7:0] set, int segment);
+    return page_in(segment_number(36'hc00 + 36'(segment), set), {set[7:1], 1'(segment)});
+  endfunction
+
+  // Ways from least to most recent, the permutation of number k (0 to 23) in factorial order.
+  function automatic void lru_order(int k, output int order [4]);
+    int pool [$];
+    int weight;
+    int index;
+    pool = '{0, 1, 2, 3};
+    for (int position = 0; position < 4; position++) begin
+      weight = position == 0 ? 6 : position == 1 ? 2 : 1;
+      index = position == 3 ? 0 : k / weight;
+      k = position == 3 ? k : k % weight;
+      order[position] = pool[index];
+      pool.delete(index);
+    end
+  endfunction
+
+  // Every response from completion number first on must be a hit (hits = 1) or must not be one.
+  task automatic expect_statuses(int first, bit hits, string what);
+    for (int i = first; i < model.completions.size(); i++)
+      if ((model.completions[i].status == STATUS_HIT) != hits)
+        model.fail($sformatf("%s, va %h: %s", what, {model.completions[i].vpage, 12'h000},
+                             hits ? "no hit" : "hit"));
+  endtask
+
+  task automatic test_lru();
+    bit [39:0] origin;
+    bit [7:0]  set;
+    int        order [4];
+    int        first;
+
+    cycle_limit = 200000;
+    model.keep_completions = 1'b1;
+    origin = space_origin[asi_space[0]];
+    for (int number = 0; number < 256; number++)
+      for (int segment = 0; segment < 5; segment++) begin
+        model.tables.add_segment(origin, segment_number(36'hc00 + 36'(segment), 8'(number)));
+        model.tables.make_page(origin, lru_page(8'(number), segment), 1'b1);
+      end
+
+    // FILL, LOWEST INVALID WAY FIRST
+    for (int group = 0; group < 16; group++) begin
+      for (int segment = 0; segment < 4; segment++) begin
+        for (int member = 0; member < 16; member++)
+          lookup((member + segment) % 2, 0, lru_page(8'(group * 16 + member), segment));
+        settle();
+      end
+      for (int member = 0; member < 16; member++)
+        for (int segment = 0; segment < 4; segment++)
+          expect_upper_way(8'(group * 16 + member), lru_page(8'(group * 16 + member), segment), segment);
+    end
+
+    // ORDER OF EACH SET
+    $display("NOTE lru: %0d cycles before the phase: order", cycle);
+    first = model.completions.size();
+    for (int group = 0; group < 16; group++)
+      for (int n = 0; n < 4; n++) begin
+        for (int member = 0; member < 16; member++) begin
+          set = 8'(group * 16 + member);
+          lru_order(set % 24, order);
+          lookup((member + n) % 2, 0, lru_page(set, order[n]));
+        end
+        settle();
+      end
+    expect_statuses(first, 1'b1, "lookup that sets the upper order");
+
+    // REPLACEMENT OF THE LEAST RECENT WAY
+    $display("NOTE lru: %0d cycles before the phase: replacement", cycle);
+    for (int group = 0; group < 16; group++) begin
+      for (int member = 0; member < 16; member++)
+        lookup((member + 1) % 2, 0, lru_page(8'(group * 16 + member), 4));
+      settle();
+      for (int member = 0; member < 16; member++) begin
+        set = 8'(group * 16 + member);
+        lru_order(set % 24, order);
+        expect_upper_way(set, lru_page(set, 4), order[0]);
+        check_upper_set(set);
+      end
+    end
+
+    // ENTRIES KEPT AND REPLACED
+    // A hit needs the upper entry and its page, so the lookups below show that the sweeps kept
+    // both; the replaced segment must be in neither copy.
+    $display("NOTE lru: %0d cycles before the phase: entries kept and replaced", cycle);
+    for (int number = 0; number < 256; number++) begin
+      lru_order(number % 24, order);
+      expect_upper_way(8'(number), lru_page(8'(number), order[0]), -1);
+    end
+    first = model.completions.size();
+    for (int group = 0; group < 16; group++)
+      for (int n = 1; n < 5; n++) begin
+        for (int member = 0; member < 16; member++) begin
+          set = 8'(group * 16 + member);
+          lru_order(set % 24, order);
+          for (int port = 0; port < 2; port++)
+            lookup(port, 0, lru_page(set, n == 4 ? 4 : order[n]));
+        end
+        settle();
+      end
+    expect_statuses(first, 1'b1, "lookup of an entry that the replacement kept");
+  endtask
+
   // MISSES
   task automatic test_misses();
     page_ref_t item;
@@ -2788,6 +2902,7 @@ module tb;
       "reset":     test_reset();
       "errors":    test_errors();
       "ways":      test_ways();
+      "lru":       test_lru();
       "ways5":     test_ways5();
       "random":    test_random();
       default: model.fail($sformatf("unknown test %s", test_name));
