@@ -50,4 +50,4 @@ at 833.3 ps (``design_1200.json``) and holds the round to the base with
      - 5.3%
      - 5.4%
 
-The round itself is described in ``runs/eco.rst``. Not run: ``--release``.
+The round itself is described in ``runs/eco.rst``. Not run in r10: ``--release``; r12 ran it on the same layout (``r11_release.rst``).

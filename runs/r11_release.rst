@@ -130,8 +130,44 @@ while the records that are not dates are equal), base:
    d2fce87ed999ac3cb289bc76d00fa707c98441e83c733429503bae54fae3342d  belperite_tlb_tt.lib
    bc957438cb4efd2caaa541f3f7c3d51b0e5482676a663df832513c76cd2bf6c5  belperite_tlb_tt.spef
 
-Open after the release, in the project's own checks only: ``route-overflow``
+Second draws after the release
+------------------------------
+
+``--seed`` draws other deck windows and other mutants, for a review. Run on
+the release build, each with ``--only`` and its own ``--out``:
+
+* ``drc`` of the base with ``--seed 2`` (4 threads, 40 minutes) and of the
+  1.2 GHz revision with ``--seed 3`` (33 minutes): both pass, 0 judged
+  markers, each on another 123 of the 612 windows.
+* ``mutants`` of the base with ``--seed 2``, on the bench of the release:
+  FAIL. ``all`` caught 21 of 30 (70%, one more proved equivalent) against
+  85%; ``control`` 15 of 20 (75%) against 70%. The default draw of r11
+  caught 28 of 30 and 17 of 20. Survivors: the upper LRU (``stored[2]`` of
+  set 192 stuck at 0, the inverted clock of group 12's gate, and the
+  first-port compare of sets 214, 232 and 246), a mark-vector reset value,
+  the fill's ``origin_busy`` and ``abort`` decodes, the page sweep's
+  ``linked`` term, the origin set's ``covered`` compare, bit 0 of the purge
+  origin, bit 19 of a transport slot, the miss queue's ``has_upper`` term
+  and the sweep's ``origin_request`` condition.
+
+The bench's directed upper-order case covered five sets in five LRU groups,
+so a fault in any other set or group changed no victim that it checked. A new
+run, ``test=lru`` (``tb/README.rst``), fills all 256 sets, gives each one of
+the 24 orders and checks every victim, a group at a time; a copy of the RTL
+with the first-port compare of set 232 broken fails it (and still passes
+``test=misses``). On the same commit with that run added, ``--only
+bench,coverage,mutants`` (default draw) passes: 14 of 14 bench items, lines
+99.6%, branches 99.6%, mutants 28 of 30 and 17 of 20. The second draw
+(``--only mutants --seed 2``) still FAILS ``all``: 22 of 30 (73.3%); the
+LRU compare survivors of sets 214, 232 and 246 are caught (``control`` 18 of
+20, 90%), while ``stored[2]`` of set 192 survives: one replacement a set
+reads only the three pairwise bits of its victim, and that set's order
+needs this bit at 0. The other survivors have no test yet. The release runs
+r11 and r12 were made with the bench before that run; neither whole sign-off
+has run with it.
+
+Open after the release, in the project's own checks: ``route-overflow``
 in ``signoff/pending`` (10 gcell edges at the end of the global-route stage,
 one track over on M4 or M6; detailed routing leaves no marker), kept as a
-miss after three attempts (r07, r09). Not run: a second draw of mutants or of
-the deck's windows (``--seed``).
+miss after three attempts (r07, r09). The bench's mutant score depends on
+the draw: the second draw above misses the 85% bar.
