@@ -160,7 +160,8 @@ bench,coverage,mutants`` (default draw) passes: 14 of 14 bench items, lines
 99.6%, branches 99.6%, mutants 28 of 30 and 17 of 20. The second draw
 (``--only mutants --seed 2``) still FAILS ``all``: 22 of 30 (73.3%); the
 LRU compare survivors of sets 214, 232 and 246 are caught (``control`` 18 of
-20, 90%), while ``stored[2]`` of set 192 survives: one replacement a set
+20, 90%), and so is the mark-vector reset value, while the inverted clock of
+group 12's gate and ``stored[2]`` of set 192 survive. The latter: one replacement a set
 reads only the three pairwise bits of its victim, and that set's order
 needs this bit at 0. The other survivors have no test yet. The release runs
 r11 and r12 were made with the bench before that run; neither whole sign-off
