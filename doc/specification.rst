@@ -1713,7 +1713,8 @@ miss.
 The sign-off bench runs the first ten rows, ``test=random`` with both seeds,
 and builds the five-way configuration for its two runs. The ten runs before
 ``test=lru`` and both five-way runs pass from commit fd13b75 on; ``test=lru``
-was added after release 1.0 and passes on the RTL (``runs/r11_release.rst``). In the sign-off run of r04 the
+was added after release 1.0 and passes on the RTL and on both netlists
+(``runs/r11_release.rst``). In the sign-off run of r04 the
 workload gives 2.0 lookups a cycle with up to 16 walks held and 6 cycles for
 every clean hit, and the longest release is 705 cycles (``test=origin`` and
 ``test=random`` with seed 1). Simulations outside sign-off need a model of the

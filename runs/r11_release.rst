@@ -157,7 +157,9 @@ the 24 orders and checks every victim, a group at a time; a copy of the RTL
 with the first-port compare of set 232 broken fails it (and still passes
 ``test=misses``). On the same commit with that run added, ``--only
 bench,coverage,mutants`` (default draw) passes: 14 of 14 bench items, lines
-99.6%, branches 99.6%, mutants 28 of 30 and 17 of 20. The second draw
+99.6%, branches 99.6%, mutants 28 of 30 and 17 of 20; ``--only gatesim``
+(4 threads, 14 minutes) passes 22 of 22 items, the new run taking 153 to
+164 s a start on the routed netlist. The second draw
 (``--only mutants --seed 2``) still FAILS ``all``: 22 of 30 (73.3%); the
 LRU compare survivors of sets 214, 232 and 246 are caught (``control`` 18 of
 20, 90%), and so is the mark-vector reset value, while the inverted clock of
