@@ -13,11 +13,12 @@ Outline and pins
 ----------------
 
 The block is a strip with an aspect ratio of 4.5 to 1, with its long axis east
-to west. The floorplan script sizes it from the synthesized area at 61%
-starting utilization. The RTL is frozen, and its 65,851 cells give the outline
-below, the same in the routed runs r04 (commit 7f7ab5e) and r05 (commit
-424b317). The locked limits hold the die area to at most 56,970 um2 as a goal,
-so this outline stays.
+to west. The floorplan script sizes it from the synthesized netlist at 61%
+starting utilization. In the release build it counted 11,000 um2 of cells
+(flops at the area of their scan twins) and 22,940 um2 of macros. The RTL is
+frozen, and the outline below is the one that sign-off's placement check reads
+in both release runs, r11 and r12 (commit d89ec25). The locked limits hold the
+die area to at most 56,970 um2 as a goal, so this outline stays.
 
 .. list-table::
    :header-rows: 1
@@ -32,17 +33,21 @@ so this outline stays.
    * - die area
      - 56,968 um2
    * - core, inside a 1.08 um margin
-     - 503.82 x 110.43 um (55,637 um2), 63.3% used by cells and macros
+     - 503.82 x 110.43 um (55,637 um2), 63.4% used by cells and macros
    * - routing layers used by the block
      - M1 to M7 for signals, M8 and M9 for power
    * - macros
      - 26, in one row along the long axis, 84 um tall and centred, with a
        13.1 um band of cell rows on the north and the south
 
-.. figure:: ../runs/r04_routed.png
+.. figure:: ../runs/r09_layout.png
    :width: 100%
 
-   The routed base revision (run r04), north up, the walk end on the left.
+   The base revision of r11, north up, the walk end on the left: upper copies
+   in blue, page banks in green, LRU files in orange, and the M8 and M9
+   straps. Signal wiring is not drawn. ``make picture`` on the release build
+   writes this file of r09 byte for byte, and the 1.2 GHz revision differs
+   from it in two resized cells.
 
 Pins stand on the routing layers that run across their edge.
 
@@ -80,20 +85,42 @@ the block. The port budgets count from the mean clock arrival at the block's
 registers, not from the ``clk`` pin, so the chip's timing of these paths must
 use the block's timing views, in which the insertion delay is part of every
 arc. The registers on port paths lie within the sign-off window of that mean
-arrival, 5% of the period on ASAP7 (43.5 ps in the base revision).
+arrival, 5% of the period on ASAP7 (43.5 ps in the base revision and 41.7 ps in
+the 1.2 GHz revision).
 
-In run r05 sign-off's clocks check gives the figures below.
+Sign-off's clocks check gives these figures in the release runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
-   * - clock arrival, r05
-     - SS, TT, FF
-   * - mean arrival at the registers
-     - 326, 243 and 197 ps
-   * - farthest of the 721 port registers from that mean
-     - 19.5, 14.6 and 14.4 ps
+   * - clock, SS / TT / FF (ps)
+     - base, r11
+     - 1.2 GHz, r12
+   * - mean arrival at the registers (clock latency)
+     - 341.9 / 255.4 / 206.4
+     - 341.9 / 255.4 / 206.4
+   * - skew between the registers, SS only
+     - 41.9
+     - 41.9
+   * - port skew in mode ``func``, the farthest of the 726 port registers
+       from the mean arrival
+     - 21.0 / 20.3 / 19.8
+     - 21.0 / 20.3 / 19.8
+   * - window for the port skew in mode ``func``
+     - 43.5
+     - 41.7
+
+The mean arrival and the port skew are given for each corner (items
+``port_skew/func/SS/clk`` to ``port_skew/func/FF/clk``, figures
+``clock_arrival_clk_func_*_ns``). The skew is one figure in the report,
+``clock_skew_ns``, and equals the spread of the register arrivals in
+sign-off's SS timing tables of both runs. Its TT and FF tables give 38.3 and
+38.0 ps. The report's ``port_skew_ns`` of 23.5 ps, which the README gives, is
+the largest port skew of both modes. It comes from mode ``shift`` at SS, where
+15,576 registers are on port paths and the window is 500 ps. The two revisions
+agree to 0.1 ps, because round 1 left the clock tree as it was (sign-off's
+frozen check in r12).
 
 Every input is registered at the block edge and every output comes from a
 register, apart from the reset gating described below. The chip owns the
@@ -149,16 +176,44 @@ The block needs these bumps from the chip's array:
    * - pad
      - 16 um square, over every M9 strap of its rail within its footprint
    * - per rail
-     - ten bumps, at least 70 um apart, about 17 mA each at 122 mW
+     - ten bumps, at least 70 um apart, each carrying the current given below
 
 The block's static drop from these pads to its cells and macros is held
 within 3% of the supply on each rail, and we size it for 2.5%. The drop in
 the chip's grid above the pads adds to it and must be budgeted at chip level.
-On a routed trial of the present grid (run r06) the block used 1.76% on VDD
-and 1.88% on VSS, at 122 mW. The signed-off base used 1.91% at 122.4 mW (r09)
-and the 1.2 GHz revision 1.99% at 127.0 mW (r10). A sparser bump array, or pads that leave the
-straps of a rail uncovered, raises the block's share, because most of the
-drop at a single feed point lies in the first microns of M9.
+A sparser bump array, or pads that leave the straps of a rail uncovered, raises
+the block's share, because most of the drop at a single feed point lies in the
+first microns of M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - supply
+     - base, r11
+     - 1.2 GHz, r12
+   * - workload power at TT, of it macros (mW)
+     - 122.4, 102.2
+     - 127.0, 105.9
+   * - current of each rail at 0.7 V (mA)
+     - 174.8
+     - 181.4
+   * - mean current of a bump, ten a rail (mA)
+     - 17.5
+     - 18.1
+   * - static drop on VDD
+     - 1.73% (12.1 mV)
+     - 1.80% (12.6 mV)
+   * - static drop on VSS
+     - 1.91% (13.4 mV)
+     - 1.99% (13.9 mV)
+
+The power is the total of sign-off's power check and the drop comes from its
+ir check (items ``drop/VDD`` and ``drop/VSS``). Neither check reports a bump
+current, so we derived it. The power divided by the 0.7 V supply of the IR
+analysis gives the current of each rail, and the bump plan above shares it
+among ten bumps. That is a mean, and how the current divides between the bumps
+was not computed.
 
 The analysis takes the power of the workload on the routed netlist with
 extracted parasitics. A macro's power is its own Liberty power at the
@@ -169,12 +224,9 @@ and nothing for the ``fakeram_256x64`` (3 mW) and the ``fakeregfile_64x64``
 (1.5 mW), whose Liberty power already exceeds their figures. Every macro is
 therefore analysed at no less than the specification's figure.
 
-The sign-off runs r04 and r05 took their power under an earlier rule, which
-added the whole 5, 3 and 1.5 mW on top of the Liberty power and so counted the
-macros twice. Run r05 gave 201.3 mW (181.2 mW of macros), and the IR drop
-above is at that power. At the same activity the present rule gives about 102
-mW of macros and about 122 mW in all, which an IR run on the r05 layout
-confirmed (122 mW analysed).
+The sign-off runs r04 and r05 added the whole 5, 3 and 1.5 mW on top of the
+Liberty power and so counted the macros twice (201.3 mW in r05). Their power
+and drop cannot be compared with the figures above.
 
 Reset
 -----
@@ -272,23 +324,115 @@ base, so its views replace the base views without any change to the chip's
 floorplan.
 
 The top must allow for the block's clock latency, 341.9 ps from ``clk`` to
-the registers at SS in r09 (skew 41.9 ps), and the port budgets above are
-measured from the registers' mean arrival. The block meets hold at FF with
-+7.6 ps in r09. Hold inside a block reads 4 to 6 ps worse in flat timing at
-the top than alone, so the top should keep at least that margin on paths
-that end in the block and check them flat.
+the registers at SS in r11 and r12 (skew 41.9 ps, with the other corners in
+the clock table above), and the port budgets above are measured from the
+registers' mean arrival. The block meets hold at FF with +7.6 ps in both
+revisions, timed on its own. It is one level with no hardened block inside
+it, so it has no flat timing of its own (sign-off's levels check has nothing
+to judge). Flat timing of the chip with the block inside is the integrator's,
+and paths that end in the block should be checked there.
 
 Not checked here: flat timing of the block inside the chip, the chip's grid
 above the bump pads, the views' own timing against sign-off (no sign-off
 check compares them), and any corner beyond SS, TT and FF.
 
-What is an estimate
--------------------
+What sign-off leaves out
+------------------------
 
-* The SRAM macros have a typical view only. Every timing figure through an
-  SRAM, in the block's reports and in its Liberty, is an estimate with a 10%
-  derate on the SRAM's own delays.
-* The IR drop rests on one workload's activity, the macros' Liberty power
-  with the added figures, and the bump plan above.
-* The outline above is that of the frozen RTL (runs r04 and r05), and the
-  views of the routed base revision carry it.
+Both release runs pass every check that applies, and each check notes what it
+left out or estimated. The notes below are the same in r11 and r12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - check
+     - what the pass does not cover
+   * - ``rtl``
+     - The synthesized netlist against the RTL. All 227 outputs, all 2,600
+       macro inputs, every register's clock and reset, and 15,415 of the
+       15,578 registers' next states are proved. The other 163 of its 49,561
+       compare points (such as
+       ``g_copy[0].u_port.event_corrected`` and ``miss_valid``) rest on 64
+       random runs of 20,000 cycles with no difference, which is not a proof.
+   * - ``rtl``, ``equiv``
+     - ``scan_en`` is held at 0 and the 16 ``scan_out`` bits are not
+       compared. ``equiv`` proves all of the routed netlist against the
+       synthesized one on those terms. The chains are checked by the scan
+       shift simulation.
+   * - ``crossings``
+     - ``scan_en`` and ``scan_in`` are taken as 0, so paths along the chains
+       are not searched. The check reads structure only. Gray coding, pulse
+       widths and the stability of crossing data are left to the bench, and
+       an input timed against ``clk`` counts as synchronous.
+   * - ``slack``
+     - Every path through an SRAM is an estimate, since the SRAMs have a
+       typical timing view only (with a 10% derate on their own delays). The
+       same holds for the block's Liberty views.
+   * - ``corners``
+     - One set of RC rules serves every corner, so the extracted wire
+       capacitance is 163.6 pF at SS, TT and FF alike.
+   * - ``electrical``
+     - Neither Liberty nor the SDC limits fanout.
+   * - ``constrained``
+     - ``rst_n`` is bounded by its ``set_max_delay`` alone, with no port
+       budget.
+   * - ``power``
+     - The activity comes from a run without cell delays, so glitch power is
+       left out. The SRAMs' power is their Liberty power plus the added figure
+       of the limits, so power and drop are estimates.
+   * - ``ir``
+     - Static drop, with ideal sources at the 184 strap points under the ten
+       pads of each rail in the bump plan above. The chip's grid, the bumps
+       and the package are not in it.
+   * - ``drc``
+     - The deck ran on 123 of the die's 612 windows (second draws passed,
+       ``runs/r11_release.rst``). 56,105 markers in 15 rules that stock
+       blocks break too are not judged. The SRAMs are black boxes, read as
+       their LEF pins.
+   * - ``lvs``
+     - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
+       cells' pins and no device was extracted, with the SRAMs as black
+       boxes.
+   * - ``routing``
+     - Nets with a non-default rule were held to the LEF's spacing, not to
+       the rule's.
+   * - ``antenna``
+     - Not applicable, since the kit has no antenna rules.
+   * - ``mutants``
+     - Passes on the default draw with 2 of 30 survivors in ``all`` and 3 of
+       20 in ``control``. A second draw misses the bar (README, Open).
+   * - ``coverage``
+     - One point in code that constants switch off is not counted.
+   * - ``structure``
+     - 24 unread inputs pass because the configuration lists them (bits 11
+       to 0 of both lookup addresses, the offset within a page).
+
+The project's own equivalence job compares each netlist with the RTL by
+another method. It does not pair registers. It proves, one way, that every
+output and every macro input of the netlist behaves as the RTL can, with
+``scan_en`` held at 0, the RTL as the synthesis tool reads it, and the RTL
+free to start in whatever state matches. Its reports give these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - netlist
+     - run
+     - result
+   * - synthesized, the file that ``rtl`` read in r11 (same SHA-256)
+     - continuous integration at a06d2d9
+     - equivalent, 3,056 compare points (243 outputs with ``scan_out``,
+       2,600 macro pins, 213 register inputs), 0 differences
+   * - routed base
+     - release build of r11
+     - equivalent from four cycles of reset, 3,040 compare points (227
+       outputs, 2,600 macro pins, 213 register inputs), 0 differences
+   * - ECO round 1
+     - release build of r12
+     - the same as the routed base
+
+So the 163 registers are not proved one by one. What they drive at an output
+or a macro pin is proved, under the job's terms. The project's build of r09
+and r10 gives the same figures.
