@@ -251,7 +251,7 @@ revision's routed database. ``SHA256SUMS`` in each folder lists them.
    * - ``belperite_tlb_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing views in mode ``func``, each corner written in a session of
        its own from constraints without a driving cell, so that the chip's
-       own drivers apply
+       own drivers apply, and with ``scan_en`` held at 0
    * - ``belperite_tlb.v``
      - the routed netlist, with the scan chains stitched
    * - ``belperite_tlb_ss.spef`` and the other corners
@@ -259,13 +259,17 @@ revision's routed database. ``SHA256SUMS`` in each folder lists them.
        RC rules for every corner, so the three files are equal (the same
        SHA-256 in the release build)
    * - ``belperite_tlb_func.sdc``, ``belperite_tlb_shift.sdc``
-     - the constraints of each mode as the layout reads them
+     - the constraints of each mode. The func file holds ``scan_en`` at 0
+       by case analysis, as sign-off times mode ``func``, and the shift
+       file leaves it free
 
 The views of release 1.0 are the ones ``make signoff`` built from a fresh
 clone of commit d89ec25 before runs r11 and r12 (``runs/r11_release.rst``
 lists their SHA-256). A rebuild at 8 threads gives the same database, DEF,
 netlist, Liberty, SPEF and SDC files byte for byte; the GDS differs only in
-the write dates of its records.
+the write dates of its records. The release's func SDC and Liberty views were
+written with ``scan_en`` free, so those four files differ in a build of the
+present flow.
 
 The 1.2 GHz revision keeps the outline, pins, power grid and clock tree of the
 base, so its views replace the base views without any change to the chip's
