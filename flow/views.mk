@@ -26,7 +26,7 @@ views: $(foreach revision,$(VIEW_REVISIONS),$(VIEWS_BUILD)/$(revision)/SHA256SUM
 
 $(FLOW_BUILD)/views.sha: content-stamps
 	@mkdir -p $(@D)
-	@cat flow/views.mk $(VIEW_SCRIPTS) $(FLOW_SDC) constraints/belperite_tlb_shift.sdc | sha256sum > $@.new
+	@cat flow/views.mk scripts/check_view_sdc.py $(VIEW_SCRIPTS) $(FLOW_SDC) constraints/belperite_tlb_shift.sdc | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # REVISION
@@ -50,6 +50,7 @@ $(VIEWS_BUILD)/$(1)/SHA256SUMS: $(call view_results,$(1))/6_final.gds $(FLOW_BUI
 	$(call view_command,$(1),CORNERS=slow PROJECT_SDC=$(abspath constraints/belperite_tlb_shift.sdc) \
 		VIEW_SPEF=$(abspath $(VIEWS_BUILD)/$(1))/belperite_tlb_ss.spef VIEW_SDC_OUT=$(abspath $(VIEWS_BUILD)/$(1))/belperite_tlb_shift.sdc \
 		run RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=sdc_shift)
+	python3 scripts/check_view_sdc.py --views $(VIEWS_BUILD)/$(1)
 	$(call view_model,$(1),ss,slow)
 	$(call view_model,$(1),tt,typical)
 	$(call view_model,$(1),ff,fast)

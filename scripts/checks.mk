@@ -15,7 +15,7 @@ MACRO_MODELS = tb/macros/tlb_inject_pkg.sv tb/macros/fakeram_256x128.sv tb/macro
 RTL_SOURCES = rtl/tlb_pkg.sv $(filter-out rtl/tlb_pkg.sv,$(RTL_FILES))
 SIM_LINES = '^(PASS|FAIL|INFO|ERROR)'
 
-.PHONY: checks check-scan check-reset-x check-vt check-utilization cell-growth ir-layers
+.PHONY: checks check-scan check-reset-x check-vt check-utilization check-view-sdc cell-growth ir-layers
 
 checks: check-scan check-reset-x check-vt check-utilization
 
@@ -59,6 +59,11 @@ check-vt: $(CHECK_DEF)
 
 check-utilization: $(CHECK_DEF)
 	python3 scripts/check_utilization.py --def $(CHECK_DEF)
+
+# SCAN ENABLE IN THE VIEWS' CONSTRAINTS
+# Reads the views as they stand in build/views and builds nothing.
+check-view-sdc:
+	python3 scripts/check_view_sdc.py --views $(foreach revision,$(VIEW_REVISIONS),$(VIEWS_BUILD)/$(revision))
 
 # CELL GROWTH
 # The stage layouts are read, never built, so the report can also count another build folder

@@ -110,3 +110,11 @@ build = "bash tests/faults/router_marker.sh"
 command = "python3 scripts/check_global_route.py --log build/flow/logs/asap7/belperite_tlb/base/5_1_grt.log --pending signoff/pending --drc build/flow/reports/asap7/belperite_tlb/base/5_route_drc.rpt --slack build/flow/reports/asap7/belperite_tlb/base/route_slack.txt"
 says = "FAIL  router DRC"
 needs = ["build/flow/logs/asap7/belperite_tlb/base/5_1_grt.log", "build/flow/reports/asap7/belperite_tlb/base/5_route_drc.rpt", "build/flow/reports/asap7/belperite_tlb/base/route_slack.txt"]
+
+# The views' func constraints must hold scan_en at 0, as sign-off's mode func does.
+[[fault]]
+name = "free_scan_en_view"
+build = "bash tests/faults/free_scan_en_view.sh"
+command = "python3 scripts/check_view_sdc.py --views build/views/base"
+says = "FAIL  func scan_en"
+needs = ["build/views/base/belperite_tlb_func.sdc", "build/views/base/belperite_tlb_shift.sdc"]
