@@ -67,14 +67,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 # Hold repair before routing aims at 5 ps. On r05 and r08 the global-route estimate read hold
 # at FF at most 4.6 ps above sign-off at the ends below 10 ps, and the routed repair, which
-# aims at 12 ps, mends what routing moves. At 20 ps hold repair added about 9,000 buffers, most of them
-# on scan hops between leaves.
+# aims at ROUTED_HOLD_MARGIN, mends what routing moves. At 20 ps hold repair added about 9,000
+# buffers, most of them on scan hops between leaves.
 export HOLD_SLACK_MARGIN = 5
 # Setup repair keeps 10 ps in hand, and hold repair may not spend setup slack below it. On
 # r05 the routed extraction read setup at SS up to 7.1 ps above sign-off at the ends below
 # 50 ps. At 0 the hold repair at global route had put 35 ps buffers on the data pins that end
 # the longest miss-queue paths.
 export SETUP_SLACK_MARGIN = 10
+
+# ROUTING
+# Hold margin at FF of the routed repair and of every ECO round. The flow's extraction read
+# hold up to 6.9 ps above sign-off's on the routed database of r05 and up to 9.6 ps on that of
+# r08, at the ends below 20 ps, so a round that kept 8 ps could leave -1.6 ps at sign-off.
+export ROUTED_HOLD_MARGIN = 12
 
 # FINAL DATABASE
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/release_port_nets.tcl

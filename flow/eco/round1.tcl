@@ -1,8 +1,8 @@
 # TARGETS
 # Setup is aimed 10 ps past the period, because the round is judged on the router's extraction
-# and sign-off read the routed base up to 7 ps below it. Hold keeps the routed repair's 8 ps, or
-# what a cell had where that was less.
-eco_targets -setup 10 -hold 8
+# and sign-off read the routed base up to 7 ps below it. Hold keeps the routed repair's margin,
+# ROUTED_HOLD_MARGIN of flow/config.mk, or what a cell had where that was less.
+eco_targets -setup 10 -hold $::env(ROUTED_HOLD_MARGIN)
 
 # MISS QUEUE OFFER
 # The leader, valid and closed flags select the offer through 14 to 18 gates, 480 to 575 ps of
