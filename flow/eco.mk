@@ -1,9 +1,10 @@
 # The 1.2 GHz revision is the base's routed database after the timing ECO rounds in flow/eco/, each
-# round a file roundN.tcl that flow/eco_round.tcl runs on the database of the round before.
+# round a file roundN.tcl that flow/eco_round.tcl runs on the database of the round before, with
+# the edit commands of flow/eco_edits.tcl.
 ECO_PERIOD_PS ?= 833.3
 ECO_ROUNDS := $(shell ls flow/eco/round*.tcl 2>/dev/null | sed 's/[^0-9]//g' | sort -n)
 ECO_LAST := $(lastword $(ECO_ROUNDS))
-ECO_SCRIPTS = flow/eco_round.tcl flow/eco_constraints.tcl flow/eco_report.tcl scripts/eco_changes.py scripts/check_eco_frozen.py
+ECO_SCRIPTS = flow/eco_round.tcl flow/eco_edits.tcl flow/eco_constraints.tcl flow/eco_report.tcl scripts/eco_changes.py scripts/check_eco_frozen.py
 FLOW_PLATFORM_RESULTS = $(FLOW_BUILD)/results/asap7/belperite_tlb
 ECO_SIGNOFF = signoff/belperite_tlb_1200.toml
 LOGIC_CHECKS = lock,design,size,equiv,rtl,structure,crossings,frozen
