@@ -34,7 +34,7 @@ def changes(before, after):
     kept = before.keys() & after.keys()
     resized = {name for name in kept if before[name][0] != after[name][0]}
     moved = {name for name in kept if before[name][1] != after[name][1]}
-    return {"added": len(added), "removed": len(removed), "resized": len(resized), "moved": len(moved)}
+    return {"added": added, "removed": removed, "resized": resized, "moved": moved}
 
 
 def slvt_share(cells):
@@ -44,32 +44,41 @@ def slvt_share(cells):
 
 
 def line(label, counts, cells):
-    total = sum(counts.values())
-    return (f"{label:<8} added {counts['added']:>5}  removed {counts['removed']:>5}  resized {counts['resized']:>5}  "
-            f"moved {counts['moved']:>5}  sum {total:>5}  SLVT {slvt_share(cells):.1f}%")
+    total = len(set().union(*counts.values()))
+    return (f"{label:<12} added {len(counts['added']):>5}  removed {len(counts['removed']):>5}  "
+            f"resized {len(counts['resized']):>5}  moved {len(counts['moved']):>5}  cells {total:>5}  "
+            f"SLVT {slvt_share(cells):.1f}%")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Counts the cells that each ECO round changed, against the "
-                                                 "round before and against the base, with the SLVT share.")
+    parser = argparse.ArgumentParser(description="Counts the cells that each ECO round changed against the "
+                                                 "round before, and the cells changed in any round, with the "
+                                                 "SLVT share.")
     parser.add_argument("--base", required=True, help="DEF of the base")
     parser.add_argument("rounds", nargs="+", help="DEF of each round, in order")
     args = parser.parse_args()
 
     base = components(args.base)
-    print(f"base     {len(base)} placed cells (taps, fill, decap and macros left out), SLVT {slvt_share(base):.1f}%")
+    print(f"base         {len(base)} placed cells (taps, fill, decap and macros left out), SLVT {slvt_share(base):.1f}%")
     previous = base
+    union = {"added": set(), "removed": set(), "resized": set(), "moved": set()}
     for number, path in enumerate(args.rounds, 1):
         cells = components(path)
-        print(line(f"round {number}", changes(previous, cells), cells))
+        counts = changes(previous, cells)
+        print(line(f"round {number}", counts, cells))
+        for kind, names in counts.items():
+            union[kind] |= names
         previous = cells
 
-    total = changes(base, previous)
-    print(line("total", total, previous))
+    # The budget is judged on the cells changed in any round, so a cell that a later round puts
+    # back still counts. The last round against the base is printed for comparison.
+    print(line("against base", changes(base, previous), previous))
+    print(line("all rounds", union, previous))
+    changed = len(set().union(*union.values()))
     budget = int(BUDGET_PERCENT / 100.0 * len(base))
     share = slvt_share(previous)
-    passed = sum(total.values()) <= budget and share <= SLVT_LIMIT
-    print(f"{'PASS' if passed else 'FAIL'}  ECO cells: {sum(total.values())} changed against the base, at most "
+    passed = changed <= budget and share <= SLVT_LIMIT
+    print(f"{'PASS' if passed else 'FAIL'}  ECO cells: {changed} changed in any round, at most "
           f"{budget} ({BUDGET_PERCENT:.0f}% of {len(base)}); SLVT {share:.1f}% at most {SLVT_LIMIT:.0f}%")
     return 0 if passed else 1
 

@@ -102,6 +102,14 @@ command = "make eco-changes"
 says = "FAIL  ECO cells"
 needs = ["build/flow/results/asap7/belperite_tlb/base/6_final.def", "build/flow/results/asap7/belperite_tlb/$round/6_final.def"]
 
+# The count over all rounds must also fail where a later round puts the cells back.
+[[fault]]
+name = "eco_round_restored"
+build = "bash tests/faults/eco_round_restored.sh"
+command = "make eco-changes"
+says = "FAIL  ECO cells"
+needs = ["build/flow/results/asap7/belperite_tlb/base/6_final.def", "build/flow/results/asap7/belperite_tlb/$round/6_final.def"]
+
 # The grid check must fail on a moved strap, and on a moved macro.
 [[fault]]
 name = "eco_strap_moved"
