@@ -59,8 +59,8 @@ $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round_rules,$(round))))
 
 # CHECKS OF THE LAST ROUND
 # Cells added, removed, resized and moved in each round, with the budget judged on the cells
-# changed in any round, and the supply wiring and macro places against the base. Both read the
-# DEFs as they stand.
+# changed in any round, and the supply wiring, macros, taps, rows and placement blockages
+# against the base. Both read the DEFs as they stand.
 eco-changes:
 	python3 scripts/eco_changes.py --base $(FLOW_RESULTS)/6_final.def $(ECO_DEFS)
 

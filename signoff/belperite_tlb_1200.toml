@@ -34,8 +34,9 @@ period_ns = 0.8333                     # 1.2 GHz
 # FROZEN AGAINST THE BASE
 # Rounds may resize, swap thresholds, add buffers and move cells. A clock buffer that a round
 # resizes, and that clock_tree then names, is listed under except with that reason. The supply
-# wiring below M8 and the macros' places are held by the rounds' own check (scripts/check_eco_frozen.py),
-# because layers would also hold the signal wires on M1, M2 and M5, and placement every cell.
+# wiring below M8, the macros' places, the taps, the rows and the placement blockages are held by
+# the rounds' own check (scripts/check_eco_frozen.py), because layers would also hold the signal
+# wires on M1, M2 and M5, and placement every cell.
 [frozen]
 start = "build/flow/results/asap7/belperite_tlb/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
@@ -110,7 +111,7 @@ command = "make eco-changes"
 says = "FAIL  ECO cells"
 needs = ["build/flow/results/asap7/belperite_tlb/base/6_final.def", "build/flow/results/asap7/belperite_tlb/$round/6_final.def"]
 
-# The grid check must fail on a moved strap, and on a moved macro.
+# The frozen check must fail on a moved strap, macro, tap or placement blockage, and on a dropped row.
 [[fault]]
 name = "eco_strap_moved"
 build = "bash tests/faults/eco_strap_moved.sh"
@@ -123,4 +124,25 @@ name = "eco_macro_moved"
 build = "bash tests/faults/eco_macro_moved.sh"
 command = "make check-eco-frozen"
 says = "FAIL  macros"
+needs = ["build/flow/results/asap7/belperite_tlb/base/6_final.def", "build/flow/results/asap7/belperite_tlb/$round/6_final.def"]
+
+[[fault]]
+name = "eco_tap_moved"
+build = "bash tests/faults/eco_tap_moved.sh"
+command = "make check-eco-frozen"
+says = "FAIL  taps"
+needs = ["build/flow/results/asap7/belperite_tlb/base/6_final.def", "build/flow/results/asap7/belperite_tlb/$round/6_final.def"]
+
+[[fault]]
+name = "eco_row_dropped"
+build = "bash tests/faults/eco_row_dropped.sh"
+command = "make check-eco-frozen"
+says = "FAIL  rows"
+needs = ["build/flow/results/asap7/belperite_tlb/base/6_final.def", "build/flow/results/asap7/belperite_tlb/$round/6_final.def"]
+
+[[fault]]
+name = "eco_blockage_moved"
+build = "bash tests/faults/eco_blockage_moved.sh"
+command = "make check-eco-frozen"
+says = "FAIL  placement blockages"
 needs = ["build/flow/results/asap7/belperite_tlb/base/6_final.def", "build/flow/results/asap7/belperite_tlb/$round/6_final.def"]
