@@ -6,7 +6,8 @@ database of the round before it (round 1: the base of r09). Setup is at SS
 (0.63 V, 100 C) at 833.3 ps with 5% OCV and 25 ps of uncertainty, hold at FF
 with 8 ps. The flow's figures use its own extraction, sign-off's its own. Cells
 are counted against the base's 79,606 placed cells by ``make eco-changes``
-(added, removed, resized including threshold swaps, moved).
+(added, removed, resized including threshold swaps, moved), from db59751 on
+as the cells that any round changed against the round before.
 
 .. list-table::
    :header-rows: 1
@@ -57,3 +58,54 @@ frozen check found no change to ports, pins, pin order, outline, logic, clock
 tree, M8, V7, M9 or V8, and the goal on cells changed read 2 of 3,184. The
 round is the last, so the 1.2 GHz revision is round 1. No round resized a
 clock buffer, so the frozen check's handling of one is untried.
+
+Round 1 again with the routed hold margin
+-----------------------------------------
+
+Round 1 was written to keep 8 ps of hold at each edited cell, while the routed
+repair keeps 12 ps because the flow's extraction read hold up to 9.6 ps above
+sign-off's (r08). Both now read ``ROUTED_HOLD_MARGIN`` of ``flow/config.mk``
+(98aec9c, 59594bc), and the round's procs moved to ``flow/eco_edits.tcl``
+(df46981). ``flow/config.mk`` is an input of the floorplan stamp, so ``make eco
+TOOL_THREADS=8`` at db59751 rebuilt the base from the floorplan on and then
+round 1, in 7 min 33 s. The synthesized netlist was reused.
+
+The routed repair inserted 296 and then 6 hold buffers and ended at +12.152
+ps, and the round swapped the same two gates as before::
+
+    ECO swap: _111149_ OA332x1_ASAP7_75t_R -> OA332x1_ASAP7_75t_SL
+    ECO swap: _107772_ OA222x2_ASAP7_75t_R -> OA222x2_ASAP7_75t_SL
+    ECO round 1: period 833.3 ps, setup SS WNS 15.4 ps, TNS 0.0 ps, 0 ends failing; hold FF WNS 11.6 ps, 0 ends failing
+
+Both swaps passed the round's hold test at 12 ps as they had at 8 ps, so the
+higher target changed nothing. The results equal those of the build before the
+change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - file
+     - SHA-256 before
+     - SHA-256 after
+   * - base ``6_final.def``
+     - 241c0b612e97...
+     - same
+   * - base ``6_final.v``
+     - 6842afff853d...
+     - same
+   * - round 1 ``6_final.def``
+     - 7b3b10ac6013...
+     - same
+   * - round 1 ``6_final.v``
+     - b5a4668dab40...
+     - same
+
+The databases and extractions of both are equal too. The GDS files differ only
+in the dates of their library and structure records (298 records of each), and
+KLayout's ``strmcmp`` finds no difference in either layout. ``make
+check-eco-frozen`` passes with the taps (6,909), rows (2,698) and placement
+blockages (20) as in the base, and ``make eco-changes`` reads 2 cells changed
+in any round. The seven faults of the round checks fail as they must
+(``signoff run ... --only faults``, 7 of 7). The whole sign-off was not run
+again, because its layout and netlist inputs are unchanged.
