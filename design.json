@@ -67,6 +67,7 @@
       "+test=errors",
       "+test=ways",
       "+test=lru",
+      "+test=spaces",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

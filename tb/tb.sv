@@ -709,8 +709,9 @@ module tb;
     return space < 7 ? space : space - 7;
   endfunction
 
+  // The tag is spread over all 36 bits by an odd multiplier, which keeps tags distinct.
   function automatic bit [43:0] segment_number(bit [35:0] tag, bit [7:0] set);
-    return {tag, set};
+    return {36'(64'(tag) * 64'h5_bd1e_995b), set};
   endfunction
 
   function automatic bit [43:0] regular_segment(int layout, int slot);
@@ -1415,7 +1416,8 @@ module tb;
   // The sixteen sets of a group go together, so touches of one group meet in a cycle. Only when
   // every set holds its order does each set take a fifth segment, which must replace the least
   // recent way of that order. After every replacement sweep the three segments kept and the new
-  // one must hit from both ports, and the replaced one must be in neither upper copy.
+  // one must hit from both ports, and the replaced one must be in neither upper copy. A sixth
+  // segment then replaces the way that those hits leave least recent.
   // Pages lie in page row {set[0], set[7:1]}, so no page row holds more than three of them.
   function automatic bit [51:0] lru_page(bit [7:0] set, int segment);
     return page_in(segment_number(36'hc00 + 36'(segment), set), {set[7:1], 1'(segment)});
@@ -1450,11 +1452,11 @@ module tb;
     int        order [4];
     int        first;
 
-    cycle_limit = 200000;
+    cycle_limit = 300000;
     model.keep_completions = 1'b1;
     origin = space_origin[asi_space[0]];
     for (int number = 0; number < 256; number++)
-      for (int segment = 0; segment < 5; segment++) begin
+      for (int segment = 0; segment < 6; segment++) begin
         model.tables.add_segment(origin, segment_number(36'hc00 + 36'(segment), 8'(number)));
         model.tables.make_page(origin, lru_page(8'(number), segment), 1'b1);
       end
@@ -1501,24 +1503,134 @@ module tb;
 
     // ENTRIES KEPT AND REPLACED
     // A hit needs the upper entry and its page, so the lookups below show that the sweeps kept
-    // both; the replaced segment must be in neither copy.
+    // both; the replaced segment must be in neither copy. Each kept entry is hit from one port at a
+    // time, the second pass from the other port, so that each way of a set is touched from both.
     $display("NOTE lru: %0d cycles before the phase: entries kept and replaced", cycle);
     for (int number = 0; number < 256; number++) begin
       lru_order(number % 24, order);
       expect_upper_way(8'(number), lru_page(8'(number), order[0]), -1);
     end
     first = model.completions.size();
-    for (int group = 0; group < 16; group++)
-      for (int n = 1; n < 5; n++) begin
-        for (int member = 0; member < 16; member++) begin
-          set = 8'(group * 16 + member);
-          lru_order(set % 24, order);
-          for (int port = 0; port < 2; port++)
-            lookup(port, 0, lru_page(set, n == 4 ? 4 : order[n]));
+    for (int pass = 0; pass < 2; pass++)
+      for (int group = 0; group < 16; group++)
+        for (int n = 1; n < 5; n++) begin
+          for (int member = 0; member < 16; member++) begin
+            set = 8'(group * 16 + member);
+            lru_order(set % 24, order);
+            lookup((member + n + pass) % 2, 0, lru_page(set, n == 4 ? 4 : order[n]));
+          end
+          settle();
         end
-        settle();
-      end
     expect_statuses(first, 1'b1, "lookup of an entry that the replacement kept");
+
+    // SECOND REPLACEMENT
+    // The hits above leave order[1] the least recent way, so a sixth segment must replace it. This
+    // reads the pairs of a second way, written by touches from the other port.
+    $display("NOTE lru: %0d cycles before the phase: second replacement", cycle);
+    for (int group = 0; group < 16; group++) begin
+      for (int member = 0; member < 16; member++)
+        lookup(member % 2, 0, lru_page(8'(group * 16 + member), 5));
+      settle();
+      for (int member = 0; member < 16; member++) begin
+        set = 8'(group * 16 + member);
+        lru_order(set % 24, order);
+        expect_upper_way(set, lru_page(set, 5), order[1]);
+        expect_upper_way(set, lru_page(set, order[1]), -1);
+      end
+    end
+  endtask
+
+  // EVERY ADDRESS SPACE
+  // ASIs 8 to 15 take spaces of their own, so all sixteen hold an origin, and origins and segment
+  // numbers use their whole fields. Four ASIs share each of eight upper sets under one segment
+  // number, so a set holds one entry of each ASI in its four ways, and their pages share a row. Each ASI then takes one purge of its origin, of a segment, a whole space or one page in
+  // turn, which must drop what it names in every ASI loaded with that origin and keep the rest of
+  // the set. A purge of an origin one bit away from a loaded one must drop nothing.
+  function automatic bit [51:0] space_page(int asi, int segment, int page);
+    return page_in(segment_number(36'hd00 + 36'(segment), 8'h40 + 8'(segment * 4 + asi / 4)),
+                   8'((segment * 4 + asi / 4) * 2 + page));
+  endfunction
+
+  task automatic expect_space_pages(bit [39:0] origins [16], int asi, int kind, int segment, string what);
+    bit dropped;
+    int port;
+    port = 0;
+    for (int member = asi / 4 * 4; member < asi / 4 * 4 + 4; member++)
+      for (int page = 0; page < 2; page++) begin
+        dropped = kind >= 0 && origins[member] == origins[asi] && (kind != BCAST_PAGE || page == 0);
+        if (dropped)
+          expect_miss(port, 4'(member), space_page(member, segment, page), $sformatf("%s, ASI %0d", what, member));
+        else
+          expect_hit(port, 4'(member), space_page(member, segment, page), $sformatf("%s, ASI %0d", what, member));
+        port = 1 - port;
+      end
+    for (int page = 0; page < 2; page++)
+      if (kind == BCAST_SPACE)
+        expect_miss(page, 4'(asi), space_page(asi, 1 - segment, page), $sformatf("%s, other segment", what));
+      else
+        expect_hit(page, 4'(asi), space_page(asi, 1 - segment, page), $sformatf("%s, other segment", what));
+  endtask
+
+  task automatic test_spaces();
+    bit [39:0] origins [16];
+    bit [39:0] near;
+    int        first;
+    int        kind;
+    int        segment;
+    int        flips [4];
+
+    cycle_limit = 120000;
+    model.keep_completions = 1'b1;
+    for (int asi = 0; asi < 16; asi++)
+      if (asi_space[asi] >= 0)
+        origins[asi] = space_origin[asi_space[asi]];
+      else begin
+        origins[asi] = model.tables.create_space();
+        load_origin(4'(asi), origins[asi]);
+      end
+    settle();
+    for (int asi = 0; asi < 16; asi++)
+      for (int segment = 0; segment < 2; segment++) begin
+        model.tables.add_segment(origins[asi], space_page(asi, segment, 0) >> 8);
+        for (int page = 0; page < 2; page++)
+          model.tables.make_page(origins[asi], space_page(asi, segment, page), 1'b1);
+      end
+
+    // FILL
+    for (int asi = 0; asi < 16; asi++) begin
+      for (int segment = 0; segment < 2; segment++)
+        for (int page = 0; page < 2; page++)
+          lookup(page, 4'(asi), space_page(asi, segment, page));
+      settle();
+    end
+    first = model.completions.size();
+    for (int asi = 0; asi < 16; asi++)
+      for (int segment = 0; segment < 2; segment++)
+        for (int page = 0; page < 2; page++)
+          lookup(1 - page, 4'(asi), space_page(asi, segment, page));
+    settle();
+    expect_statuses(first, 1'b1, "lookup of a page filled in every ASI");
+
+    // ONE PURGE PER ASI
+    for (int asi = 0; asi < 16; asi++) begin
+      kind = asi % 3 == 0 ? BCAST_SEGMENT : asi % 3 == 1 ? BCAST_SPACE : BCAST_PAGE;
+      segment = asi / 2 % 2;
+      broadcast(kind, origins[asi], space_page(asi, segment, 0), ACK_AUTO, 3, 0, 1'b0);
+      settle();
+      expect_space_pages(origins, asi, kind, segment, $sformatf("lookup after a kind %0d purge of ASI %0d", kind, asi));
+    end
+
+    // ORIGINS ONE BIT AWAY
+    flips = '{0, 13, 26, 35};
+    for (int n = 0; n < 4; n++) begin
+      near = origins[n * 4 + 1] ^ (40'd1 << flips[n]);
+      foreach (origins[asi])
+        if (origins[asi] == near)
+          model.fail("an origin one bit away from another is loaded");
+      broadcast(BCAST_SPACE, near, '0, ACK_AUTO, 3, 0, 1'b0);
+      settle();
+      expect_space_pages(origins, n * 4 + 1, -1, 0, $sformatf("lookup after a purge of an origin one bit from ASI %0d's", n * 4 + 1));
+    end
   endtask
 
   // MISSES
@@ -2903,6 +3015,7 @@ module tb;
       "errors":    test_errors();
       "ways":      test_ways();
       "lru":       test_lru();
+      "spaces":    test_spaces();
       "ways5":     test_ways5();
       "random":    test_random();
       default: model.fail($sformatf("unknown test %s", test_name));

@@ -36,7 +36,9 @@ package tlb_ref_pkg;
 
   // Frames handed out by the tables start with 1, page-table origins with 2
   // and segment-table origins with 3. A frame starting with F is poison: the
-  // engine uses it only in answers that the block must drop.
+  // engine uses it only in answers that the block must drop. The other 36 bits
+  // of an origin are its count times an odd constant, so origins stay distinct
+  // and every bit is set in some of them.
   localparam bit [3:0] POISON_NIBBLE = 4'hf;
 
   // QUIESCE PHASES
@@ -165,7 +167,7 @@ package tlb_ref_pkg;
 
     function bit [39:0] new_table_origin();
       table_count++;
-      return {4'h2, 4'h0, 24'(table_count), 8'h00};
+      return {4'h2, 36'(64'(table_count) * 64'h9_e377_9b97)};
     endfunction
 
     function bit [5:0] new_flags();
@@ -177,7 +179,7 @@ package tlb_ref_pkg;
       space_table space;
       bit [39:0]  origin;
       space_count++;
-      origin = {4'h3, 4'h0, 20'(space_count), 12'h000};
+      origin = {4'h3, 36'(64'(space_count) * 64'h8_5ebc_a6b5)};
       space = new();
       spaces[origin] = space;
       origins.push_back(origin);

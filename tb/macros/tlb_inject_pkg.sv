@@ -17,11 +17,16 @@ package tlb_inject_pkg;
   logic [127:0]   peek_data;
   bit             peek_done;
 
+  // Byte compares, because a substring per position made the peeks most of a run's time.
   function automatic bit has_key(string path, string key);
     int n;
+    bit same;
     n = key.len();
     for (int i = 0; i + n <= path.len(); i++) begin
-      if (path.substr(i, i + n - 1) == key)
+      same = 1'b1;
+      for (int j = 0; j < n && same; j++)
+        same = path[i + j] == key[j];
+      if (same)
         return 1'b1;
     end
     return 1'b0;
