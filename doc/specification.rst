@@ -1702,7 +1702,11 @@ miss.
      - way disables against lookups, fills and purges, and re-enabling
    * - ``test=lru``
      - the upper replacement order of all 256 sets, each given one of the 24
-       orders by hits from both ports, and every victim checked
+       orders by hits from both ports, and two victims of every set checked
+   * - ``test=spaces``
+     - all sixteen ASIs loaded, four of them under one segment number in each
+       of eight upper sets, one purge of each origin and four of an origin one
+       bit from a loaded one
    * - ``test=random``
      - mixed traffic against the reference model, seeds 1 and 2
    * - ``test=ways5``
@@ -1710,11 +1714,11 @@ miss.
        hits in ways 0 to 3 and two fills into one set, then ``test=random``
        with seed 3 in the same configuration
 
-The sign-off bench runs the first ten rows, ``test=random`` with both seeds,
+The sign-off bench runs the first eleven rows, ``test=random`` with both seeds,
 and builds the five-way configuration for its two runs. The ten runs before
-``test=lru`` and both five-way runs pass from commit fd13b75 on; ``test=lru``
-was added after release 1.0 and passes on the RTL and on both netlists
-(``runs/r11_release.rst``). In the sign-off run of r04 the
+``test=lru`` and both five-way runs pass from commit fd13b75 on. ``test=lru``
+was added after release 1.0, and ``test=spaces`` and the second replacement of
+``test=lru`` for release 1.1 (``runs/r13_bench.rst``). In the sign-off run of r04 the
 workload gives 2.0 lookups a cycle with up to 16 walks held and 6 cycles for
 every clean hit, and the longest release is 705 cycles (``test=origin`` and
 ``test=random`` with seed 1). Simulations outside sign-off need a model of the
