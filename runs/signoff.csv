@@ -10,7 +10,7 @@ belperite_tlb,exceptions,4
 belperite_tlb,hold_slack_ns,0.007625
 belperite_tlb,max_delays_ns,0.8695
 belperite_tlb,period_ns,0.8695
-belperite_tlb,power_mw,122.385
+belperite_tlb,power_mw,123.913
 belperite_tlb,setup_slack_ns,0.051521
 belperite_tlb,synth_cells,65825
 belperite_tlb,timed_endpoints,83041
@@ -27,7 +27,7 @@ belperite_tlb_1200,exceptions,4
 belperite_tlb_1200,hold_slack_ns,0.007625
 belperite_tlb_1200,max_delays_ns,0.8333
 belperite_tlb_1200,period_ns,0.8333
-belperite_tlb_1200,power_mw,127.002
+belperite_tlb_1200,power_mw,128.596
 belperite_tlb_1200,setup_slack_ns,0.023572
 belperite_tlb_1200,synth_cells,65825
 belperite_tlb_1200,timed_endpoints,83041
