@@ -252,8 +252,9 @@ Not done
 * More replacements per upper set. Two victims a set read the pairwise bits of
   two ways, each in the one polarity that the set's order gives. Reading every
   bit in both polarities needs each way to be the victim once, four
-  replacements a set, which would take ``test=lru`` to about 360,000 cycles
-  more and the twelve runs past 40 s.
+  replacements a set. The two more would add about 180,000 cycles to
+  ``test=lru``, some 18 s at its present rate, and take the twelve runs past
+  40 s (an estimate, not run).
 * Checks that reading suggests for the other survivors of ``all`` were not
   written: page victims in rows whose LRU field is 0 or 3 (seed 4 no. 26,
   seed 5 no. 9, seed 6 no. 27), a damaged link word looked up from the
