@@ -17,7 +17,8 @@ to west. The floorplan script sizes it from the synthesized netlist at 61%
 starting utilization. In the release build it counted 11,000 um2 of cells
 (flops at the area of their scan twins) and 22,940 um2 of macros. The RTL is
 frozen, and the outline below is the one that sign-off's placement check reads
-in both release runs, r11 and r12 (commit d89ec25). The locked limits hold the
+in the release runs of both revisions, r11 and r12 (commit d89ec25) and r15
+and r16 (commit 66526df). The locked limits hold the
 die area to at most 56,970 um2 as a goal, so this outline stays.
 
 .. list-table::
@@ -95,8 +96,8 @@ Sign-off's clocks check gives these figures in the release runs.
    :widths: 52 24 24
 
    * - clock, SS / TT / FF (ps)
-     - base, r11
-     - 1.2 GHz, r12
+     - base, r11 and r15
+     - 1.2 GHz, r12 and r16
    * - mean arrival at the registers (clock latency)
      - 341.9 / 255.4 / 206.4
      - 341.9 / 255.4 / 206.4
@@ -190,23 +191,23 @@ first microns of M9.
    :widths: 46 27 27
 
    * - supply
-     - base, r11
-     - 1.2 GHz, r12
+     - base, r15
+     - 1.2 GHz, r16
    * - workload power at TT, of it macros (mW)
-     - 122.4, 102.2
-     - 127.0, 105.9
+     - 123.9, 102.2
+     - 128.6, 106.0
    * - current of each rail at 0.7 V (mA)
-     - 174.8
-     - 181.4
+     - 177.0
+     - 183.7
    * - mean current of a bump, ten a rail (mA)
-     - 17.5
-     - 18.1
+     - 17.7
+     - 18.4
    * - static drop on VDD
      - 1.73% (12.1 mV)
-     - 1.80% (12.6 mV)
+     - 1.81% (12.6 mV)
    * - static drop on VSS
      - 1.91% (13.4 mV)
-     - 1.99% (13.9 mV)
+     - 1.99% (14.0 mV)
 
 The power is the total of sign-off's power check and the drop comes from its
 ir check (items ``drop/VDD`` and ``drop/VSS``). Neither check reports a bump
@@ -315,13 +316,14 @@ revision's routed database. ``SHA256SUMS`` in each folder lists them.
        by case analysis, as sign-off times mode ``func``, and the shift
        file leaves it free
 
-The views of release 1.0 are the ones ``make signoff`` built from a fresh
-clone of commit d89ec25 before runs r11 and r12 (``runs/r11_release.rst``
+The views of release 1.1 are the ones ``make signoff`` built from a fresh
+clone of commit 66526df before runs r15 and r16 (``runs/r15_release.rst``
 lists their SHA-256). A rebuild at 8 threads gives the same database, DEF,
-netlist, Liberty, SPEF and SDC files byte for byte; the GDS differs only in
-the write dates of its records. The release's func SDC and Liberty views were
-written with ``scan_en`` free, so those four files differ in a build of the
-present flow.
+netlist, Liberty, SPEF and SDC files byte for byte, and the GDS differs only in
+the write dates of its records. Release 1.0's func SDC and Liberty views were
+written with ``scan_en`` free (``runs/r11_release.rst``), so those four files
+differ from release 1.1's. In the func Liberty views the ``scan_in`` ports keep
+their setup and hold arcs, because the scan flops check SI whatever SE holds.
 
 The 1.2 GHz revision keeps the outline, pins, power grid and clock tree of the
 base, so its views replace the base views without any change to the chip's
@@ -344,7 +346,7 @@ What sign-off leaves out
 ------------------------
 
 Both release runs pass every check that applies, and each check notes what it
-left out or estimated. The notes below are the same in r11 and r12.
+left out or estimated. The notes below are the same in r11, r12, r15 and r16.
 
 .. list-table::
    :header-rows: 1
