@@ -1631,6 +1631,43 @@ module tb;
       settle();
       expect_space_pages(origins, n * 4 + 1, -1, 0, $sformatf("lookup after a purge of an origin one bit from ASI %0d's", n * 4 + 1));
     end
+
+    // SECOND ORIGIN FOR ASIS 0 TO 7
+    // Each ASI is loaded with the complement of its origin, so every bit of
+    // its origin entry has been compared at both values by a purge that must
+    // drop its pages. Every kind compares the origin alike, so the cheapest
+    // kind is used.
+    for (int asi = 0; asi < 8; asi++) begin
+      origins[asi] = ~origins[asi];
+      model.tables.create_space_at(origins[asi]);
+      load_origin(4'(asi), origins[asi]);
+    end
+    settle();
+    for (int asi = 0; asi < 8; asi++)
+      for (int segment = 0; segment < 2; segment++) begin
+        model.tables.add_segment(origins[asi], space_page(asi, segment, 0) >> 8);
+        for (int page = 0; page < 2; page++)
+          model.tables.make_page(origins[asi], space_page(asi, segment, page), 1'b1);
+      end
+    for (int asi = 0; asi < 8; asi++)
+      for (int segment = 0; segment < 2; segment++)
+        for (int page = 0; page < 2; page++)
+          lookup(page, 4'(asi), space_page(asi, segment, page));
+    settle();
+    first = model.completions.size();
+    for (int asi = 0; asi < 8; asi++)
+      for (int segment = 0; segment < 2; segment++)
+        for (int page = 0; page < 2; page++)
+          lookup(1 - page, 4'(asi), space_page(asi, segment, page));
+    settle();
+    expect_statuses(first, 1'b1, "lookup of a page filled under a second origin");
+    for (int asi = 0; asi < 8; asi++) begin
+      segment = asi % 2;
+      broadcast(BCAST_PAGE, origins[asi], space_page(asi, segment, 0), ACK_AUTO, 3, 0, 1'b0);
+      settle();
+      expect_space_pages(origins, asi, BCAST_PAGE, segment,
+                         $sformatf("lookup after a page purge of ASI %0d's second origin", asi));
+    end
   endtask
 
   // MISSES
@@ -1822,6 +1859,98 @@ module tb;
     expect_miss(1, 0, purge_page(0, 8'h80), "lookup of the page that a page broadcast named");
   endtask
 
+  function automatic int walk_of(bit [3:0] asi, bit [51:0] vpage);
+    for (int id = 0; id < 32; id++)
+      if (model.walks[id].active && model.walks[id].asi == asi && model.walks[id].vpage == vpage)
+        return id;
+    return -1;
+  endfunction
+
+  // The engine takes no walk from before the lookups until after the
+  // release. A first miss holds the walk request, so the bench knows that the
+  // page miss behind it was still unsent at the acknowledge. After the release
+  // its walk must not carry the page-table origin that the purge removed, and
+  // a lookup of the page accepted after the release joins it.
+  task automatic unsent_miss_across_purge();
+    bit [3:0]       asi;
+    bit [39:0]      origin;
+    bit [51:0]      filled;
+    bit [51:0]      waiting;
+    bit [51:0]      blocker;
+    segment_state_t segment;
+    walk_t          walk;
+    int             id;
+    int             waited;
+
+    asi = 5;
+    origin = space_origin[asi_space[5]];
+    filled = page_in(segment_number(36'hc00, 8'hc5), 8'h10);
+    waiting = filled + 52'd2;
+    blocker = page_in(segment_number(36'hc01, 8'hc6), 8'h10);
+    model.tables.add_segment(origin, filled[51:8]);
+    model.tables.make_page(origin, filled, 1'b1);
+    model.tables.make_page(origin, waiting, 1'b1);
+    model.tables.add_segment(space_origin[asi_space[0]], blocker[51:8]);
+    model.tables.make_page(space_origin[asi_space[0]], blocker, 1'b1);
+    expect_miss(0, asi, filled, "first lookup of the segment for the unsent miss");
+
+    // MISS BEHIND A HELD WALK
+    engine_ready_percent = 0;
+    cycles(2);
+    lookup(1, 0, blocker);
+    waited = 0;
+    while (!(walk_req_valid === 1'b1 && walk_req_vaddr == blocker) && waited < 300) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 300)
+      model.fail("the walk of the blocking miss was not presented (bench)");
+    lookup(0, asi, waiting);
+    cycles(20);
+
+    // PURGE OF THE SEGMENT
+    // The segment gets a new page-table origin and flags while the cores are
+    // quiesced.
+    broadcast(BCAST_SEGMENT, origin, filled, ACK_COMMAND, -1, 0, 1'b0);
+    wait_quiesce_request();
+    ack_command = 1'b1;
+    while (model.quiesce_phase != QUIESCE_ACKED)
+      cycles(1);
+    cycles(2);
+    segment = model.tables.segment_now(origin, filled[51:8]);
+    segment.table_origin = model.tables.new_table_origin();
+    segment.flags = ~segment.flags;
+    model.tables.next_version();
+    model.tables.set_segment(origin, filled[51:8], segment);
+    model.tables.make_page(origin, waiting, 1'b1);
+    wait_release();
+    if (!(walk_req_valid === 1'b1 && walk_req_vaddr == blocker && walk_of(asi, waiting) < 0))
+      model.fail("the page miss did not wait unsent behind the blocking walk until the release (bench)");
+
+    // WALK AFTER THE RELEASE
+    lookup(1, asi, waiting);
+    cycles(20);
+    hold_new = 1'b1;
+    engine_ready_percent = 100;
+    waited = 0;
+    while (walk_of(asi, waiting) < 0 && waited < 600) begin
+      cycles(1);
+      waited++;
+    end
+    id = walk_of(asi, waiting);
+    if (id < 0)
+      model.fail($sformatf("no walk for va %h within 600 cycles of the engine taking walks again", {waiting, 12'h000}));
+    else begin
+      walk = model.walks[id];
+      if (walk.kind == WALK_PAGE && (walk.data[39:0] != segment.table_origin || walk.data[45:40] != segment.flags))
+        model.fail($sformatf("page miss for va %h, unsent at a purge of its segment, sent after the release with page-table origin %h and flags %h; the tables give %h and %h",
+                             {waiting, 12'h000}, walk.data[39:0], walk.data[45:40], segment.table_origin, segment.flags));
+    end
+    hold_new = 1'b0;
+    release_held();
+    settle();
+  endtask
+
   // BROADCASTS
   task automatic test_broadcasts();
     int        asis [$];
@@ -1948,6 +2077,9 @@ module tb;
       wait_release();
       settle();
     end
+
+    // PAGE MISS WAITING UNSENT ACROSS A PURGE OF ITS SEGMENT
+    unsent_miss_across_purge();
 
     // STALE WALKS HELD PAST THE RELEASE
     hold_stale = 1'b1;
@@ -2274,6 +2406,61 @@ module tb;
     settle();
   endtask
 
+  // Page 0x60 of the home segment in upper set 0x51, or of a segment in the
+  // set that the home link names once the given set bit is flipped.
+  function automatic bit [51:0] link_page(int set_bit, bit moved);
+    bit [7:0] set;
+    set = moved ? 8'h51 ^ (8'd1 << set_bit) : 8'h51;
+    return page_in(segment_number(36'he00 + 36'(moved ? set_bit : 0), set), 8'h60);
+  endfunction
+
+  // A single error in link set bit n leaves a word whose raw link names the
+  // set with bit n inverted, so an instruction-port lookup of that set's page
+  // selects it and must miss. Set bit 0 is also the row's top bit, so no
+  // lookup of the row can select a word with that bit flipped.
+  task automatic link_set_errors();
+    bit [39:0] origin;
+    bit [51:0] home;
+    bit [51:0] page;
+    int        home_way;
+    int        moved_way;
+    int        page_way;
+
+    origin = space_origin[asi_space[0]];
+    home = link_page(0, 1'b0);
+    model.tables.add_segment(origin, home[51:8]);
+    model.tables.make_page(origin, home, 1'b1);
+    for (int set_bit = 1; set_bit < 8; set_bit++) begin
+      page = link_page(set_bit, 1'b1);
+      model.tables.add_segment(origin, page[51:8]);
+      model.tables.make_page(origin, page, 1'b1);
+      model.tables.make_page(origin, page + 52'd1, 1'b1);
+    end
+
+    // The fill of the moved page takes the damaged way, so the home page is
+    // filled again for each bit.
+    for (int set_bit = 1; set_bit < 8; set_bit++) begin
+      page = link_page(set_bit, 1'b1);
+      lookup_and_wait(set_bit % 2, 0, home);
+      lookup_and_wait(1 - set_bit % 2, 0, page + 52'd1);
+      find_upper_way(0, home, 0, home_way);
+      find_upper_way(0, page, 0, moved_way);
+      page_way = -1;
+      if (home_way >= 0)
+        find_page_way(home, home_way, page_way);
+      if (home_way < 0 || home_way != moved_way || page_way < 0) begin
+        model.fail($sformatf("link set bit %0d: home upper way %0d, moved upper way %0d, page way %0d (bench)",
+                             set_bit, home_way, moved_way, page_way));
+        continue;
+      end
+      flip_bits(0, home[0], page_way, page_set(home), 128'(1) << (set_bit + 1));
+      lookup_and_wait(0, 0, page);
+      expect_no_hit(0, $sformatf("instruction-port lookup that selects a word with link set bit %0d flipped, va %h",
+                                 set_bit, {page, 12'h000}));
+    end
+    expect_counters("single error in each link set bit, instruction port", 0, 7, 0, 0);
+  endtask
+
   task automatic test_errors();
     bit [51:0]    pages [8];
     int           upper_ways [8];
@@ -2392,6 +2579,9 @@ module tb;
       lookup_and_wait(0, 0, page);
       expect_counters("link error", 0, 1, 0, 0);
     end
+
+    // ERROR IN A LINK SET BIT, INSTRUCTION PORT
+    link_set_errors();
 
     // UPPER PARITY
     flip_bits(1, 0, upper_ways[4], upper_set(pages[4]), 128'(1) << 127);

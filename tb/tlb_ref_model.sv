@@ -186,6 +186,16 @@ package tlb_ref_pkg;
       return origin;
     endfunction
 
+    // A space at a chosen origin, for a case that needs given origin bits.
+    function void create_space_at(bit [39:0] origin);
+      space_table space;
+      if (spaces.exists(origin))
+        return;
+      space = new();
+      spaces[origin] = space;
+      origins.push_back(origin);
+    endfunction
+
     // Segments exist from version 0, because an entry that appears later
     // could be answered from a walk sent before it appeared.
     function void add_segment(bit [39:0] origin, bit [43:0] segment, bit valid = 1'b1);
