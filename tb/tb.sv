@@ -1410,33 +1410,332 @@ module tb;
 
   // UPPER LRU OF EVERY SET
   // The upper order keeps one entry per set in sixteen groups, each behind its own clock gate, and
-  // takes a touch from each port in one cycle. Every one of the 256 sets is filled in ways 0 to 3
-  // and then given an order of its own by hits that alternate between the ports: one of the 24
-  // orders, chosen by the set number, so that the sets of one group end with different orders.
-  // The sixteen sets of a group go together, so touches of one group meet in a cycle. Only when
-  // every set holds its order does each set take a fifth segment, which must replace the least
-  // recent way of that order. After every replacement sweep the three segments kept and the new
-  // one must hit from both ports, and the replaced one must be in neither upper copy. A sixth
-  // segment then replaces the way that those hits leave least recent.
-  // Pages lie in page row {set[0], set[7:1]}, so no page row holds more than three of them.
-  function automatic bit [51:0] lru_page(bit [7:0] set, int segment);
-    return page_in(segment_number(36'hc00 + 36'(segment), set), {set[7:1], 1'(segment)});
+  // takes a touch from each port in one cycle. Every one of the 256 sets is filled in ways 0 to 3,
+  // and once all 1,024 segments are resident each one is hit from both ports. Every set is then
+  // replaced four times, and its four victims are its four ways, so each pairwise bit is read once
+  // with either way of its pair as the older one. The bench predicts every victim from the hits
+  // and fills that it has seen answered, in the order of their responses and with the instruction
+  // port first within a cycle.
+  //
+  // Before each replacement the two sets of a pair (one LRU group) take a batch of eight cycles in
+  // which both ports hit every way of both sets. The victim of one set is decided by two hits in
+  // one cycle, and that of the other by hits in consecutive cycles while the first set is hit from
+  // the other port. The sets swap these roles every round. After each replacement the set must hold
+  // the new segment in the predicted way of both copies and the replaced one in neither, and the
+  // next batch hits the three kept segments and the new one from both ports.
+  //
+  // Pages lie in page row {set[0], set[7:1]}. In each set ways 0 and lru_partner(set) take their
+  // pages from bank 0 and the other two from bank 1. The two sets of a pair replace ways of
+  // opposite banks in every round, so every cycle of a batch can hit both banks and no hit of a
+  // batch waits for a bank conflict.
+  localparam int LRU_MISSES_OUT = 3;
+
+  // BENCH STATE
+  int lru_held      [256][4];
+  int lru_recency   [256][4];
+  int lru_rounds    [256];
+  int lru_victims   [256][4];
+  int lru_touches   [256];
+  int lru_miss      [256];
+  bit lru_unchecked [256];
+  int lru_batches   [128];
+  int lru_sets_replaced [4];
+  int lru_seen;
+  int lru_misses_out;
+  int lru_fills_done;
+  int lru_off_step;
+
+  typedef struct {
+    bit [7:0] set;
+    int       segment;
+    int       way;
+    int       replaced;
+  } lru_check_t;
+
+  lru_check_t lru_checks      [$];
+  int         lru_ready_pairs [$];
+  int         lru_ready_sets  [$];
+
+  // PLAN
+  function automatic int lru_partner(bit [7:0] set);
+    return 1 + (int'(set[7:1]) + int'(set[0])) % 3;
   endfunction
 
-  // Ways from least to most recent, the permutation of number k (0 to 23) in factorial order.
-  function automatic void lru_order(int k, output int order [4]);
-    int pool [$];
-    int weight;
-    int index;
-    pool = '{0, 1, 2, 3};
-    for (int position = 0; position < 4; position++) begin
-      weight = position == 0 ? 6 : position == 1 ? 2 : 1;
-      index = position == 3 ? 0 : k / weight;
-      k = position == 3 ? k : k % weight;
-      order[position] = pool[index];
-      pool.delete(index);
+  function automatic int lru_bank(bit [7:0] set, int way);
+    return (way == 0 || way == lru_partner(set)) ? 0 : 1;
+  endfunction
+
+  function automatic int lru_same_bank(bit [7:0] set, int way);
+    for (int other = 0; other < 4; other++)
+      if (other != way && lru_bank(set, other) == lru_bank(set, way))
+        return other;
+    return -1;
+  endfunction
+
+  function automatic void lru_other_bank(bit [7:0] set, int way, output int ways [2]);
+    int count;
+    count = 0;
+    for (int other = 0; other < 4; other++)
+      if (lru_bank(set, other) != lru_bank(set, way)) begin
+        ways[count] = other;
+        count++;
+      end
+  endfunction
+
+  // Victims of rounds 0 to 3
+  function automatic void lru_plan(bit [7:0] set, output int victims [4]);
+    bit [3:0] patterns [6];
+    bit [3:0] banks;
+    int       lists [2][2];
+    int       taken [2];
+    int       spare;
+    patterns = '{4'b0011, 4'b0101, 4'b0110, 4'b1001, 4'b1010, 4'b1100};
+    banks = patterns[int'(set[7:1]) % 6] ^ {4{set[0]}};
+    lists[0][0] = 0;
+    lists[0][1] = lru_partner(set);
+    lru_other_bank(set, 0, lists[1]);
+    if ((set / 12) % 2 == 1) begin
+      spare = lists[0][0];
+      lists[0][0] = lists[0][1];
+      lists[0][1] = spare;
+    end
+    if (((set / 24) % 2 == 1) != set[0]) begin
+      spare = lists[1][0];
+      lists[1][0] = lists[1][1];
+      lists[1][1] = spare;
+    end
+    taken = '{0, 0};
+    for (int round = 0; round < 4; round++) begin
+      victims[round] = lists[banks[round]][taken[banks[round]]];
+      taken[banks[round]]++;
     end
   endfunction
+
+  // Even set in even rounds
+  function automatic bit lru_same_cycle(bit [7:0] set, int round);
+    return set[0] == round[0];
+  endfunction
+
+  // Least to most recent after the batch of a round, round 4 the last batch
+  function automatic void lru_target(bit [7:0] set, int round, output int order [4]);
+    int victims [4];
+    int others [2];
+    int pick;
+    lru_plan(set, victims);
+    if (round < 4)
+      order[0] = victims[round];
+    else begin
+      lru_other_bank(set, 0, others);
+      order[0] = lru_same_cycle(set, round) ? 0 : others[0];
+    end
+    lru_other_bank(set, order[0], others);
+    pick = (int'(set) + round + int'(set) / 8) % 2;
+    order[1] = others[pick];
+    if (lru_same_cycle(set, round)) begin
+      order[2] = lru_same_bank(set, order[0]);
+      order[3] = others[1 - pick];
+    end else begin
+      order[2] = others[1 - pick];
+      order[3] = lru_same_bank(set, order[0]);
+    end
+  endfunction
+
+  // Segment 4 + r in the bank of the victim of round r
+  function automatic bit [51:0] lru_page(bit [7:0] set, int segment);
+    int victims [4];
+    int way;
+    lru_plan(set, victims);
+    way = segment < 4 ? segment : victims[segment - 4];
+    return page_in(segment_number(36'hc00 + 36'(segment), set), {set[7:1], 1'(lru_bank(set, way))});
+  endfunction
+
+  function automatic int lru_segment_of(bit [35:0] tag);
+    for (int segment = 0; segment < 8; segment++)
+      if (segment_number(36'hc00 + 36'(segment), 8'h00) >> 8 == 44'(tag))
+        return segment;
+    return -1;
+  endfunction
+
+  function automatic int lru_way_of(bit [7:0] set, int segment);
+    for (int way = 0; way < 4; way++)
+      if (lru_held[set][way] == segment)
+        return way;
+    return -1;
+  endfunction
+
+  function automatic void lru_touch(bit [7:0] set, int way);
+    int position;
+    position = 0;
+    while (lru_recency[set][position] != way)
+      position++;
+    for (; position < 3; position++)
+      lru_recency[set][position] = lru_recency[set][position + 1];
+    lru_recency[set][3] = way;
+  endfunction
+
+  // SENDING
+  function automatic bit lru_ports_idle();
+    return directed[0].size() == 0 && directed[1].size() == 0 && req_valid[0] !== 1'b1 && req_valid[1] !== 1'b1;
+  endfunction
+
+  function automatic void lru_hit(int port, bit [7:0] set, int way);
+    page_ref_t item;
+    item.asi = 0;
+    item.vpage = lru_page(set, lru_held[set][way]);
+    directed[port].push_back(item);
+    lru_touches[set]++;
+  endfunction
+
+  function automatic void lru_send_miss(int port, bit [7:0] set, int segment);
+    page_ref_t item;
+    item.asi = 0;
+    item.vpage = lru_page(set, segment);
+    directed[port].push_back(item);
+    lru_miss[set] = segment;
+    lru_misses_out++;
+  endfunction
+
+  // Batch of a pair, both ports on set x in cycle 5, set y in cycles 6 to 8
+  function automatic void lru_send_batch(int pair);
+    int       round;
+    bit [7:0] sets [2];
+    int       orders [2][4];
+    int       ins_set [8];
+    int       ins_rank [8];
+    int       opd_set [8];
+    int       opd_rank [8];
+    round = lru_batches[pair];
+    sets[0] = 8'(pair * 2 + round % 2);
+    sets[1] = 8'(pair * 2 + 1 - round % 2);
+    lru_target(sets[0], round, orders[0]);
+    lru_target(sets[1], round, orders[1]);
+    ins_set  = '{0, 1, 0, 1, 0, 0, 1, 1};
+    ins_rank = '{3, 3, 1, 0, 0, 2, 1, 2};
+    opd_set  = '{1, 0, 1, 0, 0, 1, 0, 1};
+    opd_rank = '{1, 2, 2, 0, 1, 0, 3, 3};
+    for (int step = 0; step < 8; step++) begin
+      lru_hit(0, sets[ins_set[step]], orders[ins_set[step]][ins_rank[step]]);
+      lru_hit(1, sets[opd_set[step]], orders[opd_set[step]][opd_rank[step]]);
+    end
+    lru_batches[pair]++;
+  endfunction
+
+  // RESPONSES
+  // Every answered lookup of a set moves the bench's order of that set: a hit touches the way that
+  // holds its segment, and a fill the way that it must have written.
+  function automatic void lru_take_completions(string phase);
+    completion_t done;
+    bit [7:0]    set;
+    int          segment;
+    int          way;
+    int          replaced;
+    int          pair;
+    int          target [4];
+    while (lru_seen < model.completions.size()) begin
+      done = model.completions[lru_seen];
+      lru_seen++;
+      set = upper_set(done.vpage);
+      segment = lru_segment_of(upper_tag(done.vpage));
+      if (segment < 0)
+        continue;
+      pair = int'(set) / 2;
+
+      // Miss
+      if (lru_miss[set] == segment) begin
+        lru_miss[set] = -1;
+        lru_misses_out--;
+        if (done.status != STATUS_FILLED)
+          model.fail($sformatf("miss of segment %h in upper set %0d: status %0d, expected filled",
+                               done.vpage[51:8], set, done.status));
+        way = lru_way_of(set, -1);
+        if (way < 0)
+          way = lru_recency[set][0];
+        replaced = lru_held[set][way];
+        lru_held[set][way] = segment;
+        lru_touch(set, way);
+        if (replaced >= 0) begin
+          lru_victims[set][lru_rounds[set]] = way;
+          lru_sets_replaced[lru_rounds[set]]++;
+          lru_rounds[set]++;
+          lru_checks.push_back('{set, segment, way, replaced});
+          lru_unchecked[set] = 1'b1;
+          if (lru_miss[set ^ 8'h01] < 0 && lru_rounds[set ^ 8'h01] == lru_rounds[set])
+            lru_ready_pairs.push_back(pair);
+        end else begin
+          lru_fills_done++;
+          if (segment == 3)
+            lru_checks.push_back('{set, -1, -1, -1});
+        end
+        continue;
+      end
+
+      // Hit
+      way = lru_way_of(set, segment);
+      lru_touches[set]--;
+      if (done.status != STATUS_HIT || way < 0)
+        model.fail($sformatf("%s: segment %h of upper set %0d looked up on %s: status %0d, expected a hit",
+                             phase, done.vpage[51:8], set, model.port_name(done.port), done.status));
+      else
+        lru_touch(set, way);
+      if (lru_touches[set] == 0 && lru_touches[set ^ 8'h01] == 0) begin
+        for (int member = 0; member < 2; member++) begin
+          lru_target(8'(pair * 2 + member), lru_batches[pair] - 1, target);
+          for (int rank = 0; rank < 4; rank++)
+            if (lru_recency[pair * 2 + member][rank] != target[rank]) begin
+              lru_off_step++;
+              break;
+            end
+          if (lru_rounds[pair * 2 + member] < 4)
+            lru_ready_sets.push_back(pair * 2 + member);
+        end
+      end
+    end
+  endfunction
+
+  // ARRAY CHECK
+  // After a mismatch the bench takes the instruction copy as it holds the set, so that the run goes
+  // on with the segments that the design kept.
+  function automatic string lru_name(bit [7:0] set, int segment);
+    return segment < 0 ? "no entry of the run" : $sformatf("segment %h", 44'(lru_page(set, segment) >> 8));
+  endfunction
+
+  task automatic lru_check_set(lru_check_t item);
+    logic [127:0] word;
+    int           found [2][4];
+    int           new_way;
+    bit           wrong;
+    for (int copy = 0; copy < 2; copy++)
+      for (int way = 0; way < 4; way++) begin
+        peek_word(1, copy, way, item.set, word);
+        found[copy][way] = word[0] === 1'b1 && word[4:1] === 4'h0 ? lru_segment_of(word[40:5]) : -1;
+      end
+    lru_unchecked[item.set] = 1'b0;
+
+    wrong = 1'b0;
+    for (int copy = 0; copy < 2; copy++) begin
+      new_way = -1;
+      for (int way = 0; way < 4; way++) begin
+        if (found[copy][way] == item.segment)
+          new_way = way;
+        if (found[copy][way] == lru_held[item.set][way])
+          continue;
+        wrong = 1'b1;
+        if (item.replaced >= 0 && found[copy][way] == item.replaced)
+          model.fail($sformatf("replacement %0d of upper set %0d: replaced %s still in way %0d of copy %0d",
+                               lru_rounds[item.set], item.set, lru_name(item.set, item.replaced), way, copy));
+        else if (item.segment < 0 || (way != item.way && found[copy][way] != item.segment))
+          model.fail($sformatf("upper set %0d: way %0d of copy %0d holds %s, expected %s", item.set, way, copy,
+                               lru_name(item.set, found[copy][way]), lru_name(item.set, lru_held[item.set][way])));
+      end
+      if (item.segment >= 0 && new_way != item.way)
+        model.fail($sformatf("replacement %0d of upper set %0d: new %s in way %0d of copy %0d, expected way %0d %s",
+                             lru_rounds[item.set], item.set, lru_name(item.set, item.segment), new_way, copy,
+                             item.way, "(least recent by the hits and fills seen)"));
+    end
+    if (wrong)
+      for (int way = 0; way < 4; way++)
+        lru_held[item.set][way] = found[0][way];
+  endtask
 
   // Every response from completion number first on must be a hit (hits = 1) or must not be one.
   task automatic expect_statuses(int first, bit hits, string what);
@@ -1449,95 +1748,111 @@ module tb;
   task automatic test_lru();
     bit [39:0] origin;
     bit [7:0]  set;
-    int        order [4];
-    int        first;
+    int        next_fill;
+    int        port;
+    int        rounds_seen;
+    longint    phase_start;
+    string     phase;
 
-    cycle_limit = 300000;
+    // TABLES AND BENCH STATE
+    cycle_limit = 450000;
     model.keep_completions = 1'b1;
     origin = space_origin[asi_space[0]];
-    for (int number = 0; number < 256; number++)
-      for (int segment = 0; segment < 6; segment++) begin
+    for (int number = 0; number < 256; number++) begin
+      for (int segment = 0; segment < 8; segment++) begin
         model.tables.add_segment(origin, segment_number(36'hc00 + 36'(segment), 8'(number)));
         model.tables.make_page(origin, lru_page(8'(number), segment), 1'b1);
       end
+      for (int way = 0; way < 4; way++) begin
+        lru_held[number][way] = -1;
+        lru_recency[number][way] = way;
+        lru_victims[number][way] = -1;
+      end
+      lru_rounds[number] = 0;
+      lru_touches[number] = 0;
+      lru_miss[number] = -1;
+      lru_unchecked[number] = 1'b0;
+    end
+    for (int number = 0; number < 128; number++)
+      lru_batches[number] = 0;
+    lru_sets_replaced = '{0, 0, 0, 0};
+    lru_seen = model.completions.size();
+    lru_misses_out = 0;
+    lru_fills_done = 0;
+    lru_off_step = 0;
 
     // FILL, LOWEST INVALID WAY FIRST
-    for (int group = 0; group < 16; group++) begin
-      for (int segment = 0; segment < 4; segment++) begin
-        for (int member = 0; member < 16; member++)
-          lookup((member + segment) % 2, 0, lru_page(8'(group * 16 + member), segment));
-        settle();
+    // Segment k of every set goes out before segment k + 1 of any, and only after segment k - 1 of
+    // its own set has been answered, so that the fills of a set come in way order.
+    $display("NOTE lru: %0d cycles before the phase: fill", cycle);
+    phase_start = cycle;
+    phase = "fill";
+    next_fill = 0;
+    while (lru_fills_done < 1024 || lru_checks.size() > 0) begin
+      lru_take_completions(phase);
+      for (port = 0; port < 2 && next_fill < 1024; port++) begin
+        set = 8'(next_fill % 256);
+        if (directed[port].size() > 0 || (next_fill >= 256 && lru_way_of(set, next_fill / 256 - 1) < 0))
+          break;
+        lru_send_miss(port, set, next_fill / 256);
+        next_fill++;
       end
-      for (int member = 0; member < 16; member++)
-        for (int segment = 0; segment < 4; segment++)
-          expect_upper_way(8'(group * 16 + member), lru_page(8'(group * 16 + member), segment), segment);
+      if (lru_checks.size() > 0)
+        lru_check_set(lru_checks.pop_front());
+      else
+        cycles(1);
     end
+    $display("NOTE lru: fill took %0d cycles", cycle - phase_start);
 
-    // ORDER OF EACH SET
-    $display("NOTE lru: %0d cycles before the phase: order", cycle);
-    first = model.completions.size();
-    for (int group = 0; group < 16; group++)
-      for (int n = 0; n < 4; n++) begin
-        for (int member = 0; member < 16; member++) begin
-          set = 8'(group * 16 + member);
-          lru_order(set % 24, order);
-          lookup((member + n) % 2, 0, lru_page(set, order[n]));
-        end
-        settle();
+    // CAPACITY, THEN FOUR REPLACEMENTS A SET
+    // The first batch of every pair hits all 1,024 resident segments from both ports, and every
+    // one of its lookups is accepted before the first replacing miss. From then on a new batch or
+    // miss goes out only when neither port holds a request, so that the two ports stay in step.
+    $display("NOTE lru: %0d cycles before the phase: capacity", cycle);
+    phase_start = cycle;
+    phase = "capacity";
+    for (int number = 0; number < 128; number++)
+      lru_ready_pairs.push_back(number);
+    rounds_seen = 0;
+    while (rounds_seen < 4 || lru_ready_pairs.size() > 0 || lru_checks.size() > 0
+           || model.outstanding_lookups() > 0 || !lru_ports_idle()) begin
+      lru_take_completions(phase);
+      if (phase == "capacity" && lru_ready_sets.size() == 256) begin
+        $display("NOTE lru: capacity took %0d cycles", cycle - phase_start);
+        $display("NOTE lru: %0d cycles before the phase: replacements", cycle);
+        phase_start = cycle;
+        phase = "replacements";
       end
-    expect_statuses(first, 1'b1, "lookup that sets the upper order");
-
-    // REPLACEMENT OF THE LEAST RECENT WAY
-    $display("NOTE lru: %0d cycles before the phase: replacement", cycle);
-    for (int group = 0; group < 16; group++) begin
-      for (int member = 0; member < 16; member++)
-        lookup((member + 1) % 2, 0, lru_page(8'(group * 16 + member), 4));
-      settle();
-      for (int member = 0; member < 16; member++) begin
-        set = 8'(group * 16 + member);
-        lru_order(set % 24, order);
-        expect_upper_way(set, lru_page(set, 4), order[0]);
-        check_upper_set(set);
+      while (rounds_seen < 4 && lru_sets_replaced[rounds_seen] == 256) begin
+        rounds_seen++;
+        $display("NOTE lru: replacement %0d of every set answered at cycle %0d", rounds_seen, cycle);
       end
-    end
-
-    // ENTRIES KEPT AND REPLACED
-    // A hit needs the upper entry and its page, so the lookups below show that the sweeps kept
-    // both; the replaced segment must be in neither copy. Each kept entry is hit from one port at a
-    // time, the second pass from the other port, so that each way of a set is touched from both.
-    $display("NOTE lru: %0d cycles before the phase: entries kept and replaced", cycle);
-    for (int number = 0; number < 256; number++) begin
-      lru_order(number % 24, order);
-      expect_upper_way(8'(number), lru_page(8'(number), order[0]), -1);
-    end
-    first = model.completions.size();
-    for (int pass = 0; pass < 2; pass++)
-      for (int group = 0; group < 16; group++)
-        for (int n = 1; n < 5; n++) begin
-          for (int member = 0; member < 16; member++) begin
-            set = 8'(group * 16 + member);
-            lru_order(set % 24, order);
-            lookup((member + n + pass) % 2, 0, lru_page(set, n == 4 ? 4 : order[n]));
-          end
-          settle();
-        end
-    expect_statuses(first, 1'b1, "lookup of an entry that the replacement kept");
-
-    // SECOND REPLACEMENT
-    // The hits above leave order[1] the least recent way, so a sixth segment must replace it. This
-    // reads the pairs of a second way, written by touches from the other port.
-    $display("NOTE lru: %0d cycles before the phase: second replacement", cycle);
-    for (int group = 0; group < 16; group++) begin
-      for (int member = 0; member < 16; member++)
-        lookup(member % 2, 0, lru_page(8'(group * 16 + member), 5));
-      settle();
-      for (int member = 0; member < 16; member++) begin
-        set = 8'(group * 16 + member);
-        lru_order(set % 24, order);
-        expect_upper_way(set, lru_page(set, 5), order[1]);
-        expect_upper_way(set, lru_page(set, order[1]), -1);
+      // No miss is outstanding in the capacity phase, so the ports stay in step and a batch may
+      // follow the last one without a free cycle.
+      if (lru_ports_idle() || (phase == "capacity" && directed[0].size() == 0 && directed[1].size() == 0)) begin
+        if (phase != "capacity" && lru_misses_out < LRU_MISSES_OUT && lru_ready_sets.size() > 0
+            && !lru_unchecked[lru_ready_sets[0]]) begin
+          set = 8'(lru_ready_sets.pop_front());
+          lru_send_miss(int'(set[0]), set, 4 + lru_rounds[set]);
+        end else if (lru_ready_pairs.size() > 0)
+          lru_send_batch(lru_ready_pairs.pop_front());
       end
+      if (lru_checks.size() > 0)
+        lru_check_set(lru_checks.pop_front());
+      else
+        cycles(1);
     end
+    $display("NOTE lru: replacements took %0d cycles, %0d batches ended off their planned order",
+             cycle - phase_start, lru_off_step);
+
+    // EVERY WAY ONCE A VICTIM
+    // Only a passing run shows what the plan gave, since after a wrong victim the bench follows the
+    // design.
+    for (int number = 0; number < 256 && model.errors == 0; number++)
+      for (int way = 0; way < 4; way++)
+        if (lru_victims[number][0] != way && lru_victims[number][1] != way && lru_victims[number][2] != way
+            && lru_victims[number][3] != way)
+          model.fail($sformatf("upper set %0d: way %0d was never the victim (bench)", number, way));
   endtask
 
   // EVERY ADDRESS SPACE
