@@ -918,40 +918,29 @@ module tb;
 
   // PEEK AND FLIP
   function automatic void key_list(int kind, int first, int way, ref string keys [$]);
-    keys.delete();
-    case (kind)
-      0: begin
-        keys.push_back($sformatf("g_bank[%0d]", first));
-        keys.push_back($sformatf("g_way[%0d]", way));
-        keys.push_back("page_sram");
-      end
-      default: begin
-        keys.push_back($sformatf("g_copy[%0d]", first));
-        keys.push_back($sformatf("g_way[%0d]", way));
-        keys.push_back("upper_sram");
-      end
-    endcase
+    tlb_inject_pkg::key_list(kind, first, way, keys);
   endfunction
 
   task automatic peek_word(int kind, int first, int way, int address, output logic [127:0] data);
     string keys [$];
-    key_list(kind, first, way, keys);
-    tlb_inject_pkg::peek(keys, address);
+    tlb_inject_pkg::peek(tlb_inject_pkg::target_of(kind, first, way), address);
     for (int n = 0; n < 4 && !tlb_inject_pkg::peek_done; n++)
       @(negedge clk);
     #(period_ns * 0.1);
-    if (!tlb_inject_pkg::peek_done)
+    if (!tlb_inject_pkg::peek_done) begin
+      key_list(kind, first, way, keys);
       model.fail($sformatf("no SRAM model answers a peek at %s %s %s", keys[0], keys[1], keys[2]));
+    end
     data = tlb_inject_pkg::peek_data;
   endtask
 
   task automatic flip_bits(int kind, int first, int way, int address, logic [127:0] mask);
     string keys [$];
-    key_list(kind, first, way, keys);
-    tlb_inject_pkg::flip(keys, address, mask);
+    tlb_inject_pkg::flip(tlb_inject_pkg::target_of(kind, first, way), address, mask);
     @(negedge clk);
     @(negedge clk);
     if (tlb_inject_pkg::flips.size() != 0) begin
+      key_list(kind, first, way, keys);
       model.fail($sformatf("no SRAM model takes a flip at %s %s %s", keys[0], keys[1], keys[2]));
       tlb_inject_pkg::flips.delete();
     end

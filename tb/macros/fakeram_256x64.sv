@@ -9,9 +9,9 @@ module fakeram_256x64 (
 );
 
   logic [63:0] mem [0:255];
-  string       path;
+  bit [tlb_inject_pkg::TARGETS-1:0] targets;
 
-  initial path = $sformatf("%m");
+  initial targets = tlb_inject_pkg::targets_of($sformatf("%m"));
 
   // READ FIRST, THEN WRITE
   always @(posedge clk) begin
@@ -26,16 +26,22 @@ module fakeram_256x64 (
 
   // BENCH ACCESS
   always @(negedge clk) begin
-    for (int i = tlb_inject_pkg::flips.size() - 1; i >= 0; i--) begin
-      if (tlb_inject_pkg::has_keys(path, tlb_inject_pkg::flips[i].keys)) begin
-        mem[tlb_inject_pkg::flips[i].addr] = mem[tlb_inject_pkg::flips[i].addr] ^ tlb_inject_pkg::flips[i].mask[63:0];
-        tlb_inject_pkg::flips.delete(i);
+    if (tlb_inject_pkg::pending()) begin
+      for (int i = tlb_inject_pkg::flips.size() - 1; i >= 0; i--) begin
+        if (takes(tlb_inject_pkg::flips[i].target)) begin
+          mem[tlb_inject_pkg::flips[i].addr] = mem[tlb_inject_pkg::flips[i].addr] ^ tlb_inject_pkg::flips[i].mask[63:0];
+          tlb_inject_pkg::flips.delete(i);
+        end
+      end
+      if (!tlb_inject_pkg::peek_done && takes(tlb_inject_pkg::peek_target)) begin
+        tlb_inject_pkg::peek_data = {64'b0, mem[tlb_inject_pkg::peek_addr]};
+        tlb_inject_pkg::peek_done = 1'b1;
       end
     end
-    if (!tlb_inject_pkg::peek_done && tlb_inject_pkg::has_keys(path, tlb_inject_pkg::peek_keys)) begin
-      tlb_inject_pkg::peek_data = {64'b0, mem[tlb_inject_pkg::peek_addr]};
-      tlb_inject_pkg::peek_done = 1'b1;
-    end
   end
+
+  function automatic bit takes(int target);
+    return target >= 0 && targets[target];
+  endfunction
 
 endmodule
