@@ -279,9 +279,12 @@ module tb;
     walk_fill_ways <= packet.ways;
   endfunction
 
+  // The candidate list lives outside drive_engine, because a local queue
+  // costs an allocation every cycle.
+  int eligible_answers [$];
+
   function automatic void drive_engine(edge_sample_t s);
     bit           transferred;
-    int           eligible [$];
     int           choice;
     fill_packet_t packet;
     walk_req_ready <= model.in_reset ? 1'b1 : model.random.chance(engine_ready_percent);
@@ -295,14 +298,15 @@ module tb;
     for (int i = answers.size() - 1; i >= 0; i--)
       if (!model.walk_is_live(answers[i].id, answers[i].serial))
         answers.delete(i);
+    eligible_answers.delete();
     foreach (answers[i])
       if (answer_eligible(answers[i]))
-        eligible.push_back(i);
-    if (eligible.size() == 0) begin
+        eligible_answers.push_back(i);
+    if (eligible_answers.size() == 0) begin
       walk_fill_valid <= 1'b0;
       return;
     end
-    choice = eligible[model.random.below(eligible.size())];
+    choice = eligible_answers[model.random.below(eligible_answers.size())];
     packet = answers[choice];
     answers.delete(choice);
     if (model.walk_is_stale(packet.id, packet.serial) && model.random.chance(poison_percent))
@@ -462,21 +466,23 @@ module tb;
   function automatic void monitor(edge_sample_t s);
     int serial;
     model.cycle = cycle;
-    if (model.trace && s.fab_quiesce_req != model.previous.fab_quiesce_req)
-      model.note($sformatf("quiesce request %0d", s.fab_quiesce_req));
-    if (model.trace && s.fab_quiesce_ack != model.previous.fab_quiesce_ack)
-      model.note($sformatf("quiesce acknowledge %0d", s.fab_quiesce_ack));
-    if (model.trace && s.walk_req_valid && (!model.previous.walk_req_valid || model.walk_transfer_previous
-                                            || s.walk_req_id != model.previous.walk_req_id))
-      model.note($sformatf("walk presented id %0d kind %0d asi %0d", s.walk_req_id, s.walk_req_kind, s.walk_req_asi));
-    if (model.trace && s.walk_fill_ready != model.previous.walk_fill_ready)
-      model.note($sformatf("walk_fill_ready %0d", s.walk_fill_ready));
-    if (model.trace && (s.req_ready[0] != model.previous.req_ready[0] || s.req_ready[1] != model.previous.req_ready[1]))
-      model.note($sformatf("ready ins %0d opd %0d", s.req_ready[0], s.req_ready[1]));
-    if (model.trace && s.req_valid[0] && s.req_ready[0])
-      model.note($sformatf("accept ins tag %0d asi %0d va %h", s.req_tag[0], s.req_asi[0], s.req_vaddr[0]));
-    if (model.trace && s.req_valid[1] && s.req_ready[1])
-      model.note($sformatf("accept opd tag %0d asi %0d va %h", s.req_tag[1], s.req_asi[1], s.req_vaddr[1]));
+    if (model.trace) begin
+      if (s.fab_quiesce_req != model.previous.fab_quiesce_req)
+        model.note($sformatf("quiesce request %0d", s.fab_quiesce_req));
+      if (s.fab_quiesce_ack != model.previous.fab_quiesce_ack)
+        model.note($sformatf("quiesce acknowledge %0d", s.fab_quiesce_ack));
+      if (s.walk_req_valid && (!model.previous.walk_req_valid || model.walk_transfer_previous
+                               || s.walk_req_id != model.previous.walk_req_id))
+        model.note($sformatf("walk presented id %0d kind %0d asi %0d", s.walk_req_id, s.walk_req_kind, s.walk_req_asi));
+      if (s.walk_fill_ready != model.previous.walk_fill_ready)
+        model.note($sformatf("walk_fill_ready %0d", s.walk_fill_ready));
+      if (s.req_ready[0] != model.previous.req_ready[0] || s.req_ready[1] != model.previous.req_ready[1])
+        model.note($sformatf("ready ins %0d opd %0d", s.req_ready[0], s.req_ready[1]));
+      if (s.req_valid[0] && s.req_ready[0])
+        model.note($sformatf("accept ins tag %0d asi %0d va %h", s.req_tag[0], s.req_asi[0], s.req_vaddr[0]));
+      if (s.req_valid[1] && s.req_ready[1])
+        model.note($sformatf("accept opd tag %0d asi %0d va %h", s.req_tag[1], s.req_asi[1], s.req_vaddr[1]));
+    end
     if (!s.rst_n) begin
       if (!model.in_reset) begin
         model.reset_asserted();

@@ -548,6 +548,7 @@ package tlb_ref_pkg;
 
     // lookups
     lookup_t     lookups[2][64];
+    int          active_lookups;
     int          bank_queue[2][$];
     int          last_loser;
     longint      last_loss[2];
@@ -556,6 +557,7 @@ package tlb_ref_pkg;
 
     // walks
     walk_t       walks[32];
+    int          active_walks;
     resend_t     resends[32];
     int          walk_serial;
     int          pending_reports;
@@ -697,6 +699,8 @@ package tlb_ref_pkg;
         walks[id].active = 1'b0;
         resends[id].active = 1'b0;
       end
+      active_lookups = 0;
+      active_walks = 0;
       last_loser = PORT_OPD;
       last_loss[0] = -100;
       last_loss[1] = -100;
@@ -711,23 +715,14 @@ package tlb_ref_pkg;
     endfunction
 
     // QUERIES FOR THE AGENTS
+    // The counts follow every change of an active flag, because the agents
+    // ask for them several times a cycle.
     function int outstanding_lookups();
-      int count;
-      count = 0;
-      for (int port = 0; port < 2; port++)
-        for (int tag = 0; tag < 64; tag++)
-          if (lookups[port][tag].active)
-            count++;
-      return count;
+      return active_lookups;
     endfunction
 
     function int outstanding_walks();
-      int count;
-      count = 0;
-      for (int id = 0; id < 32; id++)
-        if (walks[id].active)
-          count++;
-      return count;
+      return active_walks;
     endfunction
 
     function bit tag_busy(int port, int tag);
@@ -774,35 +769,39 @@ package tlb_ref_pkg;
     endfunction
 
     // RESPONSES
+    // Names for the messages are built only when a message is printed.
+    function string lookup_name(int port, bit [5:0] tag);
+      return $sformatf("%s tag %0d", port_name(port), tag);
+    endfunction
+
     function void response(int port, bit [5:0] tag, int status, bit [39:0] frame, bit [5:0] flags);
       lookup_t      entry;
       translation_t now;
       completion_t  done;
       int           latency;
-      string        where;
       entry = lookups[port][tag];
-      where = $sformatf("%s tag %0d", port_name(port), tag);
       if (!entry.active) begin
-        fail($sformatf("response on %s, which has no request outstanding", where));
+        fail($sformatf("response on %s, which has no request outstanding", lookup_name(port, tag)));
         return;
       end
       lookups[port][tag].active = 1'b0;
+      active_lookups--;
       responses++;
       latency = int'(cycle - entry.accepted);
       if (status == 3) begin
-        fail($sformatf("response on %s with status 3", where));
+        fail($sformatf("response on %s with status 3", lookup_name(port, tag)));
         return;
       end
       if (status == STATUS_FAULT && (frame != '0 || flags != '0))
-        fail($sformatf("fault on %s with frame %h flags %h, both must be zero", where, frame, flags));
+        fail($sformatf("fault on %s with frame %h flags %h, both must be zero", lookup_name(port, tag), frame, flags));
       if (frame[39:36] == POISON_NIBBLE)
-        fail($sformatf("%s returned frame %h from an answer the block had to drop", where, frame));
+        fail($sformatf("%s returned frame %h from an answer the block had to drop", lookup_name(port, tag), frame));
       if (trace)
-        note($sformatf("response %s status %0d frame %h", where, status, frame));
+        note($sformatf("response %s status %0d frame %h", lookup_name(port, tag), status, frame));
       if (!tables.allowed(entry.asi, entry.vpage, entry.version, tables.version, status, frame, flags)) begin
         now = tables.translate(entry.asi, entry.vpage, tables.version);
         fail($sformatf("%s asi %0d va %h accepted at %0d: status %0d frame %h flags %h, tables give fault %0d frame %h flags %h (versions %0d to %0d)",
-                       where, entry.asi, {entry.vpage, 12'h000}, entry.accepted, status, frame, flags,
+                       lookup_name(port, tag), entry.asi, {entry.vpage, 12'h000}, entry.accepted, status, frame, flags,
                        now.fault, now.frame, now.flags, entry.version, tables.version), "translation not allowed");
       end
       case (status)
@@ -812,18 +811,18 @@ package tlb_ref_pkg;
       endcase
       if (status == STATUS_HIT) begin
         if (latency < HIT_LATENCY)
-          fail($sformatf("hit on %s after %0d cycles", where, latency), "hit faster than six cycles");
+          fail($sformatf("hit on %s after %0d cycles", lookup_name(port, tag), latency), "hit faster than six cycles");
         else if (entry.issued == entry.accepted + 1 && !entry.uncertain) begin
           clean_hits++;
           if (latency > clean_hit_latency_max)
             clean_hit_latency_max = latency;
           if (latency != HIT_LATENCY)
             fail($sformatf("hit on %s accepted at %0d after %0d cycles, neither it nor a request ahead lost a bank conflict",
-                           where, entry.accepted, latency), "clean hit latency");
+                           lookup_name(port, tag), entry.accepted, latency), "clean hit latency");
         end else
           late_hits++;
       end else if (latency < HIT_LATENCY)
-        fail($sformatf("miss on %s answered after %0d cycles", where, latency));
+        fail($sformatf("miss on %s answered after %0d cycles", lookup_name(port, tag), latency));
       if (keep_completions) begin
         done.port = port;
         done.tag = tag;
@@ -874,6 +873,7 @@ package tlb_ref_pkg;
         return;
       end
       lookups[port][tag].active = 1'b1;
+      active_lookups++;
       lookups[port][tag].asi = asi;
       lookups[port][tag].vpage = vpage;
       // A lookup taken while the ports should be held is still one from
@@ -906,12 +906,14 @@ package tlb_ref_pkg;
       return oldest;
     endfunction
 
+    function string walk_name(bit [4:0] id, int kind, bit [3:0] asi, bit [51:0] vpage);
+      return $sformatf("walk id %0d kind %0d asi %0d va %h", id, kind, asi, {vpage, 12'h000});
+    endfunction
+
     function int walk_sent(int kind, bit [4:0] id, bit [3:0] asi, bit [51:0] vpage, bit [47:0] data);
       bit    origin_stale_now;
       bit    found;
       int    oldest;
-      string what;
-      what = $sformatf("walk id %0d kind %0d asi %0d va %h", id, kind, asi, {vpage, 12'h000});
       if (kind == WALK_REPORT) begin
         if (pending_reports == 0)
           fail($sformatf("counter report with no counter read outstanding"));
@@ -932,7 +934,7 @@ package tlb_ref_pkg;
         if (walk_held_at_ack)
           walk_held_at_ack = 1'b0;
         else
-          fail($sformatf("%s sent between the acknowledge at %0d and the release", what, ack_cycle),
+          fail($sformatf("%s sent between the acknowledge at %0d and the release", walk_name(id, kind, asi, vpage), ack_cycle),
                "walk sent between the acknowledge and the release");
       end
       // A walk of the reloaded space that was already presented at the load
@@ -941,34 +943,36 @@ package tlb_ref_pkg;
         origin_stale_now = origin_presented == 1;
         origin_presented = 0;
       end else if (origin_sweep && asi == origin_window_asi)
-        fail($sformatf("%s sent during the sweep of the origin load at %0d", what, origin_window_from));
+        fail($sformatf("%s sent during the sweep of the origin load at %0d", walk_name(id, kind, asi, vpage), origin_window_from));
       if (walks[id].active)
-        fail($sformatf("%s sent while walk id %0d (va %h) is still unanswered", what, id, {walks[id].vpage, 12'h000}));
+        fail($sformatf("%s sent while walk id %0d (va %h) is still unanswered", walk_name(id, kind, asi, vpage), id, {walks[id].vpage, 12'h000}));
       for (int other = 0; other < 32; other++)
         if (walks[other].active && other != id && walks[other].asi == asi && walks[other].vpage == vpage)
-          fail($sformatf("%s is a second walk for a page that walk id %0d already has outstanding", what, other));
+          fail($sformatf("%s is a second walk for a page that walk id %0d already has outstanding", walk_name(id, kind, asi, vpage), other));
       oldest = oldest_version(asi, vpage, found);
       if (!found)
-        fail($sformatf("%s has no lookup outstanding for its page", what));
+        fail($sformatf("%s has no lookup outstanding for its page", walk_name(id, kind, asi, vpage)));
       if (resends[id].active) begin
         if (resends[id].asi == asi && resends[id].vpage == vpage) begin
           stale_resends++;
           if (kind != WALK_SEGMENT)
-            fail($sformatf("%s re-sends a stale walk, which must be a segment miss", what));
+            fail($sformatf("%s re-sends a stale walk, which must be a segment miss", walk_name(id, kind, asi, vpage)));
         end
         resends[id].active = 1'b0;
       end
       if (kind == WALK_SEGMENT && data != '0)
-        fail($sformatf("%s carries data %h, a segment miss carries zero", what, data));
+        fail($sformatf("%s carries data %h, a segment miss carries zero", walk_name(id, kind, asi, vpage), data));
       if (kind == WALK_PAGE && data[47:46] != 2'b00)
-        fail($sformatf("%s sets unused data bits", what));
+        fail($sformatf("%s sets unused data bits", walk_name(id, kind, asi, vpage)));
       if (kind == WALK_PAGE && found
           && !tables.segment_seen(asi, vpage[51:8], oldest, tables.version, data[39:0], data[45:40]))
         fail($sformatf("%s carries page-table origin %h and segment flags %h that the tables never gave it",
-                       what, data[39:0], data[45:40]));
+                       walk_name(id, kind, asi, vpage), data[39:0], data[45:40]));
       if (trace)
-        note($sformatf("%s data %h%s", what, data, quiesce_phase == QUIESCE_ACKED ? " stale" : ""));
+        note($sformatf("%s data %h%s", walk_name(id, kind, asi, vpage), data, quiesce_phase == QUIESCE_ACKED ? " stale" : ""));
       walk_serial++;
+      if (!walks[id].active)
+        active_walks++;
       walks[id].active = 1'b1;
       walks[id].serial = walk_serial;
       walks[id].kind = kind;
@@ -1050,6 +1054,7 @@ package tlb_ref_pkg;
             fill_ready_must_drop = !walks[packet.id].stale && packet.kind != FILL_FAULT
                                    && quiesce_phase != QUIESCE_ACKED;
             walks[packet.id].active = 1'b0;
+            active_walks--;
           end
         end
         FILL_ORIGIN: origin_loaded(packet.id[3:0], packet.origin);
