@@ -512,6 +512,7 @@ module tb;
       model.fill_accepted(presented);
 
     model.quiesce_edge(s, s.fab_bcast_valid && s.fab_bcast_ready);
+    model.ready_edge(s);
     model.edge_checks(s);
   endfunction
 
@@ -1014,6 +1015,7 @@ module tb;
              model.stale_walks, model.stale_resends, model.quiesce_count);
     $display("NOTE lookup slots lost to ports held outside purges: ins %0d, opd %0d", lost_slots[0], lost_slots[1]);
     $display("NOTE most lookups outstanding at once: %0d", model.most_outstanding);
+    model.ready_summary();
     for (int kind = 0; kind < 4; kind++)
       if (model.release_count[kind] > 0)
         $display("NOTE kind %0d broadcasts: %0d released, mean %0d and longest %0d cycles from acknowledge to release",

@@ -34,6 +34,18 @@ package tlb_ref_pkg;
   localparam int CREDITS       = 32;  // lookups accepted and not yet answered, on both ports
   localparam int COUNTER_MAX   = 4095;
 
+  // READY WINDOWS
+  // Bounds on what the bench cannot see exactly, in cycles. A sweep must start
+  // within SWEEP_START of its origin load, a miss response must follow the
+  // one-cycle drop that it caused within DROP_REACH, and the ports may stay
+  // held for RELEASE_REOPEN after the release is seen and for INIT_REOPEN after
+  // the initialization sweep.
+  localparam int SWEEP_START    = 40;
+  localparam int DROP_REACH     = 6;
+  localparam int RELEASE_REOPEN = 2;
+  localparam int INIT_REOPEN    = 9;
+  localparam int CREDIT_HOLD    = CREDITS - 4; // two ports may take two requests each before the hold shows
+
   // Frames handed out by the tables start with 1, page-table origins with 2
   // and segment-table origins with 3. A frame starting with F is poison: the
   // engine uses it only in answers that the block must drop. The other 36 bits
@@ -1169,6 +1181,203 @@ package tlb_ref_pkg;
 
     function bit quiesce_active();
       return quiesce_phase == QUIESCE_ACKED;
+    endfunction
+
+    // READY RULES
+    // A lookup port must be ready in every cycle that none of the listed
+    // causes covers. The bench judges each cycle from its own view: requests
+    // taken and answered, the input buffers as the arbitration model fills and
+    // empties them, fills and origin loads taken, and the quiesce phases. A
+    // one-cycle drop on one port is held open until a miss response shows
+    // whether it freed a response cycle.
+    int          ready_outstanding;
+    bit          credit_held;
+    bit          buffer_full [2];
+    bit          head_waiting [2];
+    bit          fill_active;
+    bit          fill_replaces;
+    longint      fill_until;
+    bit          sweep_due;
+    bit          sweep_running;
+    longint      sweep_deadline;
+    longint      drops [2][$];
+    int          stretch_length;
+    longint      stretch_first;
+    bit          stretch_engine;
+    bit          stretch_clean;
+    bit          stretch_idle_inside;
+    bit          stretch_waiting_last;
+    bit          stretch_held_last [2];
+    int          held_by_quiesce;
+    int          held_by_credits;
+    int          held_by_buffer;
+    int          held_by_fill;
+    int          held_by_sweep;
+    int          held_by_drop;
+    int          drop_reach_longest;
+    int          fill_stretches;
+    int          sweeps_seen;
+
+    function void ready_restart();
+      ready_outstanding = 0;
+      credit_held = 1'b0;
+      fill_active = 1'b0;
+      fill_until = -1;
+      sweep_due = 1'b0;
+      sweep_running = 1'b0;
+      stretch_length = 0;
+      for (int port = 0; port < 2; port++) begin
+        buffer_full[port] = 1'b0;
+        head_waiting[port] = 1'b0;
+        drops[port].delete();
+      end
+    endfunction
+
+    function void ready_edge(edge_sample_t s);
+      bit low [2];
+      bit held [2];
+      bit both_low;
+      bit shared;
+      bit quiesced;
+      bit fill_open;
+      bit sweep_open;
+      bit engine;
+      bit waiting;
+      int taken;
+
+      // INITIALIZATION
+      if (initializing() || cycle < reset_rise + INIT_CYCLES + INIT_REOPEN) begin
+        ready_restart();
+        return;
+      end
+
+      // REQUESTS TAKEN AND ANSWERED
+      taken = 0;
+      for (int port = 0; port < 2; port++) begin
+        low[port] = !s.req_ready[port];
+        if (s.req_valid[port] && s.req_ready[port])
+          taken++;
+        if (s.rsp_valid[port] && ready_outstanding > 0)
+          ready_outstanding--;
+      end
+      ready_outstanding += taken;
+
+      // FILL AND SWEEP WINDOWS
+      if (s.walk_fill_valid && s.walk_fill_ready && last_fill_accepted == cycle && fill_ready_must_drop) begin
+        fill_active = 1'b1;
+        fill_replaces = last_fill_kind == FILL_SEGMENT;
+      end else if (fill_active && s.walk_fill_ready) begin
+        fill_active = 1'b0;
+        fill_until = cycle;
+      end
+      fill_open = fill_active || cycle <= fill_until;
+      if (origin_window && origin_window_from == cycle) begin
+        sweep_due = 1'b1;
+        sweep_running = 1'b0;
+        sweep_deadline = cycle + SWEEP_START;
+      end
+
+      // CAUSES SHARED BY BOTH PORTS
+      // A purge that comes before the sweep of an origin load delays that
+      // sweep, so the start window restarts after the release.
+      quiesced = (quiesce_phase == QUIESCE_ACKED && cycle > ack_cycle)
+                 || (release_cycle > ack_cycle && cycle <= release_cycle + RELEASE_REOPEN);
+      if (quiesced && sweep_due && !sweep_running)
+        sweep_deadline = cycle + SWEEP_START;
+      shared = quiesced || credit_held;
+      sweep_open = sweep_due && (sweep_running || cycle <= sweep_deadline);
+
+      // MISS RESPONSES THAT FREED A DROP
+      for (int port = 0; port < 2; port++) begin
+        while (drops[port].size() > 0 && drops[port][0] < cycle - DROP_REACH) begin
+          fail($sformatf("%s ready low at %0d with no cause (reset, credits, quiesce, sweep, fill bubble, full buffer) and no miss response within %0d cycles",
+                         port_name(port), drops[port][0], DROP_REACH), "lookup port not ready without a cause");
+          void'(drops[port].pop_front());
+        end
+        if (s.rsp_valid[port] && s.rsp_status[port] != STATUS_HIT && drops[port].size() > 0) begin
+          held_by_drop++;
+          if (cycle - drops[port][0] > drop_reach_longest)
+            drop_reach_longest = int'(cycle - drops[port][0]);
+          void'(drops[port].pop_front());
+        end
+      end
+
+      // CAUSES OF EACH PORT
+      both_low = low[0] && low[1];
+      engine = 1'b0;
+      for (int port = 0; port < 2; port++) begin
+        held[port] = low[port] && !shared && !buffer_full[port];
+        if (low[port] && quiesced)
+          held_by_quiesce++;
+        else if (low[port] && credit_held)
+          held_by_credits++;
+        else if (low[port] && buffer_full[port])
+          held_by_buffer++;
+        if (held[port] && both_low && (fill_open || sweep_open)) begin
+          engine = 1'b1;
+          if (sweep_open)
+            held_by_sweep++;
+          else
+            held_by_fill++;
+        end else if (held[port])
+          drops[port].push_back(cycle);
+      end
+      if (sweep_open && engine && !sweep_running) begin
+        sweep_running = 1'b1;
+        sweeps_seen++;
+      end
+      if (sweep_running && !both_low)
+        sweep_due = 1'b0;
+
+      // FILL BUBBLES
+      // Both ports are held in the bubble, in the cycle before it, and in the
+      // cycles in which it waits for a head, so a stretch ends after a cycle
+      // with no head waiting and every cycle between its first and its last
+      // has a head waiting, unless the fill may replace an upper entry.
+      waiting = head_waiting[0] || head_waiting[1];
+      if (both_low) begin
+        if (stretch_length == 0) begin
+          stretch_first = cycle;
+          stretch_engine = 1'b0;
+          stretch_clean = 1'b1;
+          stretch_idle_inside = 1'b0;
+        end else if (stretch_length > 1 && !stretch_waiting_last)
+          stretch_idle_inside = 1'b1;
+        stretch_length++;
+        stretch_engine |= engine;
+        if (shared || sweep_open || !fill_open)
+          stretch_clean = 1'b0;
+        stretch_waiting_last = waiting;
+        stretch_held_last = held;
+      end else if (stretch_length > 0) begin
+        if (stretch_engine && stretch_clean) begin
+          fill_stretches++;
+          if (stretch_length == 1) begin
+            for (int port = 0; port < 2; port++)
+              if (stretch_held_last[port])
+                drops[port].push_back(cycle - 1);
+          end else if (stretch_waiting_last)
+            fail($sformatf("ready ins %0d opd %0d after a fill held both ports from %0d, while a request waited in the last held cycle",
+                           s.req_ready[0], s.req_ready[1], stretch_first), "ready back while a fill bubble waits");
+          else if (stretch_idle_inside && !fill_replaces)
+            fail($sformatf("a fill held both ports from %0d to %0d, with cycles between in which no request waited",
+                           stretch_first, cycle - 1), "fill hold longer than its bubble");
+        end
+        stretch_length = 0;
+      end
+
+      // STATE SEEN BY THE NEXT READY
+      credit_held = ready_outstanding - taken > CREDIT_HOLD;
+      for (int port = 0; port < 2; port++) begin
+        buffer_full[port] = bank_queue[port].size() >= 2;
+        head_waiting[port] = bank_queue[port].size() > 0;
+      end
+    endfunction
+
+    function void ready_summary();
+      $display("NOTE port cycles not ready after initialization: %0d quiesce, %0d credits, %0d full buffer, %0d fill, %0d sweep (%0d sweeps), %0d before a miss response (at most %0d cycles before it); %0d fill holds judged",
+               held_by_quiesce, held_by_credits, held_by_buffer, held_by_fill, held_by_sweep, sweeps_seen,
+               held_by_drop, drop_reach_longest, fill_stretches);
     endfunction
 
     // EDGE
