@@ -2747,6 +2747,166 @@ module tb;
       expect_hit(1 - segment % 2, 0, beside_page(segment), "lookup of a page in a row filled beside upper way 0");
   endtask
 
+  // EVERY PAGE ENTRY
+  // A page row links only to upper sets whose low bit equals its top bit, so
+  // eight segments in two even upper sets fill rows 0 to 127 of both banks and
+  // eight in two odd sets fill rows 128 to 255. The segments are filled one at
+  // a time, so segment k takes page way k mod 8 of every row of its half.
+  // Segments 16 and 17, each alone in its upper set, give the ninth pages of
+  // the victim rows.
+  function automatic bit [7:0] capacity_set(int segment);
+    case (segment < 16 ? segment / 4 : segment - 12)
+      0: return 8'h2c;
+      1: return 8'hd2;
+      2: return 8'h63;
+      3: return 8'h9d;
+      4: return 8'h4a;
+      default: return 8'hb5;
+    endcase
+  endfunction
+
+  function automatic bit [43:0] capacity_number(int segment);
+    return segment_number(36'he00 + 36'(segment), capacity_set(segment));
+  endfunction
+
+  function automatic int capacity_segment(bit [7:0] row, int way);
+    return row[7] ? 8 + way : way;
+  endfunction
+
+  function automatic bit [51:0] capacity_page(int segment, bit [7:0] row, int bank);
+    return page_in(capacity_number(segment), {row[6:0], 1'(bank)});
+  endfunction
+
+  // The way must hold the page that segment number has in this row and bank.
+  task automatic expect_capacity_word(int number, bit [7:0] row, int bank, int way, string what);
+    segment_state_t segment_state;
+    page_state_t    page_state;
+    logic [127:0]   word;
+    segment_state = model.tables.segment_now(space_origin[asi_space[0]], capacity_number(number));
+    page_state = model.tables.page_now(segment_state.table_origin, {row[6:0], 1'(bank)});
+    peek_word(0, bank, way, row, word);
+    if (word[0] !== 1'b1 || word[8:1] !== capacity_set(number) || word[10:9] !== 2'(number < 16 ? number % 4 : 0)
+        || word[50:11] !== page_state.frame || word[56:51] !== page_state.flags)
+      model.fail($sformatf("%s: page row %0d of bank %0d, way %0d holds %h, not the page of segment %0d",
+                           what, row, bank, way, word[63:0], number));
+  endtask
+
+  task automatic capacity_rows();
+    bit [39:0] origin;
+    int        first;
+
+    origin = space_origin[asi_space[0]];
+    for (int item = 0; item < 18 * 256; item++) begin
+      if (item % 256 == 0)
+        model.tables.add_segment(origin, capacity_number(item / 256));
+      model.tables.make_page(origin, page_in(capacity_number(item / 256), 8'(item)), 1'b1);
+    end
+
+    // FILL, ONE SEGMENT AT A TIME
+    $display("NOTE ways: %0d cycles before the phase: every page entry", cycle);
+    for (int item = 0; item < 16 * 256; item++) begin
+      lookup((item + item / 256) % 2, 0, page_in(capacity_number(item / 256), 8'(item)));
+      if (item % 256 == 255)
+        settle();
+    end
+    for (int number = 0; number < 16; number++)
+      expect_upper_way(capacity_set(number), page_in(capacity_number(number), 0), number % 4);
+    for (int n = 0; n < 4; n++)
+      check_upper_set(capacity_set(n * 4));
+
+    // EVERY ENTRY HITS ON BOTH PORTS
+    // The ports take opposite banks at each step, so neither waits on the other.
+    // A design that lost entries walks them again, which the longer settle
+    // allows for, so that each of them is reported as a miss.
+    first = model.completions.size();
+    for (int item = 0; item < 16 * 256; item++) begin
+      lookup(0, 0, page_in(capacity_number(item / 256), 8'(item)));
+      lookup(1, 0, page_in(capacity_number(item / 256), 8'(item ^ 1)));
+    end
+    settle(150000);
+    expect_statuses(first, 1'b1, "lookup of a page with every page entry resident");
+  endtask
+
+  // PAGE VICTIMS IN EVERY LRU FIELD
+  // Ways from least to most recent. The victim's group is touched first, so it
+  // is the older group, and the victim is the least recent way of that group.
+  // When a wrong bit leaves no way oldest, a group falls back to its lowest
+  // way, so a victim in way 0 or 4 shows only the bit of its pair with the
+  // next least recent way. Ways 0 and 4 are therefore the victim three times,
+  // once before each other way of their group.
+  localparam int VICTIM_ORDERS [12][8] = '{
+    '{0, 1, 3, 2, 6, 4, 5, 7}, '{0, 2, 1, 3, 7, 5, 4, 6}, '{0, 3, 1, 2, 5, 7, 6, 4},
+    '{1, 2, 0, 3, 4, 6, 7, 5}, '{2, 0, 3, 1, 6, 5, 7, 4}, '{3, 0, 1, 2, 7, 4, 6, 5},
+    '{4, 5, 7, 6, 2, 0, 1, 3}, '{4, 6, 5, 7, 3, 1, 0, 2}, '{4, 7, 5, 6, 1, 3, 2, 0},
+    '{5, 6, 4, 7, 0, 2, 3, 1}, '{6, 4, 7, 5, 3, 2, 1, 0}, '{7, 4, 5, 6, 0, 3, 1, 2}};
+
+  // Item i stands for bank i mod 2 and LRU field i / 2 mod 4 of word
+  // 5 * (i / 8) + 3, twelve words in both halves of the rows with all four
+  // fields of each word in use. Each field of each bank takes each of the
+  // twelve orders once.
+  localparam int VICTIM_ROWS = 96;
+
+  function automatic bit [7:0] victim_row(int item);
+    return 8'((item / 8 * 5 + 3) * 4 + item / 2 % 4);
+  endfunction
+
+  function automatic int victim_way(int item, int step);
+    return VICTIM_ORDERS[(item / 8 + item / 2 % 4 * 3 + item % 2 * 6) % 12][step];
+  endfunction
+
+  task automatic capacity_victims();
+    bit [7:0] row;
+    int       first;
+
+    // WORDS OF THE VICTIM ROWS
+    $display("NOTE ways: %0d cycles before the phase: page victims", cycle);
+    for (int item = 0; item < VICTIM_ROWS * 8; item++) begin
+      row = victim_row(item / 8);
+      expect_capacity_word(capacity_segment(row, item % 8), row, item / 8 % 2, item % 8, "victim row after the fills");
+    end
+
+    // ORDER OF EACH ROW
+    // Each step touches one way of every row, and the next step waits for it,
+    // so a row's hits alternate between the ports and still keep their order.
+    first = model.completions.size();
+    for (int step = 0; step < 8; step++) begin
+      for (int item = 0; item < VICTIM_ROWS; item++) begin
+        row = victim_row(item);
+        lookup((item / 2 + item + step) % 2, 0, capacity_page(capacity_segment(row, victim_way(item, step)), row, item % 2));
+      end
+      settle();
+    end
+    expect_statuses(first, 1'b1, "lookup that sets the page order");
+
+    // NINTH PAGE OF EACH ROW
+    for (int item = 0; item < VICTIM_ROWS; item++) begin
+      row = victim_row(item);
+      lookup((item / 2 + item) % 2, 0, capacity_page(16 + row[7], row, item % 2));
+    end
+    settle();
+    for (int item = 0; item < VICTIM_ROWS; item++) begin
+      row = victim_row(item);
+      expect_capacity_word(16 + row[7], row, item % 2, victim_way(item, 0),
+                           $sformatf("ninth page of LRU field %0d, least recent way %0d", row[1:0], victim_way(item, 0)));
+    end
+
+    // NINTH PAGES KEPT, VICTIMS GONE
+    first = model.completions.size();
+    for (int item = 0; item < VICTIM_ROWS; item++) begin
+      row = victim_row(item);
+      lookup((item / 2 + item + 1) % 2, 0, capacity_page(16 + row[7], row, item % 2));
+    end
+    settle();
+    expect_statuses(first, 1'b1, "lookup of the ninth page of a row");
+    first = model.completions.size();
+    for (int item = 0; item < VICTIM_ROWS; item++) begin
+      row = victim_row(item);
+      lookup((item / 2 + item) % 2, 0, capacity_page(capacity_segment(row, victim_way(item, 0)), row, item % 2));
+    end
+    settle();
+    expect_statuses(first, 1'b0, "lookup of the page that the ninth one replaced");
+  endtask
+
   // WAY DISABLES
   task automatic test_ways();
     page_ref_t item;
@@ -2754,8 +2914,16 @@ module tb;
     int        page_way;
     int        asis [$];
 
-    cycle_limit = 60000;
+    cycle_limit = 250000;
     model.keep_completions = 1'b1;
+    capacity_rows();
+    capacity_victims();
+
+    // A space purge empties the arrays again, because the cases below expect
+    // their fills to find invalid ways.
+    broadcast(BCAST_SPACE, space_origin[asi_space[0]], '0, ACK_AUTO, 2, 0, 1'b0);
+    settle();
+    $display("NOTE ways: %0d cycles before the phase: full rows", cycle);
     full_rows();
     fill_beside_way0();
 
