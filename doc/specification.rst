@@ -1687,7 +1687,8 @@ miss.
        held, fills into the first swept sets just before the acknowledge,
        origins that start or stop matching before the acknowledge, walks
        waiting at the engine across an acknowledge, stale answers held past
-       the release
+       the release, and a page miss held unsent at the engine across a purge
+       of its segment
    * - ``test=origin``
      - origin loads and replacing fills 1 to 200 cycles before an acknowledge,
        walks and misses in flight at an origin load
@@ -1695,18 +1696,24 @@ miss.
      - five resets in mid-traffic with valid held on every channel, the held
        accesses taken at the first ready cycle
    * - ``test=errors``
-     - bit flips in page words and upper halves through the macro models, bad
-       parity met by a sweep and by a fill probe, multiple hits, the counters
-       read, cleared and saturated
+     - bit flips in page words and upper halves through the macro models, a
+       single error in each link set bit looked up from the instruction port,
+       bad parity met by a sweep and by a fill probe, multiple hits, the
+       counters read, cleared and saturated
    * - ``test=ways``
-     - way disables against lookups, fills and purges, and re-enabling
+     - all 4,096 page entries filled and hit from both ports, page victims
+       in every LRU field of both banks, way disables against lookups, fills
+       and purges, and re-enabling
    * - ``test=lru``
-     - the upper replacement order of all 256 sets, each given one of the 24
-       orders by hits from both ports, and two victims of every set checked
+     - all 1,024 upper entries hit from both ports, then four replacements in
+       every set, so that each way of each set is the victim once, with the
+       victim predicted from the hits seen, touches in one cycle and in
+       consecutive cycles on neighbouring sets of one clock gate
    * - ``test=spaces``
      - all sixteen ASIs loaded, four of them under one segment number in each
        of eight upper sets, one purge of each origin and four of an origin one
-       bit from a loaded one
+       bit from a loaded one, then ASIs 0 to 7 reloaded with the complement of
+       their origin and purged again
    * - ``test=random``
      - mixed traffic against the reference model, seeds 1 and 2
    * - ``test=ways5``
@@ -1718,7 +1725,9 @@ The sign-off bench runs the first eleven rows, ``test=random`` with both seeds,
 and builds the five-way configuration for its two runs. The ten runs before
 ``test=lru`` and both five-way runs pass from commit fd13b75 on. ``test=lru``
 was added after release 1.0, and ``test=spaces`` and the second replacement of
-``test=lru`` for release 1.1 (``runs/r13_bench.rst``). In the sign-off run of r04 the
+``test=lru`` for release 1.1 (``runs/r13_bench.rst``). Release 1.2 adds the
+capacity phases, four replacements a set and the ready checks
+(``runs/r17_bench.rst``). In the sign-off run of r04 the
 workload gives 2.0 lookups a cycle with up to 16 walks held and 6 cycles for
 every clean hit, and the longest release is 705 cycles (``test=origin`` and
 ``test=random`` with seed 1). Simulations outside sign-off need a model of the
