@@ -2180,36 +2180,48 @@ module tb;
 
   // The engine takes no walk from before the lookups until after the
   // release. A first miss holds the walk request, so the bench knows that the
-  // page miss behind it was still unsent at the acknowledge. After the release
-  // its walk must not carry the page-table origin that the purge removed, and
-  // a lookup of the page accepted after the release joins it.
-  task automatic unsent_miss_across_purge();
+  // page misses behind it were still unsent at the acknowledge. After the
+  // release no walk may carry the page-table origin that the purge removed,
+  // and a lookup of one page accepted after the release joins its miss. The
+  // instruction port takes the lowest free miss-queue entry and the operand
+  // port the highest, so the misses of round 0 from one port and of round 1
+  // from the other fill every entry between them.
+  localparam int UNSENT_MISSES = 28;
+
+  task automatic unsent_misses_across_purge(int round);
     bit [3:0]       asi;
     bit [39:0]      origin;
     bit [51:0]      filled;
-    bit [51:0]      waiting;
+    bit [51:0]      waiting [UNSENT_MISSES];
+    bit             seen [UNSENT_MISSES];
     bit [51:0]      blocker;
     segment_state_t segment;
     walk_t          walk;
+    int             miss_port;
     int             id;
     int             waited;
+    int             found;
 
     asi = 5;
+    miss_port = round;
     origin = space_origin[asi_space[5]];
-    filled = page_in(segment_number(36'hc00, 8'hc5), 8'h10);
-    waiting = filled + 52'd2;
-    blocker = page_in(segment_number(36'hc01, 8'hc6), 8'h10);
+    filled = page_in(segment_number(36'hc00 + 36'(2 * round), 8'hc5 + 8'(2 * round)), 8'h10);
+    blocker = page_in(segment_number(36'hc01 + 36'(2 * round), 8'hc6 + 8'(2 * round)), 8'h10);
     model.tables.add_segment(origin, filled[51:8]);
     model.tables.make_page(origin, filled, 1'b1);
-    model.tables.make_page(origin, waiting, 1'b1);
+    for (int n = 0; n < UNSENT_MISSES; n++) begin
+      waiting[n] = filled + 52'(2 * n + 2);
+      seen[n] = 1'b0;
+      model.tables.make_page(origin, waiting[n], 1'b1);
+    end
     model.tables.add_segment(space_origin[asi_space[0]], blocker[51:8]);
     model.tables.make_page(space_origin[asi_space[0]], blocker, 1'b1);
-    expect_miss(0, asi, filled, "first lookup of the segment for the unsent miss");
+    expect_miss(0, asi, filled, "first lookup of the segment for the unsent misses");
 
-    // MISS BEHIND A HELD WALK
+    // MISSES BEHIND A HELD WALK
     engine_ready_percent = 0;
     cycles(2);
-    lookup(1, 0, blocker);
+    lookup(1 - miss_port, 0, blocker);
     waited = 0;
     while (!(walk_req_valid === 1'b1 && walk_req_vaddr == blocker) && waited < 300) begin
       cycles(1);
@@ -2217,7 +2229,16 @@ module tb;
     end
     if (waited >= 300)
       model.fail("the walk of the blocking miss was not presented (bench)");
-    lookup(0, asi, waiting);
+    for (int n = 0; n < UNSENT_MISSES; n++)
+      lookup(miss_port, asi, waiting[n]);
+    waited = 0;
+    while ((directed[miss_port].size() != 0 || model.outstanding_lookups() != UNSENT_MISSES + 1) && waited < 600) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 600)
+      model.fail($sformatf("%0d lookups outstanding behind the blocking walk, expected %0d (bench)",
+                           model.outstanding_lookups(), UNSENT_MISSES + 1));
     cycles(20);
 
     // PURGE OF THE SEGMENT
@@ -2234,30 +2255,40 @@ module tb;
     segment.flags = ~segment.flags;
     model.tables.next_version();
     model.tables.set_segment(origin, filled[51:8], segment);
-    model.tables.make_page(origin, waiting, 1'b1);
+    for (int n = 0; n < UNSENT_MISSES; n++)
+      model.tables.make_page(origin, waiting[n], 1'b1);
     wait_release();
-    if (!(walk_req_valid === 1'b1 && walk_req_vaddr == blocker && walk_of(asi, waiting) < 0))
-      model.fail("the page miss did not wait unsent behind the blocking walk until the release (bench)");
+    found = 0;
+    for (int n = 0; n < UNSENT_MISSES; n++)
+      if (walk_of(asi, waiting[n]) >= 0)
+        found++;
+    if (!(walk_req_valid === 1'b1 && walk_req_vaddr == blocker && found == 0))
+      model.fail("the page misses did not wait unsent behind the blocking walk until the release (bench)");
 
-    // WALK AFTER THE RELEASE
-    lookup(1, asi, waiting);
+    // WALKS AFTER THE RELEASE
+    lookup(1 - miss_port, asi, waiting[0]);
     cycles(20);
     hold_new = 1'b1;
     engine_ready_percent = 100;
     waited = 0;
-    while (walk_of(asi, waiting) < 0 && waited < 600) begin
+    while (found < UNSENT_MISSES && waited < 3000) begin
+      for (int n = 0; n < UNSENT_MISSES; n++) begin
+        id = seen[n] ? -1 : walk_of(asi, waiting[n]);
+        if (id >= 0) begin
+          seen[n] = 1'b1;
+          found++;
+          walk = model.walks[id];
+          if (walk.kind == WALK_PAGE && (walk.data[39:0] != segment.table_origin || walk.data[45:40] != segment.flags))
+            model.fail($sformatf("page miss for va %h, unsent at a purge of its segment, sent after the release with page-table origin %h and flags %h; the tables give %h and %h",
+                                 {waiting[n], 12'h000}, walk.data[39:0], walk.data[45:40], segment.table_origin, segment.flags));
+        end
+      end
       cycles(1);
       waited++;
     end
-    id = walk_of(asi, waiting);
-    if (id < 0)
-      model.fail($sformatf("no walk for va %h within 600 cycles of the engine taking walks again", {waiting, 12'h000}));
-    else begin
-      walk = model.walks[id];
-      if (walk.kind == WALK_PAGE && (walk.data[39:0] != segment.table_origin || walk.data[45:40] != segment.flags))
-        model.fail($sformatf("page miss for va %h, unsent at a purge of its segment, sent after the release with page-table origin %h and flags %h; the tables give %h and %h",
-                             {waiting, 12'h000}, walk.data[39:0], walk.data[45:40], segment.table_origin, segment.flags));
-    end
+    if (found < UNSENT_MISSES)
+      model.fail($sformatf("%0d of %0d page misses unsent at a purge had no walk within 3,000 cycles of the engine taking walks again",
+                           UNSENT_MISSES - found, UNSENT_MISSES));
     hold_new = 1'b0;
     release_held();
     settle();
@@ -2390,8 +2421,9 @@ module tb;
       settle();
     end
 
-    // PAGE MISS WAITING UNSENT ACROSS A PURGE OF ITS SEGMENT
-    unsent_miss_across_purge();
+    // PAGE MISSES WAITING UNSENT ACROSS A PURGE OF THEIR SEGMENT
+    unsent_misses_across_purge(0);
+    unsent_misses_across_purge(1);
 
     // STALE WALKS HELD PAST THE RELEASE
     hold_stale = 1'b1;
