@@ -11,7 +11,8 @@ A row stays open until the run named in it has passed. Bench runs are named
 as ``test=NAME``, and "bench run passes" is written only where the latest
 sign-off bench result shows that run passing. The sign-off bench runs
 ``test=workload``, ``conflicts``, ``misses``, ``broadcasts``, ``origin``,
-``reset``, ``errors``, ``ways`` and ``random`` with seeds 1 and 2, and builds
+``reset``, ``errors``, ``ways``, ``lru``, ``spaces`` and ``random`` with
+seeds 1 and 2, and builds
 the five-way configuration for ``test=ways5`` and ``test=random`` with seed 3.
 All twelve runs pass in the sign-off bench check from commit fd13b75 on.
 The protocol models run with ``make model``. Both pass, and every fault run
@@ -299,3 +300,95 @@ those of R11 from its clocks check on the routed database of r05.
        ``model/pipeline.m`` fault 5.
      - bench run passes. The RTL's probe reads the instruction copy only,
        where the model reads both.
+
+Bench gaps found by mutation
+----------------------------
+
+Surviving mutants of release 1.1's draws (``runs/r13_bench.rst``) showed
+faults that every run passed. Rows M1 to M8 give the bench check that each
+one needed. Each check was seen to fail on a scratch copy of the RTL with the
+fault and passes on the RTL, and the new draws are in ``runs/r17_bench.rst``.
+The RTL was not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 15 15
+
+   * - row
+     - failing case
+     - severity
+     - check
+     - covered by
+     - status
+   * - M1
+     - The instruction port drops ``ins_req_ready`` after each request that
+       goes straight to the head of its buffer (seed 6 no. 9), or the operand
+       port drops it once in every 16 idle cycles (seed 3 no. 97). Every
+       translation stays right.
+     - moderate
+     - Each lookup port must be ready in every cycle that none of the causes
+       in ``doc/interface.rst`` covers, with the causes taken from what the
+       bench sees at the ports.
+     - every run
+     - bench runs pass
+   * - M2
+     - The instruction copy takes a fill's bubble while the operand port
+       still has a request waiting (seed 3 no. 22).
+     - minor
+     - Both ports are held together around a bubble, and ready comes back
+       only after a cycle in which no request waited.
+     - every run
+     - bench runs pass
+   * - M3
+     - Rows r and r+128 of page bank 1 share storage, so the page array holds
+       half its entries (seed 6 no. 24).
+     - moderate
+     - All 4,096 page entries are made resident and each is hit from both
+       ports.
+     - ``test=ways``
+     - bench run passes
+   * - M4
+     - A page LRU write mask or data bit is wrong in rows whose LRU field is 0
+       or 3 (seed 4 no. 26, seed 5 no. 9, seed 6 no. 27).
+     - minor
+     - A ninth page replaces the least recent way in all four LRU fields of
+       both banks.
+     - ``test=ways``
+     - bench run passes
+   * - M5
+     - A pairwise bit of one upper set is stuck, or one set's touch is wrong,
+       in the polarity that two victims a set never read (class (d), eight
+       survivors).
+     - minor
+     - Every way of every upper set is the victim once, after touches in one
+       cycle and in consecutive cycles on neighbouring sets of one clock
+       gate, and all 1,024 upper entries are hit from both ports.
+     - ``test=lru``
+     - bench run passes. A bit that makes way 0 wrongly newer is read for one
+       of its three pairs only (seed 5 no. 12 survives).
+   * - M6
+     - The instruction port's check misreads a single error in a link set bit
+       (seed 3 no. 13, seed 5 no. 8).
+     - moderate
+     - A single error in each link set bit, looked up from the instruction
+       port, must miss and count as uncorrectable.
+     - ``test=errors``
+     - bench run passes
+   * - M7
+     - A bit of the origin of ASIs 0 to 7 is stuck at the one value that the
+       run's origins give it (seed 4 no. 5).
+     - moderate
+     - ASIs 0 to 7 are reloaded with the complement of their origin and
+       purged under it.
+     - ``test=spaces``
+     - bench run passes
+   * - M8
+     - A page miss still unsent at a purge of its segment keeps the old
+       page-table origin (seed 2 no. 29, seed 6 no. 94).
+     - serious
+     - With the engine not ready from before the lookups until after the
+       release, 28 unsent misses in each of two rounds, which together hold
+       every miss-queue entry, must be walked with the tables after the
+       purge.
+     - ``test=broadcasts``
+     - bench run passes
