@@ -370,8 +370,8 @@ The RTL was not changed.
      - The instruction port's check misreads a single error in a link set bit
        (seed 3 no. 13, seed 5 no. 8).
      - moderate
-     - A single error in each link set bit, looked up from the instruction
-       port, must miss and count as uncorrectable.
+     - A single error in each of link set bits 1 to 7, looked up from the
+       instruction port, must miss and count as uncorrectable.
      - ``test=errors``
      - bench run passes
    * - M7

@@ -1697,7 +1697,7 @@ miss.
        accesses taken at the first ready cycle
    * - ``test=errors``
      - bit flips in page words and upper halves through the macro models, a
-       single error in each link set bit looked up from the instruction port,
+       single error in each of link set bits 1 to 7 looked up from the instruction port,
        bad parity met by a sweep and by a fill probe, multiple hits, the
        counters read, cleared and saturated
    * - ``test=ways``
