@@ -3281,6 +3281,41 @@ module tb;
       expect_hit(1 - segment % 2, 0, beside_page(segment), "lookup of a page in a row filled beside upper way 0");
   endtask
 
+  // FULL ROWS KEPT BY LATER PURGES
+  // The replaced pages looked up at the end of the full rows come back into
+  // ways that the page order picks, so the bench reads which segment each way
+  // holds before the purges. No purge after that names those segments or the
+  // ones beside upper way 0, and each of their pages must still hit once
+  // sweeps have read the rows.
+  function automatic int full_row_segment(logic [127:0] word);
+    if (word[8:1] == row_upper_set(8))
+      return 8;
+    return (word[8:1] == row_upper_set(4) ? 4 : 0) + int'(word[10:9]);
+  endfunction
+
+  task automatic full_row_pages(ref bit [51:0] pages [$]);
+    logic [127:0] word;
+    pages.delete();
+    for (int way = 0; way < 8; way++)
+      for (int r = 0; r < 2; r++)
+        for (int b = 0; b < 2; b++) begin
+          peek_word(0, b, way, row_set(r), word);
+          if (word[0] === 1'b1)
+            pages.push_back(row_page(full_row_segment(word), r, b));
+        end
+    for (int segment = 0; segment < 8; segment++)
+      pages.push_back(beside_page(segment));
+  endtask
+
+  task automatic expect_full_rows_kept(bit [51:0] pages [$]);
+    int first;
+    first = model.completions.size();
+    foreach (pages[i])
+      lookup(i % 2, 0, pages[i]);
+    settle();
+    expect_statuses(first, 1'b1, "lookup of a page in a full row after later purges");
+  endtask
+
   // EVERY PAGE ENTRY
   // A page row links only to upper sets whose low bit equals its top bit, so
   // eight segments in two even upper sets fill rows 0 to 127 of both banks and
@@ -3447,6 +3482,7 @@ module tb;
     int        way;
     int        page_way;
     int        asis [$];
+    bit [51:0] kept_pages [$];
 
     cycle_limit = 250000;
     model.keep_completions = 1'b1;
@@ -3460,6 +3496,7 @@ module tb;
     $display("NOTE ways: %0d cycles before the phase: full rows", cycle);
     full_rows();
     fill_beside_way0();
+    full_row_pages(kept_pages);
 
     // DISABLE, PURGE, RE-ENABLE, LOOK UP
     for (int round = 0; round < 3; round++) begin
@@ -3483,6 +3520,7 @@ module tb;
       lookup_and_wait(1, item.asi, item.vpage);
       lookup_and_wait(0, item.asi, item.vpage + 52'd2);
     end
+    expect_full_rows_kept(kept_pages);
 
     // DISABLED PAGE WAY
     for (int round = 0; round < 2; round++) begin
