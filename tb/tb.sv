@@ -2805,6 +2805,98 @@ module tb;
     expect_counters("single error in each link set bit, instruction port", 0, 7, 0, 0);
   endtask
 
+  // A word with link set bit 0 flipped names the set beside its own, so a
+  // purge of its own upper way must keep it, and the next fill into the row
+  // takes it before the free way below it. ASIs 2 and 3 share one origin, so
+  // one page fills page ways 0 and 1 of a row for two upper ways, and one
+  // segment broadcast marks both.
+  task automatic link_low_bit_purge();
+    bit [39:0] origin;
+    bit [51:0] page;
+    int        upper_ways [2];
+    int        page_ways [2];
+
+    origin = space_origin[asi_space[2]];
+    page = page_in(segment_number(36'he12, 8'h5d), 8'h62);
+    model.tables.add_segment(origin, page[51:8]);
+    model.tables.make_page(origin, page, 1'b1);
+    for (int n = 0; n < 2; n++) begin
+      lookup_and_wait(n, 4'(2 + n), page);
+      find_upper_way(4'(2 + n), page, 0, upper_ways[n]);
+      page_ways[n] = -1;
+      if (upper_ways[n] >= 0)
+        find_page_way(page, upper_ways[n], page_ways[n]);
+    end
+    if (asi_space[3] != asi_space[2] || page_ways[0] != 0 || page_ways[1] != 1) begin
+      model.fail($sformatf("link set bit 0 at a purge: page ways %0d and %0d, expected 0 and 1 (bench)",
+                           page_ways[0], page_ways[1]));
+      return;
+    end
+    flip_bits(0, page[0], 1, page_set(page), 128'(1) << 1);
+    broadcast(BCAST_SEGMENT, origin, page, ACK_AUTO, 3, 0, 1'b0);
+    settle();
+    lookup_and_wait(0, 2, page);
+    find_upper_way(2, page, 0, upper_ways[0]);
+    page_ways[0] = -1;
+    if (upper_ways[0] >= 0)
+      find_page_way(page, upper_ways[0], page_ways[0]);
+    if (page_ways[0] != 1)
+      model.fail($sformatf("the fill after a purge took page way %0d of page set %0d, not way 1 whose link set bit 0 was flipped",
+                           page_ways[0], page_set(page)));
+  endtask
+
+  // A purge marks no invalid upper way, even where its zero word matches the
+  // purge's space and tag. A word with link set bit 1 flipped names way 0 of
+  // an empty set, so a segment broadcast of tag 0 in that set must keep it,
+  // and a lookup of the set's next segment must select it and count it.
+  task automatic invalid_way_purge();
+    bit [39:0]    origin;
+    bit [51:0]    home;
+    bit [51:0]    moved;
+    logic [127:0] word;
+    logic [127:0] upper_words;
+    int           home_way;
+    int           moved_way;
+    int           page_way;
+
+    origin = space_origin[asi_space[0]];
+    home = page_in(segment_number(36'he10, 8'h25), 8'h64);
+    moved = page_in(segment_number(36'he11, 8'h27), 8'h64);
+    model.tables.add_segment(origin, home[51:8]);
+    model.tables.make_page(origin, home, 1'b1);
+    model.tables.add_segment(origin, moved[51:8]);
+    model.tables.make_page(origin, moved, 1'b1);
+    model.tables.make_page(origin, moved + 52'd1, 1'b1);
+    lookup_and_wait(0, 0, home);
+    find_upper_way(0, home, 0, home_way);
+    page_way = -1;
+    if (home_way >= 0)
+      find_page_way(home, home_way, page_way);
+    upper_words = '0;
+    for (int way = 0; way < 4; way++) begin
+      peek_word(1, 0, way, upper_set(moved), word);
+      upper_words = upper_words | word;
+    end
+    if (home_way != 0 || page_way < 0 || upper_words !== '0) begin
+      model.fail($sformatf("invalid upper way at a purge: home upper way %0d, page way %0d, upper set %0d %s (bench)",
+                           home_way, page_way, upper_set(moved), upper_words === '0 ? "empty" : "in use"));
+      return;
+    end
+    flip_bits(0, home[0], page_way, page_set(home), 128'(1) << 2);
+    broadcast(BCAST_SEGMENT, origin, page_in({36'd0, upper_set(moved)}, 0), ACK_AUTO, 3, 0, 1'b0);
+    settle();
+    lookup_and_wait(1, 0, moved + 52'd1);
+    find_upper_way(0, moved, 0, moved_way);
+    if (moved_way != 0) begin
+      model.fail($sformatf("invalid upper way at a purge: the next segment of set %0d took upper way %0d (bench)",
+                           upper_set(moved), moved_way));
+      return;
+    end
+    lookup_and_wait(0, 0, moved);
+    expect_no_hit(0, $sformatf("lookup that selects a word kept by a purge of tag 0, va %h", {moved, 12'h000}));
+    expect_counters("word naming an invalid upper way kept by a purge", 0, 1, 0, 0);
+  endtask
+
   task automatic test_errors();
     bit [51:0]    pages [8];
     int           upper_ways [8];
@@ -2926,6 +3018,10 @@ module tb;
 
     // ERROR IN A LINK SET BIT, INSTRUCTION PORT
     link_set_errors();
+
+    // DAMAGED LINKS AT A PURGE
+    link_low_bit_purge();
+    invalid_way_purge();
 
     // UPPER PARITY
     flip_bits(1, 0, upper_ways[4], upper_set(pages[4]), 128'(1) << 127);
