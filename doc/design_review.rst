@@ -14,7 +14,7 @@ sign-off bench result shows that run passing. The sign-off bench runs
 ``reset``, ``errors``, ``ways``, ``lru``, ``spaces`` and ``random`` with
 seeds 1 and 2, and builds
 the five-way configuration for ``test=ways5`` and ``test=random`` with seed 3.
-All twelve runs pass in the sign-off bench check from commit fd13b75 on.
+All twelve runs passed in the sign-off bench check from commit fd13b75 to release 1.2. Since the case of F1, ``test=origin`` fails.
 The protocol models run with ``make model``. Both pass, and every fault run
 named below fails as it must. Placed runs r01 to r03 and the routed runs r04
 to r09 are recorded in runs/. The figures of R16 and R17 come from the whole
@@ -45,9 +45,10 @@ those of R11 from its clocks check on the routed database of r05.
        interrupt an origin-load sweep. ``purge_release_cycles``.
        ``model/messages.m`` with origin loads (no fault run replays this
        case).
-     - bench runs pass. The longest release is 696 cycles in
-       ``test=workload`` and 705 cycles in ``test=origin`` and
-       ``test=random`` with seed 1.
+     - The longest release is 696 cycles in ``test=workload`` and 705
+       cycles in ``test=random`` with seed 1. An acknowledge in the first
+       page-row cycle of the origin-load sweep is not folded (F1), so
+       ``test=origin`` fails. Open.
    * - R2
      - A fill into upper set 0 is accepted 3 cycles before the acknowledge.
        Its write to the far copy races the sweep's read of that set, so the
@@ -306,7 +307,7 @@ Bench gaps found by mutation
 
 Surviving mutants of release 1.1's draws (``runs/r13_bench.rst``) showed
 faults that every run passed. Rows M1 to M8 give the bench check that each
-one needed. Each check was seen to fail on a scratch copy of the RTL with the
+one needed, and rows M9 to M11 were added after release 1.2. Each check was seen to fail on a scratch copy of the RTL with the
 fault and passes on the RTL, and the new draws are in ``runs/r17_bench.rst``.
 The RTL was not changed.
 
@@ -392,3 +393,62 @@ The RTL was not changed.
        purge.
      - ``test=broadcasts``
      - bench run passes
+   * - M9
+     - A page sweep clears the page way 3 words linked to upper way 3 of sets
+       8 and 9 mod 16 whether marked or not (seed 5 no. 13).
+     - moderate
+     - The pages of the full rows, read from the arrays before the purges of
+       the upper-way case, must all hit after them.
+     - ``test=ways``
+     - bench run passes
+   * - M10
+     - A page sweep takes a word whose link set bit 0 is flipped for linked
+       to its own upper way and clears it (seed 2 no. 11).
+     - minor
+     - After a purge, the next fill into the row must take the damaged word
+       before the free way below it.
+     - ``test=errors``
+     - bench run passes
+   * - M11
+     - The instruction copy marks an invalid upper way whose zero word
+       matches a purge of tag 0, so the page sweep clears words linked to it
+       (seed 3 no. 16).
+     - minor
+     - A word whose damaged link names way 0 of an empty set must survive a
+       segment broadcast of tag 0 in that set and count as uncorrectable
+       when a lookup selects it.
+     - ``test=errors``
+     - bench run passes
+
+Faults found in the RTL
+-----------------------
+
+F1 was found by reading the page sweep's controls while following a
+counterexample of the mutant proofs, after release 1.2, and was then shown by a
+bench case. The RTL is frozen in release 1.2, so the row stays open until a
+functional ECO fixes it. ``signoff/pending`` lists the checks that fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 15 15
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - F1
+     - A page broadcast is acknowledged in the first page-row cycle of an
+       origin-load sweep, about 160 cycles after the load with no traffic.
+       In that cycle the page sweep sees its start and its stop together,
+       and the start wins, so the sweep reads all 256 rows before the purge
+       begins. The release comes 1,216 cycles after the acknowledge, against
+       the 1,100 of ``doc/interface.rst``.
+     - serious
+     - Not fixed in release 1.2. The stop must win over the start, or the
+       start must not be issued once the acknowledge has taken effect.
+     - ``test=origin``, page broadcasts acknowledged 150 to 175 cycles after
+       an origin load
+     - fails on the RTL (``ERROR cycle 25782: release 1216 cycles after the
+       acknowledge``). Open.

@@ -2490,6 +2490,20 @@ module tb;
     streaming[1] = 1'b0;
     settle();
 
+    // ACKNOWLEDGE AT THE PAGE START OF AN ORIGIN-LOAD SWEEP
+    // With no traffic the origin-load sweep reaches its page rows about 160
+    // cycles after the load. A page broadcast acknowledged in each cycle around
+    // that start must still fold the sweep and release within 1,100 cycles.
+    // The RTL misses this in one cycle (review row F1), so the run fails.
+    for (int delay = 150; delay <= 175; delay++) begin
+      item = pool_page_of(asis[delay % 8]);
+      broadcast(BCAST_PAGE, space_origin[asi_space[item.asi]], item.vpage, ACK_AFTER_ORIGIN, delay);
+      wait_quiesce_request();
+      swap_space(swap_asis[delay % 5]);
+      wait_release();
+      settle();
+    end
+
     // REPLACING FILL SHORTLY BEFORE THE ACKNOWLEDGE
     hold_stale = 1'b0;
     answer_delay_min = 2;
