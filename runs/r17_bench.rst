@@ -438,3 +438,98 @@ Not done
   no. 8, 100 and 107 and draw 8 no. 7 and 92 are not reached by any run.
   No check was added for them, because they were drawn to measure the final
   bench.
+
+After release 1.2
+-----------------
+
+Draws again at the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six draws were made again at 84eaab6, whose bench is that of 103338c, one
+core each, and the scores equal those of the table above (all 28, 27, 28,
+27, 27 and 26 of 30, control 17, 18, 16, 14, 17 and 18 of 20).
+
+Counterexamples followed
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four counterexamples at macro pins were followed to the outputs by reading
+and by traces of the draws' mutant benches against the design.
+
+* Seed 2 no. 11 clears a word whose link set bit 0 is flipped when its own
+  upper way is marked, where the design keeps it. A fill takes an
+  uncorrectable word before a free way, so the next fill into the row lands
+  in another way. It was class (c) by reading and is class (b).
+* Seed 3 no. 16 marks an invalid way 0 whose zero word matches a purge of
+  tag 0, and the page sweep then clears words whose damaged link names that
+  way, which the design keeps and later counts. Class (b).
+* Default no. 101 starts the page sweep 4 cycles early, and every purge
+  releases 4 cycles early (59 to 55, 313 to 309 and 696 to 692 cycles in
+  ``test=workload``). Seed 5 no. 95 makes a purge that meets a draining
+  replacement sweep wait for that sweep's page rows (963 against 696 cycles
+  in ``test=origin``) and always remove its victim, which
+  ``doc/specification.rst`` allows. Both differ only in what
+  ``doc/interface.rst`` leaves free. Class (b), listed in ``tb/README.rst``,
+  Limits, and no check was written.
+
+New checks
+~~~~~~~~~~
+
+Each check failed on a scratch copy of the RTL with the fault and passes on
+the RTL. None has been measured by a draw, because of F1 below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - check (review row, commit)
+     - scratch fault
+     - first failure
+   * - full rows kept by later purges (M9, e4aed86), 95 cycles in
+       ``test=ways``
+     - the page sweep's group 3 bit 19 forced to 1 (seed 5 no. 13)
+     - ``lookup of a page in a full row after later purges, va
+       74abfff113954000: no hit`` and two more
+   * - fill after a purge of a damaged link (M10, 4b17b9b)
+     - page sweep ``linked[1]`` stuck at 1 (seed 2 no. 11)
+     - ``the fill after a purge took page way 0 of page set 177, not way 1
+       whose link set bit 0 was flipped``
+   * - invalid upper way at a purge (M11, 4b17b9b); M10 and M11 add 1,056
+       cycles to ``test=errors``
+     - the upper compare's mark takes ``valid[0]`` as 1, in both copies (the
+       draw's fault is in the instruction copy, which alone reads that set in
+       a purge, by reading)
+     - ``word naming an invalid upper way kept by a purge: counters 0 0 0 0,
+       expected 0 1 0 0``
+
+Design fault F1
+~~~~~~~~~~~~~~~
+
+Reading the page sweep's start and stop while following these showed that
+a page broadcast acknowledged in the first page-row cycle of an origin-load
+sweep is not folded into the purge: in that cycle ``tlb_page_sweep`` sees
+``start`` and ``stop`` together, and ``start`` takes priority, so all 256
+rows are read before the purge begins. ``test=origin`` at aac5857 acknowledges
+a page broadcast in each cycle from 150 to 175 after an origin load with no
+traffic, and fails on the RTL:
+
+::
+
+   ERROR cycle 25782: release 1216 cycles after the acknowledge
+   FIGURE purge_release_cycles 1216
+   BENCH FAIL
+
+The limit of ``doc/interface.rst`` is 1,100 cycles. Release 1.1's and 1.2's
+``test=origin`` used twelve delays from 1 to 200 and missed the one cycle.
+Sign-off's figure ``bench_max_purge_release_cycles`` still reads 705, because
+it is taken from the runs that pass. The RTL is frozen in this release, so
+the case stays in as a failing run, listed in ``signoff/pending`` with the
+mutant check, which needs every run to pass with no mutant on, and the gate
+simulations of ``test=origin``. ``make function`` at aac5857 gives:
+
+::
+
+   OPEN  bench        14 of 15 items passed
+         fail run/test=origin: BENCH FAIL, after: ERROR cycle 25782: release 1216 cycles after the acknowledge
+   OPEN  mutants      0 of 1 items passed
+         error run: with no mutant on, run test=origin of tb does not pass on the RTL as Yosys reads it
+   SIGNOFF PARTIAL belperite_tlb (not signed off): 2 passed; open: bench, mutants
