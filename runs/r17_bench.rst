@@ -523,8 +523,11 @@ The limit of ``doc/interface.rst`` is 1,100 cycles. Release 1.1's and 1.2's
 Sign-off's figure ``bench_max_purge_release_cycles`` still reads 705, because
 it is taken from the runs that pass. The RTL is frozen in this release, so
 the case stays in as a failing run, listed in ``signoff/pending`` with the
-mutant check, which needs every run to pass with no mutant on, and the gate
-simulations of ``test=origin``. ``make function`` at aac5857 gives:
+mutant and coverage checks, which need every run to pass, and the gate
+simulations of ``test=origin``. ``--only gatesim`` on both revisions and
+``--only coverage`` on the base at b5eefb4 gave OPEN with exactly those
+items failing (gatesim 22 of 24, ``synth/test=origin`` and
+``final/test=origin``). ``make function`` at aac5857 gives:
 
 ::
 
