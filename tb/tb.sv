@@ -1409,34 +1409,46 @@ module tb;
   // The upper order keeps one entry per set in sixteen groups, each behind its own clock gate, and
   // takes a touch from each port in one cycle. Every one of the 256 sets is filled in ways 0 to 3,
   // and once all 1,024 segments are resident each one is hit from both ports. Every set is then
-  // replaced four times, and its four victims are its four ways, so each pairwise bit is read once
-  // with either way of its pair as the older one. The bench predicts every victim from the hits
-  // and fills that it has seen answered, in the order of their responses and with the instruction
-  // port first within a cycle.
+  // replaced five times. Its first four victims are its four ways, so each pairwise bit is read
+  // with either way of its pair as the older one, and the fifth is way 0 again. The bench predicts
+  // every victim from the hits and fills that it has seen answered, in the order of their
+  // responses and with the instruction port first within a cycle.
   //
   // Before each replacement the two sets of a pair (one LRU group) take a batch of eight cycles in
   // which both ports hit every way of both sets. The victim of one set is decided by two hits in
   // one cycle, and that of the other by hits in consecutive cycles while the first set is hit from
   // the other port. The sets swap these roles every round. After each replacement the set must hold
   // the new segment in the predicted way of both copies and the replaced one in neither, and the
-  // next batch hits the three kept segments and the new one from both ports.
+  // next batch hits the four segments that the set holds from both ports.
+  //
+  // A pair bit changes a victim only if one of its ways is the victim, and when the victim is way
+  // 0 only its pair with the second least recent way counts, because the design takes way 0 when
+  // the bits name no oldest way. A fault in one port's write of one bit is seen only where that
+  // port made the last touch of the more recent way. In odd rounds one set of each pair therefore
+  // has its last touches made by the opposite ports to those of even rounds. In odd pairs this is
+  // the consecutive set, and in even pairs the two most recent ways of the same-cycle set, whose
+  // way hit in the cycle of the victim is always the operand port's. In the fifth round the
+  // second least recent way is the other-bank way that was not second when way 0 was first
+  // replaced, so way 0 is read as the older of two of its three pairs, and in the consecutive set
+  // the instruction port touches that way last. The odd set of a pair takes the same-cycle role in
+  // that round.
   //
   // Pages lie in page row {set[0], set[7:1]}. In each set ways 0 and lru_partner(set) take their
   // pages from bank 0 and the other two from bank 1. The two sets of a pair replace ways of
-  // opposite banks in every round, so every cycle of a batch can hit both banks and no hit of a
-  // batch waits for a bank conflict.
+  // opposite banks in the first four rounds and way 0 in the fifth, and the batch orders put the
+  // two hits of every cycle in opposite banks, so no hit of a batch waits for a bank conflict.
   localparam int LRU_MISSES_OUT = 3;
 
   // BENCH STATE
   int lru_held      [256][4];
   int lru_recency   [256][4];
   int lru_rounds    [256];
-  int lru_victims   [256][4];
+  int lru_victims   [256][5];
   int lru_touches   [256];
   int lru_miss      [256];
   bit lru_unchecked [256];
   int lru_batches   [128];
-  int lru_sets_replaced [4];
+  int lru_sets_replaced [5];
   int lru_seen;
   int lru_misses_out;
   int lru_fills_done;
@@ -1508,17 +1520,31 @@ module tb;
     end
   endfunction
 
-  // Even set in even rounds
+  // Even set in even rounds, odd set in odd rounds and round 4
   function automatic bit lru_same_cycle(bit [7:0] set, int round);
-    return set[0] == round[0];
+    return round >= 4 ? set[0] : set[0] == round[0];
   endfunction
 
-  // Least to most recent after the batch of a round, round 4 the last batch
+  // Least to most recent after the batch of a round, round 5 the last batch
   function automatic void lru_target(bit [7:0] set, int round, output int order [4]);
     int victims [4];
     int others [2];
+    int earlier [4];
     int pick;
     lru_plan(set, victims);
+
+    // Way 0 again, second the other-bank way that was third or fourth before
+    if (round == 4) begin
+      for (int first = 0; first < 4; first++)
+        if (victims[first] == 0)
+          lru_target(set, first, earlier);
+      lru_other_bank(set, 0, others);
+      order[0] = 0;
+      order[1] = others[0] == earlier[1] ? others[1] : others[0];
+      order[2] = lru_same_cycle(set, round) ? lru_partner(set) : earlier[1];
+      order[3] = lru_same_cycle(set, round) ? earlier[1] : lru_partner(set);
+      return;
+    end
     if (round < 4)
       order[0] = victims[round];
     else begin
@@ -1537,17 +1563,17 @@ module tb;
     end
   endfunction
 
-  // Segment 4 + r in the bank of the victim of round r
+  // Segment 4 + r in the bank of the victim of round r, segment 8 in way 0
   function automatic bit [51:0] lru_page(bit [7:0] set, int segment);
     int victims [4];
     int way;
     lru_plan(set, victims);
-    way = segment < 4 ? segment : victims[segment - 4];
+    way = segment < 4 ? segment : segment < 8 ? victims[segment - 4] : 0;
     return page_in(segment_number(36'hc00 + 36'(segment), set), {set[7:1], 1'(lru_bank(set, way))});
   endfunction
 
   function automatic int lru_segment_of(bit [35:0] tag);
-    for (int segment = 0; segment < 8; segment++)
+    for (int segment = 0; segment < 9; segment++)
       if (segment_number(36'hc00 + 36'(segment), 8'h00) >> 8 == 44'(tag))
         return segment;
     return -1;
@@ -1592,7 +1618,7 @@ module tb;
     lru_misses_out++;
   endfunction
 
-  // Batch of a pair, both ports on set x in cycle 5, set y in cycles 6 to 8
+  // Batch of a pair, set x the same-cycle set and set y the consecutive one
   function automatic void lru_send_batch(int pair);
     int       round;
     bit [7:0] sets [2];
@@ -1602,14 +1628,35 @@ module tb;
     int       opd_set [8];
     int       opd_rank [8];
     round = lru_batches[pair];
-    sets[0] = 8'(pair * 2 + round % 2);
-    sets[1] = 8'(pair * 2 + 1 - round % 2);
+    sets[0] = 8'(pair * 2 + (lru_same_cycle(8'(pair * 2), round) ? 0 : 1));
+    sets[1] = sets[0] ^ 8'h01;
     lru_target(sets[0], round, orders[0]);
     lru_target(sets[1], round, orders[1]);
-    ins_set  = '{0, 1, 0, 1, 0, 0, 1, 1};
-    ins_rank = '{3, 3, 1, 0, 0, 2, 1, 2};
-    opd_set  = '{1, 0, 1, 0, 0, 1, 0, 1};
-    opd_rank = '{1, 2, 2, 0, 1, 0, 3, 3};
+    if (round == 4) begin
+      // Way 0 of both sets, x decided in cycle 2 and y in cycles 4 and 5
+      ins_set  = '{0, 0, 1, 0, 1, 0, 1, 1};
+      ins_rank = '{1, 0, 0, 3, 1, 2, 3, 2};
+      opd_set  = '{0, 0, 1, 1, 0, 0, 1, 1};
+      opd_rank = '{0, 1, 1, 0, 2, 3, 2, 3};
+    end else if (round % 2 == 0) begin
+      // Both ports on x in cycle 5, y in cycles 6 and 7
+      ins_set  = '{0, 1, 0, 1, 0, 0, 1, 1};
+      ins_rank = '{3, 3, 1, 0, 0, 2, 1, 2};
+      opd_set  = '{1, 0, 1, 0, 0, 1, 0, 1};
+      opd_rank = '{1, 2, 2, 0, 1, 0, 3, 3};
+    end else if (pair % 2 == 1) begin
+      // Last touches of y from the opposite ports, x in cycle 7, y in cycles 3 and 4
+      ins_set  = '{1, 1, 1, 0, 0, 1, 0, 0};
+      ins_rank = '{1, 2, 0, 1, 3, 3, 0, 2};
+      opd_set  = '{1, 1, 0, 1, 1, 0, 0, 0};
+      opd_rank = '{0, 3, 0, 1, 2, 2, 1, 3};
+    end else begin
+      // Ranks 2 and 3 of x last touched from the opposite ports, x in cycle 5, y in cycles 3 and 4
+      ins_set  = '{0, 1, 0, 1, 0, 1, 0, 1};
+      ins_rank = '{1, 0, 2, 1, 0, 3, 3, 2};
+      opd_set  = '{0, 1, 1, 0, 0, 0, 1, 1};
+      opd_rank = '{0, 1, 0, 3, 1, 2, 2, 3};
+    end
     for (int step = 0; step < 8; step++) begin
       lru_hit(0, sets[ins_set[step]], orders[ins_set[step]][ins_rank[step]]);
       lru_hit(1, sets[opd_set[step]], orders[opd_set[step]][opd_rank[step]]);
@@ -1682,7 +1729,7 @@ module tb;
               lru_off_step++;
               break;
             end
-          if (lru_rounds[pair * 2 + member] < 4)
+          if (lru_rounds[pair * 2 + member] < 5)
             lru_ready_sets.push_back(pair * 2 + member);
         end
       end
@@ -1752,19 +1799,20 @@ module tb;
     string     phase;
 
     // TABLES AND BENCH STATE
-    cycle_limit = 450000;
+    cycle_limit = 550000;
     model.keep_completions = 1'b1;
     origin = space_origin[asi_space[0]];
     for (int number = 0; number < 256; number++) begin
-      for (int segment = 0; segment < 8; segment++) begin
+      for (int segment = 0; segment < 9; segment++) begin
         model.tables.add_segment(origin, segment_number(36'hc00 + 36'(segment), 8'(number)));
         model.tables.make_page(origin, lru_page(8'(number), segment), 1'b1);
       end
       for (int way = 0; way < 4; way++) begin
         lru_held[number][way] = -1;
         lru_recency[number][way] = way;
-        lru_victims[number][way] = -1;
       end
+      for (int round = 0; round < 5; round++)
+        lru_victims[number][round] = -1;
       lru_rounds[number] = 0;
       lru_touches[number] = 0;
       lru_miss[number] = -1;
@@ -1772,7 +1820,7 @@ module tb;
     end
     for (int number = 0; number < 128; number++)
       lru_batches[number] = 0;
-    lru_sets_replaced = '{0, 0, 0, 0};
+    lru_sets_replaced = '{0, 0, 0, 0, 0};
     lru_seen = model.completions.size();
     lru_misses_out = 0;
     lru_fills_done = 0;
@@ -1801,7 +1849,7 @@ module tb;
     end
     $display("NOTE lru: fill took %0d cycles", cycle - phase_start);
 
-    // CAPACITY, THEN FOUR REPLACEMENTS A SET
+    // CAPACITY, THEN FIVE REPLACEMENTS A SET
     // The first batch of every pair hits all 1,024 resident segments from both ports, and every
     // one of its lookups is accepted before the first replacing miss. From then on a new batch or
     // miss goes out only when neither port holds a request, so that the two ports stay in step.
@@ -1811,7 +1859,7 @@ module tb;
     for (int number = 0; number < 128; number++)
       lru_ready_pairs.push_back(number);
     rounds_seen = 0;
-    while (rounds_seen < 4 || lru_ready_pairs.size() > 0 || lru_checks.size() > 0
+    while (rounds_seen < 5 || lru_ready_pairs.size() > 0 || lru_checks.size() > 0
            || model.outstanding_lookups() > 0 || !lru_ports_idle()) begin
       lru_take_completions(phase);
       if (phase == "capacity" && lru_ready_sets.size() == 256) begin
@@ -1820,7 +1868,7 @@ module tb;
         phase_start = cycle;
         phase = "replacements";
       end
-      while (rounds_seen < 4 && lru_sets_replaced[rounds_seen] == 256) begin
+      while (rounds_seen < 5 && lru_sets_replaced[rounds_seen] == 256) begin
         rounds_seen++;
         $display("NOTE lru: replacement %0d of every set answered at cycle %0d", rounds_seen, cycle);
       end
@@ -1842,14 +1890,18 @@ module tb;
     $display("NOTE lru: replacements took %0d cycles, %0d batches ended off their planned order",
              cycle - phase_start, lru_off_step);
 
-    // EVERY WAY ONCE A VICTIM
+    // EVERY WAY ONCE A VICTIM, THEN WAY 0
     // Only a passing run shows what the plan gave, since after a wrong victim the bench follows the
     // design.
-    for (int number = 0; number < 256 && model.errors == 0; number++)
+    for (int number = 0; number < 256 && model.errors == 0; number++) begin
       for (int way = 0; way < 4; way++)
         if (lru_victims[number][0] != way && lru_victims[number][1] != way && lru_victims[number][2] != way
             && lru_victims[number][3] != way)
           model.fail($sformatf("upper set %0d: way %0d was never the victim (bench)", number, way));
+      if (lru_victims[number][4] != 0)
+        model.fail($sformatf("upper set %0d: fifth victim way %0d, planned way 0 (bench)", number,
+                             lru_victims[number][4]));
+    end
   endtask
 
   // EVERY ADDRESS SPACE
