@@ -1424,14 +1424,14 @@ module tb;
   // A pair bit changes a victim only if one of its ways is the victim, and when the victim is way
   // 0 only its pair with the second least recent way counts, because the design takes way 0 when
   // the bits name no oldest way. A fault in one port's write of one bit is seen only where that
-  // port made the last touch of the more recent way. In odd rounds one set of each pair therefore
-  // has its last touches made by the opposite ports to those of even rounds. In odd pairs this is
-  // the consecutive set, and in even pairs the two most recent ways of the same-cycle set, whose
-  // way hit in the cycle of the victim is always the operand port's. In the fifth round the
-  // second least recent way is the other-bank way that was not second when way 0 was first
-  // replaced, so way 0 is read as the older of two of its three pairs, and in the consecutive set
-  // the instruction port touches that way last. The odd set of a pair takes the same-cycle role in
-  // that round.
+  // port made the last touch of the more recent way. In round 1 one set of each pair therefore has
+  // its last touches made by the opposite ports to those of the other rounds, which keep their
+  // order. In odd pairs this is the consecutive set, and in even pairs the two most recent ways of
+  // the same-cycle set, whose way hit in the cycle of the victim is always the operand port's. In
+  // the fifth round the second least recent way is the other-bank way that was not second when way
+  // 0 was first replaced, so way 0 is read as the older of two of its three pairs, and in the
+  // consecutive set the instruction port touches that way last. The odd set of a pair takes the
+  // same-cycle role in that round.
   //
   // Pages lie in page row {set[0], set[7:1]}. In each set ways 0 and lru_partner(set) take their
   // pages from bank 0 and the other two from bank 1. The two sets of a pair replace ways of
@@ -1638,7 +1638,7 @@ module tb;
       ins_rank = '{1, 0, 0, 3, 1, 2, 3, 2};
       opd_set  = '{0, 0, 1, 1, 0, 0, 1, 1};
       opd_rank = '{0, 1, 1, 0, 2, 3, 2, 3};
-    end else if (round % 2 == 0) begin
+    end else if (round != 1) begin
       // Both ports on x in cycle 5, y in cycles 6 and 7
       ins_set  = '{0, 1, 0, 1, 0, 0, 1, 1};
       ins_rank = '{3, 3, 1, 0, 0, 2, 1, 2};
