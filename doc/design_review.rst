@@ -307,7 +307,7 @@ Bench gaps found by mutation
 
 Surviving mutants of release 1.1's draws (``runs/r13_bench.rst``) showed
 faults that every run passed. Rows M1 to M8 give the bench check that each
-one needed, and rows M9 to M11 were added after release 1.2. Each check was seen to fail on a scratch copy of the RTL with the
+one needed, and rows M9 to M12 were added after release 1.2. Each check was seen to fail on a scratch copy of the RTL with the
 fault and passes on the RTL, and the new draws are in ``runs/r17_bench.rst``.
 The RTL was not changed.
 
@@ -419,6 +419,18 @@ The RTL was not changed.
        when a lookup selects it.
      - ``test=errors``
      - bench run passes
+   * - M12
+     - An upper LRU pair bit of one set is written wrong by one port's touch,
+       or stuck, in the polarity that four victims a set never read (seed 4
+       no. 4, seed 5 no. 12 and no. 30, seed 6 no. 7).
+     - minor
+     - A fifth replacement of every set takes way 0 again with another second
+       least recent way, and in round 1 one set of each pair takes its last
+       touches from the opposite ports.
+     - ``test=lru``
+     - bench run passes. Each set reads 11 of its 12 stuck pair bits and 11
+       of its 24 one-port writes (model of the touches, not run). All 24
+       need twelve replacements a set.
 
 Faults found in the RTL
 -----------------------

@@ -500,6 +500,21 @@ the RTL. None has been measured by a draw, because of F1 below.
        a purge, by reading)
      - ``word naming an invalid upper way kept by a purge: counters 0 0 0 0,
        expected 0 1 0 0``
+   * - fifth upper LRU replacement and round 1 ports reversed (M12,
+       d0276c9, 935d8f8), 81,153 cycles in ``test=lru``
+     - the four class (d) faults of seed 4 no. 4, seed 5 no. 12 and no. 30
+       and seed 6 no. 7, written into copies of ``tlb_upper_lru``
+     - ``replacement 2 of upper set 234: replaced segment 32c4edd5bea still
+       in way 1 of copy 0`` (seed 4 no. 4), set 117 at replacement 2, set 244
+       and set 61 at replacement 5
+
+The first two LRU copies pass on the bench of release 1.2, and the other two
+were not run on it. A hand-made copy of seed 3 no. 32, which the release
+bench catches, is still caught. ``test=lru`` grows from 356,783 to 437,936
+cycles. By cycles the twelve runs come to about 21 to 23 s at sign-off's
+build (estimate, not run by sign-off). Each set still leaves one stuck pair
+bit of way 0 and 13 of its 24 one-port writes unread, by a model of the
+touches.
 
 Design fault F1
 ~~~~~~~~~~~~~~~
