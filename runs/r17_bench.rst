@@ -421,6 +421,9 @@ draw's ``rtl1.sv`` equals the committed top.
 Not done
 --------
 
+These were open at release 1.2. The section "After release 1.2" below
+answers the first two and seed 5 no. 13.
+
 * The counterexamples at macro pins were not turned into tests. Each shows
   an SRAM access that the design does not make, but none was followed to an
   output, and the bench was final by then.
