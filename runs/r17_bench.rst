@@ -422,7 +422,7 @@ Not done
 --------
 
 These were open at release 1.2. The section "After release 1.2" below
-answers the first two and seed 5 no. 13.
+takes up the first two and answers seed 5 no. 13.
 
 * The counterexamples at macro pins were not turned into tests. Each shows
   an SRAM access that the design does not make, but none was followed to an
