@@ -1525,26 +1525,12 @@ module tb;
     return round >= 4 ? set[0] : set[0] == round[0];
   endfunction
 
-  // Least to most recent after the batch of a round, round 5 the last batch
-  function automatic void lru_target(bit [7:0] set, int round, output int order [4]);
+  // Least to most recent after the batch of rounds 0 to 3 and 5
+  function automatic void lru_plain_target(bit [7:0] set, int round, output int order [4]);
     int victims [4];
     int others [2];
-    int earlier [4];
     int pick;
     lru_plan(set, victims);
-
-    // Way 0 again, second the other-bank way that was third or fourth before
-    if (round == 4) begin
-      for (int first = 0; first < 4; first++)
-        if (victims[first] == 0)
-          lru_target(set, first, earlier);
-      lru_other_bank(set, 0, others);
-      order[0] = 0;
-      order[1] = others[0] == earlier[1] ? others[1] : others[0];
-      order[2] = lru_same_cycle(set, round) ? lru_partner(set) : earlier[1];
-      order[3] = lru_same_cycle(set, round) ? earlier[1] : lru_partner(set);
-      return;
-    end
     if (round < 4)
       order[0] = victims[round];
     else begin
@@ -1561,6 +1547,30 @@ module tb;
       order[2] = others[1 - pick];
       order[3] = lru_same_bank(set, order[0]);
     end
+  endfunction
+
+  // Least to most recent after the batch of a round, round 5 the last batch
+  // Round 4 takes the order of way 0's first round from a separate function,
+  // because the simulator's generated code does not build a recursive one.
+  function automatic void lru_target(bit [7:0] set, int round, output int order [4]);
+    int victims [4];
+    int others [2];
+    int earlier [4];
+    if (round != 4) begin
+      lru_plain_target(set, round, order);
+      return;
+    end
+
+    // Way 0 again, second the other-bank way that was third or fourth before
+    lru_plan(set, victims);
+    for (int first = 0; first < 4; first++)
+      if (victims[first] == 0)
+        lru_plain_target(set, first, earlier);
+    lru_other_bank(set, 0, others);
+    order[0] = 0;
+    order[1] = others[0] == earlier[1] ? others[1] : others[0];
+    order[2] = lru_same_cycle(set, round) ? lru_partner(set) : earlier[1];
+    order[3] = lru_same_cycle(set, round) ? earlier[1] : lru_partner(set);
   endfunction
 
   // Segment 4 + r in the bank of the victim of round r, segment 8 in way 0
