@@ -514,8 +514,12 @@ the RTL. None has been measured by a draw, because of F1 below.
 The first two LRU copies pass on the bench of release 1.2, and the other two
 were not run on it. A hand-made copy of seed 3 no. 32, which the release
 bench catches, is still caught. ``test=lru`` grows from 356,783 to 437,936
-cycles. By cycles the twelve runs come to about 21 to 23 s at sign-off's
-build (estimate, not run by sign-off). Each set still leaves one stuck pair
+cycles. ``make bench`` at e73da7e gives ``rtl_simulation_s`` 17.96 s for
+the twelve runs, ``test=origin`` failing as listed. The first form of the
+round used a recursive function. It built on its own branch, but with the
+other new checks merged, sign-off's build stopped in the generated code (a
+member declared outside its class), and e73da7e replaces it with two
+functions. Each set still leaves one stuck pair
 bit of way 0 and 13 of its 24 one-port writes unread, by a model of the
 touches.
 
