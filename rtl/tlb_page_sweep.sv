@@ -62,9 +62,11 @@ module tlb_page_sweep
       last_q <= 8'd0;
       banks_q <= 2'b00;
     end else if (start) begin
+      // A stop in the cycle of the start is kept: the sweep then starts with its reads done and
+      // ends as soon as it is active (design fault F1 of the review table).
       active <= 1'b1;
       init_mode <= init;
-      reads_done <= 1'b0;
+      reads_done <= stop;
       phase <= 1'b0;
       next_row <= first_row;
       last_q <= last_row;
