@@ -9,6 +9,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/patch.mk
 include flow/eco.mk
 include flow/views.mk
 include model/model.mk

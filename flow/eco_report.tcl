@@ -46,3 +46,18 @@ report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_co
 report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 > $report_dir/eco_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
+
+# PATCHED REGISTERS
+# The patch stage also reports the worst setup and hold path into each register that it gave a
+# new cone.
+if {[info exists ::env(PATCH_EDITS)]} {
+    source $::env(PATCH_EDITS)
+    set channel [open $report_dir/patch_paths.txt w]
+    close $channel
+    foreach pair $::patch_registers {
+        set pin [get_pins "[lindex $pair 0]/D"]
+        report_checks -path_delay max -corner slow -to $pin -fields {fanout capacitance slew} -digits 1 \
+            >> $report_dir/patch_paths.txt
+        report_checks -path_delay min -corner fast -to $pin -digits 1 >> $report_dir/patch_paths.txt
+    }
+}

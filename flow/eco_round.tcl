@@ -77,6 +77,13 @@ dict for {name net} $touched {
         incr destroyed
     }
 }
+set rerouted [dict keys $touched]
+if {[info exists ::patch_rerouted]} {
+    set rerouted [concat $rerouted [dict keys $::patch_rerouted]]
+}
+set channel [open $report_dir/eco_rerouted_nets.txt w]
+puts $channel [join [lsort -unique $rerouted] "\n"]
+close $channel
 puts "ECO: [dict size $::edited] cells edited ([join [lmap {kind count} $::edit_counts {format "%s %d" $kind $count}] {, }]),\
 [dict size $touched] nets to route again, $destroyed wires taken off"
 

@@ -56,6 +56,7 @@ def main():
                                                  "SLVT share.")
     parser.add_argument("--base", required=True, help="DEF of the base")
     parser.add_argument("rounds", nargs="+", help="DEF of each round, in order")
+    parser.add_argument("--list", help="file for the cells changed by the last round against the one before")
     args = parser.parse_args()
 
     base = components(args.base)
@@ -69,6 +70,18 @@ def main():
         for kind, names in counts.items():
             union[kind] |= names
         previous = cells
+
+    if args.list:
+        before = base if len(args.rounds) == 1 else components(args.rounds[-2])
+        with open(args.list, "w") as out:
+            out.write(f"{'change':<8} {'cell':<48} {'before':<24} {'after':<24} place (um)\n")
+            for kind, names in changes(before, previous).items():
+                for name in sorted(names):
+                    old = before.get(name, ("-", None))
+                    new = previous.get(name, ("-", None))
+                    place = new[1] or old[1]
+                    where = f"{int(place[0]) / 1000:.3f} {int(place[1]) / 1000:.3f}" if place else "-"
+                    out.write(f"{kind:<8} {name:<48} {old[0]:<24} {new[0]:<24} {where}\n")
 
     # The budget is judged on the cells changed in any round, so a cell that a later round puts
     # back still counts. The last round against the base is printed for comparison.
