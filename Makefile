@@ -25,7 +25,7 @@ function:
 	signoff run signoff/belperite_tlb.toml --only lock,design,bench,mutants --out build/signoff_function
 
 # CONTINUOUS INTEGRATION
-test ci: function place early check-floorplan checks-placed equivalence equivalence-placed \
+test ci: function sweep-bench place early check-floorplan checks-placed equivalence equivalence-placed \
 	final route-report equivalence-routed checks-routed
 
 # OWN CHECKS ON THE PLACED DESIGN

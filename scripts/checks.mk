@@ -15,7 +15,7 @@ MACRO_MODELS = tb/macros/tlb_inject_pkg.sv tb/macros/fakeram_256x128.sv tb/macro
 RTL_SOURCES = rtl/tlb_pkg.sv $(filter-out rtl/tlb_pkg.sv,$(RTL_FILES))
 SIM_LINES = '^(PASS|FAIL|INFO|ERROR)'
 
-.PHONY: checks check-scan check-reset-x check-vt check-utilization check-view-sdc cell-growth ir-layers
+.PHONY: checks check-scan check-reset-x check-vt check-utilization check-view-sdc cell-growth ir-layers sweep-bench
 
 checks: check-scan check-reset-x check-vt check-utilization
 
@@ -52,6 +52,18 @@ check-reset-x: $(CELL_MODELS) $(if $(filter rtl,$(RESET_X_SOURCE)),,$(CHECK_NETL
 	$(call simulation_command,$(CHECKS_BUILD)/reset_x/files.f,reset_x_tb) > $(CHECKS_BUILD)/reset_x/sim.log 2>&1 \
 		|| { grep -E $(SIM_LINES) $(CHECKS_BUILD)/reset_x/sim.log; exit 1; }
 	grep -E $(SIM_LINES) $(CHECKS_BUILD)/reset_x/sim.log
+
+# PURGE RELEASE OF THE SWEEP CONTROLS
+# SWEEP_PAGE_SWEEP=rtl/release_1_2/tlb_page_sweep.sv runs the same bench on the released page sweep.
+SWEEP_PAGE_SWEEP ?= rtl/tlb_page_sweep.sv
+
+sweep-bench:
+	mkdir -p $(CHECKS_BUILD)/sweep
+	printf '%s\n' rtl/tlb_pkg.sv $(SWEEP_PAGE_SWEEP) rtl/tlb_sweep.sv tb/sweep/tlb_sweep_tb.sv \
+		> $(CHECKS_BUILD)/sweep/files.f
+	$(call simulation_command,$(CHECKS_BUILD)/sweep/files.f,tlb_sweep_tb) > $(CHECKS_BUILD)/sweep/sim.log 2>&1 \
+		|| { grep -E $(SIM_LINES) $(CHECKS_BUILD)/sweep/sim.log; exit 1; }
+	grep -E $(SIM_LINES) $(CHECKS_BUILD)/sweep/sim.log
 
 # THRESHOLD MIX AND UTILIZATION
 check-vt: $(CHECK_DEF)
