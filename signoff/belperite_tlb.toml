@@ -95,6 +95,15 @@ command = "python3 scripts/check_utilization.py --def build/flow/results/asap7/b
 says = "FAIL  utilization"
 needs = ["build/flow/results/asap7/belperite_tlb/base/3_place.def"]
 
+# The sweep controls' unit bench must miss the 1,100-cycle release on the release 1.2 page sweep,
+# at the first page-row cycle of an origin-load sweep (F1). The build points the bench's default
+# page sweep at the released file, because the command must also pass on a clean copy.
+[[fault]]
+name = "released_page_sweep"
+build = "bash tests/faults/released_page_sweep.sh"
+command = "make sweep-bench"
+says = "FAIL  release"
+
 # SECOND BENCH CONFIGURATION
 # Five page ways, so that the second LRU group has one way (review row R14).
 [[extra_bench]]
