@@ -803,7 +803,8 @@ folded into the purge.
 
 The longest release measured is 705 cycles, for a page or a segment broadcast
 that folded an origin-load sweep (``test=origin`` and ``test=random``), against
-the 1,100 allowed.
+the 1,100 allowed. The sweep bench, which acknowledges in every cycle of a
+local sweep, finds the same 705 cycles (see Sweep bench under Verification).
 
 Origin loads
 ~~~~~~~~~~~~
@@ -1789,3 +1790,65 @@ Every check after the floorplan check ran on the routed netlist of r04. The
 synthesized, placed and routed netlists are each proved equivalent to the
 RTL. The block is one flat level, so there is no flat timing across a
 hierarchy to script. The design review table gives the state of each run.
+
+Sweep bench
+~~~~~~~~~~~
+
+The testbench acknowledges at the offsets that its traffic happens to give,
+and F1 needs one exact cycle, the first page-row cycle of an origin-load
+sweep. ``make sweep-bench`` therefore runs a unit bench,
+``tb/sweep/tlb_sweep_tb.sv``, of ``tlb_sweep`` and ``tlb_page_sweep`` with
+eight page ways, wired as in ``belperite_tlb.sv``. Small models stand for the
+fill engine, the upper copies, the mark vector and the page array, with the
+block's transport depths, so the sequencer sees requests, results and marks in
+the cycles it sees them in the block.
+
+Each case starts from reset and the initialization sweep. For a page and for a
+segment broadcast the bench acknowledges in every cycle:
+
+* from 3 cycles before an origin load reaches the sequencer
+  (``origin_request``) to 8 cycles after its sweep ends, 689 offsets.
+* from 3 cycles before a replacement request (``replace_request``) to 8 cycles
+  after its sweep ends, 292 offsets.
+* in 8 cycles with no local sweep.
+
+A purge can meet a local sweep in any of its phases, and the page sweep's
+start and stop can meet in a single cycle, so we leave no offset out. The bench
+measures from ``purge_request`` to ``purge_done`` and adds the fabric end's
+registers. The acknowledge register and the PURGING state of
+``tlb_fabric_if`` put ``purge_request`` 2 cycles after ``fab_quiesce_ack``
+rises at the pin, and the ``fab_quiesce_req`` register drops the pin 1 cycle
+after ``purge_done``. Each release must stay within 1,100 cycles, with one
+``purge_done``, the page sweep idle after it, the broadcast's entries and the
+reloaded space removed and an uncovered space's entries kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - local sweep
+     - offsets
+     - largest release, RTL
+     - release 1.2 page sweep
+   * - origin-load sweep
+     - 689
+     - 705 at offset 157
+     - 1,216 at offset 156, fails
+   * - replacement sweep
+     - 292
+     - 578 at offset 16
+     - 833 at offset 15
+   * - none
+     - 8
+     - 59 (page), 313 (segment)
+     - the same
+
+Both broadcast kinds give the same figures with a local sweep. The largest
+release is 705 cycles (``make sweep-bench CHECK_THREADS=2``, 1,980 cases in
+2.5 million cycles, 2 s at commit 521000a), the same as the testbench's
+figures for page, segment and folded purges. With
+``SWEEP_PAGE_SWEEP=rtl/release_1_2/tlb_page_sweep.sv`` the bench fails at
+offset 156 for both kinds, 1,216 cycles at the pins as in F1, and the fault run
+``released_page_sweep`` holds that. Its build points the bench at the released
+file, because sign-off also runs the command on a clean copy, where it must
+pass.
