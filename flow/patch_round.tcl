@@ -80,6 +80,9 @@ proc has_loads {net} {
 }
 
 proc drop_wire {net} {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        return
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
