@@ -464,3 +464,249 @@ functional ECO fixes it. ``signoff/pending`` lists the checks that fail.
        an origin load
      - fails on the RTL (``ERROR cycle 25782: release 1216 cycles after the
        acknowledge``). Open.
+
+F2 and the cases RC1 to RC18 come from reading every other start, stop and
+abort pair of the sweep controls for races of F1's kind, with F1's fix (commit
+7affa9b) in place. The sweep sequencer drives the page sweep's start and stop,
+reads its ``page_active`` and addresses the mark vector without a register
+between them. Its upper commands and masks reach both copies through three
+registers. ``walk_stop``, ``purge_start`` and ``demote`` reach the miss queue
+through three, and ``purge_pending``, ``local_done`` and the open fill channel
+reach the fill engine through three. ``fill_quiet``, ``origin_request`` and
+``replace_request`` come back through three, and only ``quiesced`` crosses the
+strip without one. Each case was traced with probes in scratch copies of the
+RTL over the twelve runs and ``test=random`` with seeds 3 to 18, and a count in
+brackets is the number of times a run met the cycle. Line numbers are those of
+``rtl/tlb_sweep.sv`` unless another file is named. F2 breaks the interface and
+was shown on a scratch copy of the bench. The RTL was not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 15 15
+
+   * - row
+     - failing case, or case read
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - F2
+     - A page broadcast is acknowledged 682 cycles after an origin load with
+       no traffic, so the acknowledge takes effect in the CLEAR cycle of the
+       origin-load sweep. ``local_abort`` does not cover CLEAR, so the local
+       sweep ends and the purge starts from IDLE a cycle later. The fill
+       engine, freed by ``local_done``, sees the sweep idle in that cycle and
+       opens the fill channel. ``walk_fill_ready`` is high 7 cycles after the
+       acknowledge was sampled, against the six of ``doc/interface.rst``, and
+       a waiting packet is taken.
+     - minor
+     - Not fixed. A fill taken then is dropped as stale and an origin load is
+       folded into the purge, so no translation goes wrong. Counting
+       ``purge_request`` in ``sweep_busy`` keeps the channel closed through
+       that CLEAR. A scratch copy with that change passes the case and the
+       twelve runs.
+     - A check that ``walk_fill_ready`` is low from the seventh cycle after
+       the acknowledge, which the bench lacks, with an acknowledge in that
+       CLEAR cycle: ``test=origin``, phase windows, or the unit bench of the
+       sweep controls (``make sweep-bench``).
+     - Fails on a scratch bench with that check (``ERROR cycle 1012:
+       walk_fill_ready high 7 cycles after the acknowledge at 1005``). An
+       origin load taken there is folded, and every later lookup is right.
+       The twelve runs pass the check. Open.
+   * - RC1
+     - ``local_abort`` in the DRAIN cycle that would move to UPPER or PAGE.
+     - none
+     - The abort is tested first (lines 248 to 256), so the sweep goes to
+       QUIET and starts no phase.
+     - ``test=origin`` aborts earlier in DRAIN (2). The exit cycle: unit
+       bench of the sweep controls.
+     - right as read
+   * - RC2
+     - ``local_abort`` in the DRAIN cycle in which a replacement marks its
+       victim (``wait_count`` 1).
+     - none
+     - ``mark_valid`` still holds in that cycle, so the purge invalidates the
+       victim and clears its pages. An earlier abort leaves the victim valid
+       with its pages, also right because its fill is dropped. The
+       specification's "the victim included" holds from the mark cycle on.
+     - unit bench of the sweep controls
+     - right as read, met by no bench run
+   * - RC3
+     - ``local_abort`` in UPPER, the ``last_upper`` cycle included.
+     - none
+     - The abort wins over the move to TAIL, and the read of that cycle is
+       withheld (line 390). The purge reads every set again with the reloaded
+       ASI in its mask. Reads in flight reach the vector during QUIET.
+     - ``test=origin`` (5), ``test=workload`` (1). The ``last_upper`` cycle:
+       ``test=origin``, phase windows.
+     - bench runs pass
+   * - RC4
+     - ``local_abort`` in TAIL, in the last cycle too, when the move to PAGE
+       is due.
+     - none
+     - The abort wins and no ``page_start`` is raised, so F1 cannot recur
+       there.
+     - ``test=origin`` (12, one in the last cycle)
+     - bench run passes
+   * - RC5
+     - ``page_stop`` in a cycle in which the page sweep issues a read, the
+       second PAGE cycle included.
+     - none
+     - ``issue`` does not look at ``stop``, so that row is still read and
+       cleared seven cycles later, and ``reads_done`` is set. STOPPING lasts
+       at most 9 cycles. The clear removes only links to marked entries, which
+       the purge removes anyway.
+     - ``test=origin`` (12 with a read, 8 between reads), ``test=random``
+       seeds 1 and 2
+     - bench runs pass
+   * - RC6
+     - ``local_abort`` in PAGE after the last read while rows are still
+       tracked, and in the last PAGE cycle, when the move to CLEAR is due.
+     - none
+     - The stop only sets ``reads_done`` again and the tracked writes finish.
+       In the last cycle the abort wins, STOPPING ends a cycle later, and the
+       finished local sweep runs again in the purge without ``local_done``.
+       The release stays at 705 cycles.
+     - A scratch run of page broadcasts acknowledged 600 to 760 cycles after
+       an origin load (9 and 1). Unit bench of the sweep controls.
+     - right, met by no bench run
+   * - RC7
+     - The acknowledge takes effect in the CLEAR cycle of a replacement
+       sweep.
+     - none
+     - ``local_done`` reaches the fill engine two cycles before
+       ``purge_pending``, so the fill issues its write, which the purge's
+       QUIET waits for. The same cycle of an origin-load sweep is F2.
+     - unit bench of the sweep controls
+     - right as read
+   * - RC8
+     - ``origin_request`` in the IDLE cycle in which a purge starts, and an
+       origin load taken in the first cycles of QUIET.
+     - none
+     - In IDLE the purge wins and ``origin_pending`` is kept until the compose
+       folds it (lines 121 to 126). A load taken by the fourth cycle of QUIET
+       reaches the sweep two cycles before QUIET's count ends. QUIET also
+       waits for ``fill_quiet``, which comes only from ORIGIN_WAIT, a cycle
+       after the request on the same register chain.
+     - ``test=origin`` (3 loads taken in QUIET, folded), ``test=workload``
+       (1). The IDLE cycle: unit bench of the sweep controls.
+     - bench runs pass
+   * - RC9
+     - ``replace_request`` in the IDLE cycle in which a purge starts, or
+       during the purge.
+     - none
+     - It is latched only outside a purge and outside QUIET (line 128). One
+       latched as the purge starts is cleared by the compose, which sees no
+       ``job_replace``. The fill is aborted in REPLACE once ``purge_pending``
+       reaches it, and walked again.
+     - ``test=origin`` (5 fills aborted in REPLACE). The IDLE cycle: unit
+       bench of the sweep controls.
+     - bench run passes
+   * - RC10
+     - ``local_done``, ``purge_done`` and ``demote`` in the CLEAR of a folded
+       sweep.
+     - none
+     - ``local_done`` is sent for every origin load and for a replacement only
+       when it was not folded. It travels with ``purge_pending`` on one
+       register chain (``belperite_tlb.sv`` line 798), so a fill whose
+       replacement was folded is aborted and never sees ``local_done``.
+     - ``test=origin`` (38 folded origin loads, 5 folded replacements),
+       ``test=random``
+     - bench runs pass
+   * - RC11
+     - The walker's first read against the page start, and its last write
+       against CLEAR and an abort.
+     - none
+     - The walker reads from the second PAGE cycle, and CLEAR waits until it
+       has finished with no read or write in flight. Its last write reaches
+       the copies before the ports reopen. After an abort the write of the
+       last read still goes out, and the purge's walker writes the kept marks
+       again.
+     - ``test=origin`` (16 aborts with the walker running, 4 after it
+       finished)
+     - bench runs pass
+   * - RC12
+     - ``walk_stop`` against a walk offer in the first cycles of a local
+       sweep.
+     - none
+     - ``walk_stop`` reaches the miss queue through three registers and the
+       offer register adds one, so a walk can be loaded in the first four
+       DRAIN cycles of a replacement sweep. ``quiesced`` and ``origin_busy``
+       stop walks at once for purges and origin loads. A replacement changes
+       no table, and a page walk whose segment is replaced writes nothing
+       (R8). The specification's "No walk is loaded during any sweep" is four
+       cycles loose here.
+     - A scratch case of replacing fills with 20 misses waiting (16 walks
+       loaded in DRAIN, bench passes). No bench run meets it.
+     - right, wording of the specification
+   * - RC13
+     - ``demote`` and the end of ``walk_stop`` at the release against offers
+       and new misses.
+     - none
+     - ``demote`` leaves CLEAR on the same chain as ``walk_stop``, which
+       ``walk_resume`` holds four cycles longer, and the offer registers
+       reload before offers restart. A miss accepted after the release reaches
+       the queue more than eight cycles after ``demote``.
+     - ``test=broadcasts`` (M8's unsent misses over a purge), every release
+     - bench runs pass
+   * - RC14
+     - ``purge_start`` against a walk taken, a rearm and an allocation in the
+       miss queue.
+     - none
+     - ``quiesced`` stops walk loads before ``purge_request`` rises, and
+       ``purge_start`` reaches the queue three registers later, so no walk is
+       taken in its cycle. A rearm of the same entry wins
+       (``tlb_miss_queue.sv`` line 361) and leaves it unsent, right because
+       its old answer is the packet being dropped. An entry allocated then is
+       an unsent leader, which ``demote`` handles.
+     - Allocations in ``test=workload``, ``broadcasts``, ``reset`` and
+       ``random`` seed 2, a rearm in ``test=random`` seed 13
+     - bench runs pass
+   * - RC15
+     - An origin load's ``stale_asi_valid`` against a walk taken and an
+       allocation.
+     - none
+     - ``origin_busy`` stops walk loads from ORIGIN on. A miss allocated in
+       that cycle keeps its saved upper entry (``tlb_miss_queue.sv`` line
+       342). A first-loaded space has no entries, and a changed origin runs a
+       sweep whose ``demote`` drops the saved entry before any walk.
+     - ``test=origin`` (6 allocations in that cycle, 5 with a saved entry)
+     - bench run passes
+   * - RC16
+     - The fill engine against a purge's start: ``abort``, ``quiet`` and
+       packets taken while ``purge_pending`` is on its way.
+     - none
+     - ``purge_pending`` reaches the fill engine in the fourth cycle of QUIET.
+       A packet taken before is dropped in CHECK, a fill in LEADER to REPLACE
+       is aborted, and one that has issued its write finishes. ``quiet`` waits
+       for an aborted probe's bubble, and the quiet cycle of IDLE with a packet
+       passes before QUIET's count ends. The specification's "stays low while
+       any sweep runs or is pending" holds from the fifth cycle of QUIET.
+     - ``test=broadcasts``, ``workload`` and ``reset`` (packets taken in
+       QUIET), ``test=random`` (aborts in LEADER to DECIDE),
+       ``test=origin`` (in REPLACE)
+     - bench runs pass
+   * - RC17
+     - Sweep reads and writes of the upper copies, the banks and the mark
+       vector against fill bubbles and lookups, and the upper LRU.
+     - none
+     - A fill's bubble takes priority over a sweep command at the copies and
+       banks (``belperite_tlb.sv`` line 292, ``tlb_page_block.sv`` line 115),
+       but the two never meet. A purge's phases follow ``fill_quiet``, and a
+       local sweep runs while the fill engine waits in REPLACE or ORIGIN_WAIT.
+       The ports are held and drained first. The sweep never uses the upper
+       LRU. Marks are set in DRAIN, UPPER and TAIL, or in QUIET by reads in
+       flight, and cleared only in CLEAR.
+     - Probes in the twelve runs and ``test=random`` seeds 3 to 18 found no
+       bubble meeting a sweep command or an active page sweep.
+     - right as read
+   * - RC18
+     - The page sweep's initialization against a start or a stop.
+     - none
+     - ``page_start`` with ``page_init`` comes only in the first INIT cycle,
+       ``page_stop`` only in PAGE, and INIT ends only once the page sweep is
+       idle. Every PAGE start finds it idle, because CLEAR and the end of
+       STOPPING wait for ``page_active`` to fall.
+     - every run's initialization, ``test=reset`` (reset during
+       initialization)
+     - bench runs pass
