@@ -465,20 +465,20 @@ functional ECO fixes it. ``signoff/pending`` lists the checks that fail.
      - fails on the RTL (``ERROR cycle 25782: release 1216 cycles after the
        acknowledge``). Open.
 
-F2 and the cases RC1 to RC18 come from reading every other start, stop and
-abort pair of the sweep controls for races of F1's kind, with F1's fix (commit
-7affa9b) in place. The sweep sequencer drives the page sweep's start and stop,
+We then read every other start, stop and abort pair of the sweep controls for
+races of F1's kind, with F1's fix (commit 7affa9b) in place, and found F2 and
+the cases RC1 to RC18. The sweep sequencer drives the page sweep's start and stop,
 reads its ``page_active`` and addresses the mark vector without a register
 between them. Its upper commands and masks reach both copies through three
 registers. ``walk_stop``, ``purge_start`` and ``demote`` reach the miss queue
 through three, and ``purge_pending``, ``local_done`` and the open fill channel
 reach the fill engine through three. ``fill_quiet``, ``origin_request`` and
 ``replace_request`` come back through three, and only ``quiesced`` crosses the
-strip without one. Each case was traced with probes in scratch copies of the
+strip without one. We traced each case with probes in scratch copies of the
 RTL over the twelve runs and ``test=random`` with seeds 3 to 18, and a count in
 brackets is the number of times a run met the cycle. Line numbers are those of
-``rtl/tlb_sweep.sv`` unless another file is named. F2 breaks the interface and
-was shown on a scratch copy of the bench. The RTL was not changed.
+``rtl/tlb_sweep.sv`` unless another file is named. F2 breaks the interface, and
+we showed it on a scratch copy of the bench. The RTL is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -507,8 +507,8 @@ was shown on a scratch copy of the bench. The RTL was not changed.
        twelve runs.
      - A check that ``walk_fill_ready`` is low from the seventh cycle after
        the acknowledge, which the bench lacks, with an acknowledge in that
-       CLEAR cycle: ``test=origin``, phase windows, or the unit bench of the
-       sweep controls (``make sweep-bench``).
+       CLEAR cycle. ``test=origin``, phase windows, or the unit bench of the
+       sweep controls (``make sweep-bench``) can take it.
      - Fails on a scratch bench with that check (``ERROR cycle 1012:
        walk_fill_ready high 7 cycles after the acknowledge at 1005``). An
        origin load taken there is folded, and every later lookup is right.
@@ -518,8 +518,8 @@ was shown on a scratch copy of the bench. The RTL was not changed.
      - none
      - The abort is tested first (lines 248 to 256), so the sweep goes to
        QUIET and starts no phase.
-     - ``test=origin`` aborts earlier in DRAIN (2). The exit cycle: unit
-       bench of the sweep controls.
+     - ``test=origin`` aborts earlier in DRAIN (2). The unit bench of the
+       sweep controls takes the exit cycle.
      - right as read
    * - RC2
      - ``local_abort`` in the DRAIN cycle in which a replacement marks its
@@ -537,8 +537,8 @@ was shown on a scratch copy of the bench. The RTL was not changed.
      - The abort wins over the move to TAIL, and the read of that cycle is
        withheld (line 390). The purge reads every set again with the reloaded
        ASI in its mask. Reads in flight reach the vector during QUIET.
-     - ``test=origin`` (5), ``test=workload`` (1). The ``last_upper`` cycle:
-       ``test=origin``, phase windows.
+     - ``test=origin`` (5), ``test=workload`` (1). ``test=origin``, phase
+       windows, takes the ``last_upper`` cycle.
      - bench runs pass
    * - RC4
      - ``local_abort`` in TAIL, in the last cycle too, when the move to PAGE
@@ -589,7 +589,7 @@ was shown on a scratch copy of the bench. The RTL was not changed.
        waits for ``fill_quiet``, which comes only from ORIGIN_WAIT, a cycle
        after the request on the same register chain.
      - ``test=origin`` (3 loads taken in QUIET, folded), ``test=workload``
-       (1). The IDLE cycle: unit bench of the sweep controls.
+       (1). The unit bench of the sweep controls takes the IDLE cycle.
      - bench runs pass
    * - RC9
      - ``replace_request`` in the IDLE cycle in which a purge starts, or
@@ -599,8 +599,8 @@ was shown on a scratch copy of the bench. The RTL was not changed.
        latched as the purge starts is cleared by the compose, which sees no
        ``job_replace``. The fill is aborted in REPLACE once ``purge_pending``
        reaches it, and walked again.
-     - ``test=origin`` (5 fills aborted in REPLACE). The IDLE cycle: unit
-       bench of the sweep controls.
+     - ``test=origin`` (5 fills aborted in REPLACE). The unit bench of the
+       sweep controls takes the IDLE cycle.
      - bench run passes
    * - RC10
      - ``local_done``, ``purge_done`` and ``demote`` in the CLEAR of a folded
@@ -673,8 +673,8 @@ was shown on a scratch copy of the bench. The RTL was not changed.
      - ``test=origin`` (6 allocations in that cycle, 5 with a saved entry)
      - bench run passes
    * - RC16
-     - The fill engine against a purge's start: ``abort``, ``quiet`` and
-       packets taken while ``purge_pending`` is on its way.
+     - The fill engine's ``abort`` and ``quiet``, and packets taken while
+       ``purge_pending`` is on its way, against a purge's start.
      - none
      - ``purge_pending`` reaches the fill engine in the fourth cycle of QUIET.
        A packet taken before is dropped in CHECK, a fill in LEADER to REPLACE
