@@ -2506,16 +2506,74 @@ module tb;
     settle();
   endtask
 
+  // ACKNOWLEDGES AROUND THE PHASES OF A SWEEP
+  // The purge reaches the sweep sequencer two cycles after its acknowledge is
+  // sampled. With no traffic an origin-load sweep asks to start 7 cycles after
+  // the load is taken, drains from +9, reads the upper sets from +22, waits
+  // out its tail from +150, starts the page rows at +163, reads the last row
+  // at +674, clears at +684 and releases the ports at +685. A replacement
+  // sweep asks 20 cycles after its fill, drains from +22, marks its victim at
+  // +33, starts the page rows at +35, reads the last row at +290, clears at
+  // +300 and releases at +301.
+  localparam int PURGE_REACH = 2;
+
+  // The acknowledge comes offset cycles after the load is taken, or before it
+  // when offset is negative. Each port then looks up a page around the
+  // acknowledge, one of the reloaded space and the broadcast's own.
+  task automatic ack_around_origin_load(int kind, int offset, int asi, page_ref_t target);
+    page_ref_t reloaded;
+    int        port;
+    if (offset > 0)
+      broadcast(kind, space_origin[asi_space[target.asi]], target.vpage, ACK_AFTER_ORIGIN, offset);
+    else
+      broadcast(kind, space_origin[asi_space[target.asi]], target.vpage, ACK_COMMAND, 0);
+    wait_quiesce_request();
+    if (offset <= 0) begin
+      ack_command = 1'b1;
+      cycles(-offset);
+    end
+    swap_space(asi);
+    while (ack_state == ACK_WAIT)
+      cycles(1);
+    port = offset & 1;
+    reloaded = hot_page(asi, port, offset & 15);
+    lookup(port, reloaded.asi, reloaded.vpage);
+    lookup(1 - port, target.asi, target.vpage);
+    wait_release();
+    settle();
+  endtask
+
+  // A segment miss from port into a full upper set starts the replacement
+  // sweep, and the acknowledge comes offset cycles after its fill is taken.
+  // Around the acknowledge the same port looks up the broadcast's page and
+  // the other port the missed page.
+  task automatic ack_around_replacement(int kind, int offset, int port, page_ref_t missed, page_ref_t target);
+    model.tables.make_valid_now(space_origin[asi_space[missed.asi]], missed.vpage);
+    broadcast(kind, space_origin[asi_space[target.asi]], target.vpage, ACK_AFTER_FILL, offset);
+    wait_quiesce_request();
+    lookup(port, missed.asi, missed.vpage);
+    while (ack_state == ACK_WAIT)
+      cycles(1);
+    lookup(port, target.asi, target.vpage);
+    lookup(1 - port, missed.asi, missed.vpage);
+    wait_release();
+    settle();
+  endtask
+
   // ORIGIN LOADS
   task automatic test_origin();
     int        asis [$];
     int        delays [$];
     int        swap_asis [5];
+    int        origin_windows [6];
+    int        replace_windows [4];
+    int        missed;
     page_ref_t item;
+    page_ref_t target;
     int        asi;
     int        layout;
 
-    cycle_limit = 90000;
+    cycle_limit = 520000;
     model.keep_completions = 1'b1;
     for (int n = 0; n < 8; n++)
       asis.push_back(n);
@@ -2552,19 +2610,22 @@ module tb;
     streaming[1] = 1'b0;
     settle();
 
-    // ACKNOWLEDGE AT THE PAGE START OF AN ORIGIN-LOAD SWEEP
-    // With no traffic the origin-load sweep reaches its page rows about 160
-    // cycles after the load. A page broadcast acknowledged in each cycle around
-    // that start must still fold the sweep and release within 1,100 cycles.
-    // The RTL misses this in one cycle (review row F1), so the run fails.
-    for (int delay = 150; delay <= 175; delay++) begin
-      item = pool_page_of(asis[delay % 8]);
-      broadcast(BCAST_PAGE, space_origin[asi_space[item.asi]], item.vpage, ACK_AFTER_ORIGIN, delay);
-      wait_quiesce_request();
-      swap_space(swap_asis[delay % 5]);
-      wait_release();
-      settle();
-    end
+    // ACKNOWLEDGE AROUND THE PHASES OF AN ORIGIN-LOAD SWEEP
+    // The windows take every acknowledge from six cycles before the load to
+    // six after the purge meets the first upper row, from six before it meets
+    // the tail to the seventh page row, and from six before it meets the last
+    // row read to six after the release, for a page and for a segment
+    // broadcast. Each must fold the sweep and release within 1,100 cycles. The
+    // release 1.2 page sweep loses a stop at the first page row (review row
+    // F1) and releases after 1,216.
+    origin_windows = '{-6, 22 + 6 - PURGE_REACH, 150 - 6 - PURGE_REACH, 175,
+                       674 - 6 - PURGE_REACH, 685 + 6 - PURGE_REACH};
+    for (int kind = BCAST_PAGE; kind <= BCAST_SEGMENT; kind++)
+      for (int window = 0; window < 6; window += 2)
+        for (int offset = origin_windows[window]; offset <= origin_windows[window + 1]; offset++) begin
+          item = pool_page_of(asis[(offset + 8) % 8]);
+          ack_around_origin_load(kind, offset, swap_asis[(offset + 10) % 5], item);
+        end
 
     // REPLACING FILL SHORTLY BEFORE THE ACKNOWLEDGE
     hold_stale = 1'b0;
@@ -2589,6 +2650,27 @@ module tb;
       lookup(1, 0, page_in(crowded_segment(layout_of(asi_space[0]), 0), 3));
       settle();
     end
+
+    // ACKNOWLEDGE AROUND THE PHASES OF A REPLACEMENT SWEEP
+    // Every acknowledge from the first cycle after the fill to six after the
+    // purge meets the first page row, and from six before it meets the last
+    // row read to six after the release, for a page and a segment broadcast
+    // and a miss from each port. Eight segments of ASIs 4 to 7 take turns in
+    // the four ways of set f0, so each miss replaces a valid way. The
+    // broadcasts name regular segments and leave that set full.
+    replace_windows = '{1, 35 + 6 - PURGE_REACH, 290 - 6 - PURGE_REACH, 301 + 6 - PURGE_REACH};
+    missed = 0;
+    for (int kind = BCAST_PAGE; kind <= BCAST_SEGMENT; kind++)
+      for (int port = 0; port < 2; port++)
+        for (int window = 0; window < 4; window += 2)
+          for (int offset = replace_windows[window]; offset <= replace_windows[window + 1]; offset++) begin
+            asi = 4 + missed % 4;
+            layout = layout_of(asi_space[asi]);
+            item = page_ref(asi, page_in(crowded_segment(layout, (missed / 4) % 2 * 4), 3));
+            target = hot_page(offset % 2, offset / 2 % 2, offset % 32);
+            ack_around_replacement(kind, offset, port, item, target);
+            missed++;
+          end
 
     // WALKS OUTSTANDING AT AN ORIGIN LOAD
     for (int round = 0; round < 3; round++) begin
