@@ -1691,7 +1691,9 @@ miss.
        of its segment
    * - ``test=origin``
      - origin loads and replacing fills 1 to 200 cycles before an acknowledge,
-       walks and misses in flight at an origin load
+       acknowledges in every cycle of windows around the phase changes of
+       origin-load and replacement sweeps (see below), walks and misses in
+       flight at an origin load
    * - ``test=reset``
      - five resets in mid-traffic with valid held on every channel, the held
        accesses taken at the first ready cycle
@@ -1720,6 +1722,58 @@ miss.
      - the testbench built with ``BELPERITE_PAGE_WAYS`` at 5: way 4 disabled,
        hits in ways 0 to 3 and two fills into one set, then ``test=random``
        with seed 3 in the same configuration
+
+A local sweep's start and a purge's stop can only meet where the purge
+reaches the sweep sequencer as the sweep changes phase. Between two changes
+the sequencer stays in one state and only steps its counters, and the page
+rows repeat a two-cycle pattern of read and write, so an acknowledge there
+takes a path that the windows already take. The purge reaches the sequencer
+two cycles after the acknowledge is sampled, and with no traffic every phase
+of a sweep starts a fixed number of cycles after the load or fill that caused
+it. In ``test=origin`` we therefore place the acknowledge in every cycle of a
+window around each change. The cycles below were read from that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - sweep
+     - acknowledge
+     - phase changes held, in cycles after the load or fill
+   * - origin-load sweep
+     - -6 to 26
+     - the load itself, the sweep's request at 7, the drain at 9 and the
+       upper phase at 22
+   * -
+     - 142 to 175
+     - the tail at 150, the page rows at 163 (review row F1) and their first
+       seven reads
+   * -
+     - 666 to 689
+     - the last row read at 674, the clear at 684 and the release of the
+       ports at 685
+   * - replacement sweep
+     - 1 to 39
+     - the fill, which the purge drops up to an acknowledge at 10, the
+       request at 20, the drain at 22, the victim's mark at 33 and the page
+       rows at 35
+   * -
+     - 282 to 305
+     - the last row read at 290, the clear at 300 and the release at 301
+
+Each window reaches six cycles past the first and the last change that it
+holds, so the purge meets each change from the state before it and from the
+state after it, with room for a change that moves by a few cycles. An
+acknowledge that comes before a replacing fill makes its walk stale, so that
+fill starts no sweep, and the replacement windows begin one cycle after the
+fill. Every offset is taken with a page broadcast and with a segment
+broadcast. A replacement sweep is started by a segment miss from the
+instruction port in one pass and from the operand port in another. An origin
+load comes from the fill channel and has no port, so there the two ports
+instead look up a page each around the acknowledge, one of the reloaded space
+and the broadcast's own. A replacement case does the same with the missed
+page and the broadcast's page. Every purge is held to the 1,100 cycles of the
+interface.
 
 The sign-off bench runs the first eleven rows, ``test=random`` with both seeds,
 and builds the five-way configuration for its two runs. The ten runs before
