@@ -1290,6 +1290,68 @@ module tb;
     settle();
   endtask
 
+  // MISS RESPONSES BEHIND HITS
+  // One port streams hits while its only miss is filled, so the miss response
+  // finds no free cycle. It must wait 16 cycles, drop ready for one cycle and
+  // leave six cycles later, so it comes at most RESPONSE_REACH cycles after
+  // walk_fill_ready rises at the end of its fill. A one-cycle gap in the
+  // stream near the end of that wait frees a cycle of its own, and the port
+  // may then drop ready only if the response had already waited 16 cycles.
+  localparam int RESPONSE_WAIT      = 16;
+  localparam int RESPONSE_REACH     = RESPONSE_WAIT + 1 + DROP_REACH + 2;
+  localparam int RESPONSE_GAP_FIRST = 38;
+  localparam int RESPONSE_GAPS      = 7;
+
+  task automatic response_behind_hits(int port, int gap, int number);
+    bit [51:0] page;
+    int        answered;
+    longint    fill_before;
+    longint    accepted_at;
+    longint    fill_end;
+    longint    response_at;
+
+    page = page_in(segment_number(36'h800 + 36'(number), 8'h50 + 8'(number % 16)), 8'h11);
+    model.tables.add_segment(space_origin[asi_space[0]], page[51:8]);
+    model.tables.make_page(space_origin[asi_space[0]], page, 1'b1);
+    hold_new = 1'b1;
+    lookup(port, 0, page);
+    wait_walks(1);
+    valid_percent[port] = 100;
+    streaming[port] = 1'b1;
+    cycles(12);
+    fill_before = model.last_fill_accepted;
+    answered = model.filled + model.faults;
+    accepted_at = -1;
+    fill_end = -1;
+    response_at = -1;
+    release_held();
+    for (int n = 0; n < 160 && response_at < 0; n++) begin
+      cycles(1);
+      if (accepted_at < 0 && model.last_fill_accepted != fill_before)
+        accepted_at = model.last_fill_accepted;
+      if (accepted_at >= 0 && fill_end < 0 && model.fill_until > accepted_at)
+        fill_end = model.fill_until;
+      if (model.filled + model.faults != answered)
+        response_at = cycle;
+      // No request taken in the gap cycle
+      streaming[port] = !(gap >= 0 && accepted_at >= 0 && cycle == accepted_at + gap - 2);
+    end
+    streaming[port] = 1'b1;
+    cycles(DROP_REACH + 2);
+    streaming[port] = 1'b0;
+    settle();
+    if (model.trace)
+      model.note($sformatf("%s miss behind hits: fill at %0d, end %0d, response %0d, gap %0d",
+                           model.port_name(port), accepted_at, fill_end, response_at, gap));
+    if (accepted_at < 0 || fill_end < 0)
+      model.fail($sformatf("%s miss behind hits: fill accepted at %0d, ended at %0d (bench)",
+                           model.port_name(port), accepted_at, fill_end));
+    else if (response_at < 0 || response_at > fill_end + RESPONSE_REACH)
+      model.fail($sformatf("%s miss response behind a stream of hits %s, not within %0d cycles of its fill's end at %0d",
+                           model.port_name(port), response_at < 0 ? "not seen while the stream lasted" : $sformatf("at %0d", response_at),
+                           RESPONSE_REACH, fill_end), "miss response not let out by a ready drop");
+  endtask
+
   // BANK CONFLICTS
   task automatic test_conflicts();
     int        asis [$];
@@ -1337,6 +1399,16 @@ module tb;
     stream(2000, 60, 80);
     settle();
     $display("NOTE all phases: %0d clean hits, %0d hits delayed by a conflict", model.clean_hits, model.late_hits);
+
+    // MISS RESPONSES BEHIND HITS
+    for (int port = 0; port < 2; port++) begin
+      pool[port].delete();
+      for (int i = 0; i < 8; i++)
+        pool[port].push_back(all[i * 4 + port]);
+      warm_pools();
+      for (int trial = 0; trial < RESPONSE_GAPS + 1; trial++)
+        response_behind_hits(port, trial == 0 ? -1 : RESPONSE_GAP_FIRST + trial - 1, port * 16 + trial);
+    end
   endtask
 
   // UPPER REPLACEMENT ORDER

@@ -1258,6 +1258,7 @@ package tlb_ref_pkg;
       bit sweep_open;
       bit engine;
       bit waiting;
+      bit answer_now [2];
       int taken;
 
       // INITIALIZATION
@@ -1304,16 +1305,18 @@ package tlb_ref_pkg;
 
       // MISS RESPONSES THAT FREED A DROP
       for (int port = 0; port < 2; port++) begin
+        answer_now[port] = s.rsp_valid[port] && s.rsp_status[port] != STATUS_HIT;
         while (drops[port].size() > 0 && drops[port][0] < cycle - DROP_REACH) begin
           fail($sformatf("%s ready low at %0d with no cause (reset, credits, quiesce, sweep, fill bubble, full buffer) and no miss response within %0d cycles",
                          port_name(port), drops[port][0], DROP_REACH), "lookup port not ready without a cause");
           void'(drops[port].pop_front());
         end
-        if (s.rsp_valid[port] && s.rsp_status[port] != STATUS_HIT && drops[port].size() > 0) begin
+        if (answer_now[port] && drops[port].size() > 0) begin
           held_by_drop++;
           if (cycle - drops[port][0] > drop_reach_longest)
             drop_reach_longest = int'(cycle - drops[port][0]);
           void'(drops[port].pop_front());
+          answer_now[port] = 1'b0;
         end
       end
 
@@ -1334,7 +1337,11 @@ package tlb_ref_pkg;
             held_by_sweep++;
           else
             held_by_fill++;
-        end else if (held[port])
+        end else if (held[port] && answer_now[port])
+          // The response waited 16 cycles and then found a free cycle of its
+          // own, in the cycle of its drop.
+          held_by_drop++;
+        else if (held[port])
           drops[port].push_back(cycle);
       end
       if (sweep_open && engine && !sweep_running) begin
