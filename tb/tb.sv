@@ -2305,6 +2305,49 @@ module tb;
     expect_miss(1, 0, purge_page(0, 8'h80), "lookup of the page that a page broadcast named");
   endtask
 
+  // PAGE BROADCASTS IN THE OPERAND COPY'S HALF
+  // Four segments fill upper set 0xba, which a single-set sweep reads in the
+  // operand copy, and a page broadcast names a page of each in turn. With no
+  // bad parity in the set, the purge clears one page row and no upper entry,
+  // so every other page of the set must still hit. It must also release
+  // before the 128 rows of a widened purge could have been swept, at two
+  // cycles a row.
+  localparam int PAGE_PURGE_RELEASE = 2 * 128;
+
+  function automatic bit [51:0] half_page(int segment, int index);
+    return page_in(segment_number(36'hb10 + 36'(segment), 8'hba), 8'(4 + index));
+  endfunction
+
+  task automatic page_purges_operand_half();
+    bit [39:0] origin;
+    int        released;
+
+    origin = space_origin[asi_space[0]];
+    for (int segment = 0; segment < 4; segment++) begin
+      model.tables.add_segment(origin, half_page(segment, 0) >> 8);
+      for (int index = 0; index < 2; index++)
+        model.tables.make_page(origin, half_page(segment, index), 1'b1);
+    end
+    for (int segment = 0; segment < 4; segment++)
+      for (int index = 0; index < 2; index++)
+        lookup_and_wait(index, 0, half_page(segment, index));
+    for (int named = 0; named < 4; named++) begin
+      broadcast(BCAST_PAGE, origin, half_page(named, 0), ACK_AUTO, 3, 0, 1'b0);
+      settle();
+      released = int'(model.release_cycle - model.ack_cycle);
+      if (released >= PAGE_PURGE_RELEASE)
+        model.fail($sformatf("page broadcast of upper set %0d with good parity released %0d cycles after the acknowledge, not within %0d",
+                             upper_set(half_page(named, 0)), released, PAGE_PURGE_RELEASE));
+      for (int segment = 0; segment < 4; segment++)
+        for (int index = 0; index < 2; index++)
+          if (segment == named && index == 0)
+            expect_miss(1, 0, half_page(segment, index), "lookup of the page that a page broadcast in the operand half named");
+          else
+            expect_hit((segment + index) % 2, 0, half_page(segment, index),
+                       "lookup of a page that a page broadcast in the operand half did not name");
+    end
+  endtask
+
   function automatic int walk_of(bit [3:0] asi, bit [51:0] vpage);
     for (int id = 0; id < 32; id++)
       if (model.walks[id].active && model.walks[id].asi == asi && model.walks[id].vpage == vpage)
@@ -2438,6 +2481,7 @@ module tb;
     cycle_limit = 80000;
     model.keep_completions = 1'b1;
     purge_checks();
+    page_purges_operand_half();
     for (int asi = 0; asi < 8; asi++)
       asis.push_back(asi);
     build_hot_pools(asis, 48, 1'b0);
