@@ -3089,6 +3089,56 @@ module tb;
     expect_counters("word naming an invalid upper way kept by a purge", 0, 1, 0, 0);
   endtask
 
+  // Link set bit 0 is the row's top bit, so only a fill's probe meets a
+  // word with that bit flipped. Sixteen segments in odd upper sets fill page
+  // row 0x95 of bank 0 in way order, two for each way. The bench flips link
+  // set bit 0 of the first page's word, and the second page's fill must take
+  // that uncorrectable word before the free way above it, or before the LRU
+  // victim in the last way.
+  function automatic bit [51:0] probe_page(int segment);
+    return page_in(segment_number(36'hf00 + 36'(segment), 8'h81 + 8'(segment * 2)), 8'h2a);
+  endfunction
+
+  task automatic link_low_bit_fills();
+    bit [39:0]    origin;
+    bit [51:0]    page;
+    logic [127:0] word;
+    int           upper_way;
+    int           page_way;
+
+    origin = space_origin[asi_space[0]];
+    for (int segment = 0; segment < 2 * PAGE_WAYS; segment++) begin
+      model.tables.add_segment(origin, probe_page(segment) >> 8);
+      model.tables.make_page(origin, probe_page(segment), 1'b1);
+    end
+    for (int way = 0; way < PAGE_WAYS; way++) begin
+      peek_word(0, 0, way, page_set(probe_page(0)), word);
+      if (word[0] !== 1'b0) begin
+        model.fail($sformatf("link set bit 0 at a fill: page way %0d of page set %0d in use (bench)", way, page_set(probe_page(0))));
+        return;
+      end
+    end
+    for (int way = 0; way < PAGE_WAYS; way++)
+      for (int step = 0; step < 2; step++) begin
+        page = probe_page(2 * way + step);
+        lookup_and_wait(step, 0, page);
+        find_upper_way(0, page, 0, upper_way);
+        page_way = -1;
+        if (upper_way >= 0)
+          find_page_way(page, upper_way, page_way);
+        if (step == 0 && page_way != way)
+          model.fail($sformatf("link set bit 0 at a fill: page %h in page way %0d, expected free way %0d (bench)",
+                               {page, 12'h000}, page_way, way));
+        else if (step == 0)
+          flip_bits(0, 0, way, page_set(page), 128'(1) << 1);
+        else if (page_way != way)
+          model.fail($sformatf("the fill into page set %0d took page way %0d, not way %0d whose link set bit 0 was flipped",
+                               page_set(page), page_way, way));
+      end
+    clear_counters();
+    settle();
+  endtask
+
   task automatic test_errors();
     bit [51:0]    pages [8];
     int           upper_ways [8];
@@ -3108,6 +3158,7 @@ module tb;
     int           reads_before;
     longint       read_cycle;
     int           counted;
+    bit [51:0]    pages_swept [2];
 
     cycle_limit = 90000;
     model.keep_completions = 1'b1;
@@ -3211,9 +3262,10 @@ module tb;
     // ERROR IN A LINK SET BIT, INSTRUCTION PORT
     link_set_errors();
 
-    // DAMAGED LINKS AT A PURGE
+    // DAMAGED LINKS AT A PURGE AND A FILL
     link_low_bit_purge();
     invalid_way_purge();
+    link_low_bit_fills();
 
     // UPPER PARITY
     flip_bits(1, 0, upper_ways[4], upper_set(pages[4]), 128'(1) << 127);
@@ -3287,6 +3339,35 @@ module tb;
       settle();
       expect_miss(1, item.asi, page, "lookup of a page of a segment whose upper way had bad parity at a page broadcast");
       lookup_and_wait(0, item.asi, item.vpage);
+      check_upper_set(upper_set(item.vpage));
+    end
+    clear_counters();
+    settle();
+
+    // BAD PARITY MET BY A SPACE BROADCAST
+    // Bad parity widens only a page broadcast. A space purge that meets it in
+    // upper set 8 still reads every set and sweeps every row, so the pages of
+    // upper sets 9 and 137, which lie in the upper half of the rows, must miss
+    // afterwards.
+    item = page_ref(1, page_in(regular_segment(layout_of(asi_space[1]), 0), 33));
+    pages_swept[0] = page_in(regular_segment(layout_of(asi_space[1]), 1), 36);
+    pages_swept[1] = page_in(regular_segment(layout_of(asi_space[1]), 9), 37);
+    model.tables.make_page(space_origin[asi_space[1]], item.vpage, 1'b1);
+    for (int n = 0; n < 2; n++) begin
+      model.tables.make_page(space_origin[asi_space[1]], pages_swept[n], 1'b1);
+      lookup_and_wait(n, item.asi, pages_swept[n]);
+      expect_hit(1 - n, item.asi, pages_swept[n], "lookup of a page filled for the space broadcast with bad parity");
+    end
+    lookup_and_wait(0, item.asi, item.vpage);
+    find_upper_way(1, item.vpage, 1, way);
+    if (way < 0)
+      model.fail("segment for the space broadcast with bad parity not found");
+    else begin
+      flip_bits(1, 0, way, upper_set(item.vpage), 128'(1) << 127);
+      broadcast(BCAST_SPACE, space_origin[asi_space[1]], '0, ACK_AUTO, 3, 0, 1'b0);
+      settle();
+      for (int n = 0; n < 2; n++)
+        expect_miss(n, item.asi, pages_swept[n], "lookup after a space purge that met bad upper parity");
       check_upper_set(upper_set(item.vpage));
     end
     clear_counters();
