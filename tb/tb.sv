@@ -2114,6 +2114,36 @@ module tb;
       expect_space_pages(origins, asi, BCAST_PAGE, segment,
                          $sformatf("lookup after a page purge of ASI %0d's second origin", asi));
     end
+
+    // ORIGIN LOAD UNDER LOOKUPS OF ITS ASI
+    // Both ports stream hits of ASI 1's three resident pages when a load gives
+    // it a third origin with other frames. A lookup accepted after the load
+    // must not return an old frame, even one that reaches its check stage
+    // before the origin-load sweep holds the ports.
+    origins[1] = model.tables.create_space();
+    for (int segment = 0; segment < 2; segment++) begin
+      model.tables.add_segment(origins[1], space_page(1, segment, 0) >> 8);
+      for (int page = 0; page < 2; page++)
+        model.tables.make_page(origins[1], space_page(1, segment, page), 1'b1);
+    end
+    pool[0].delete();
+    pool[1].delete();
+    for (int segment = 0; segment < 2; segment++)
+      for (int page = 0; page < 2; page++)
+        if (segment != 1 || page != 0)
+          for (int port = 0; port < 2; port++)
+            pool[port].push_back(page_ref(1, space_page(1, segment, page)));
+    first = model.completions.size();
+    warm_pools();
+    expect_statuses(first, 1'b1, "lookup of a page of ASI 1 before its third origin");
+    valid_percent[0] = 100;
+    valid_percent[1] = 100;
+    streaming[0] = 1'b1;
+    streaming[1] = 1'b1;
+    cycles(16);
+    load_origin(1, origins[1]);
+    cycles(48);
+    settle();
   endtask
 
   // MISSES
