@@ -3721,7 +3721,7 @@ module tb;
   // eight in two odd sets fill rows 128 to 255. The segments are filled one at
   // a time, so segment k takes page way k mod 8 of every row of its half.
   // Segments 16 and 17, each alone in its upper set, give the ninth pages of
-  // the victim rows.
+  // the victim rows, and segments 18 and 19 their eleventh pages.
   function automatic bit [7:0] capacity_set(int segment);
     case (segment < 16 ? segment / 4 : segment - 12)
       0: return 8'h2c;
@@ -3729,6 +3729,8 @@ module tb;
       2: return 8'h63;
       3: return 8'h9d;
       4: return 8'h4a;
+      6: return 8'h4c;
+      7: return 8'hbb;
       default: return 8'hb5;
     endcase
   endfunction
@@ -3825,6 +3827,8 @@ module tb;
   task automatic capacity_victims();
     bit [7:0] row;
     int       first;
+    int       tenth [VICTIM_ROWS];
+    int       eleventh [VICTIM_ROWS];
 
     // WORDS OF THE VICTIM ROWS
     $display("NOTE ways: %0d cycles before the phase: page victims", cycle);
@@ -3873,7 +3877,53 @@ module tb;
     end
     settle();
     expect_statuses(first, 1'b0, "lookup of the page that the ninth one replaced");
+
+    // TENTH AND ELEVENTH PAGES
+    // The replaced page comes back as the tenth page of its row, and an
+    // eleventh page follows with no hit between, so its victim depends on the
+    // tenth fill having made its way the most recent.
+    for (int item = 0; item < VICTIM_ROWS; item++) begin
+      row = victim_row(item);
+      model.tables.add_segment(space_origin[asi_space[0]], capacity_number(18 + row[7]));
+      model.tables.make_page(space_origin[asi_space[0]], capacity_page(18 + row[7], row, item % 2), 1'b1);
+      refill_victims(item, tenth[item], eleventh[item]);
+      expect_capacity_word(capacity_segment(row, victim_way(item, 0)), row, item % 2, tenth[item],
+                           $sformatf("replaced page filled again in LRU field %0d, least recent way %0d", row[1:0], tenth[item]));
+      lookup((item / 2 + item + 1) % 2, 0, capacity_page(18 + row[7], row, item % 2));
+    end
+    settle();
+    for (int item = 0; item < VICTIM_ROWS; item++) begin
+      row = victim_row(item);
+      expect_capacity_word(18 + row[7], row, item % 2, eleventh[item],
+                           $sformatf("eleventh page of LRU field %0d after a fill into way %0d, least recent way %0d",
+                                     row[1:0], tenth[item], eleventh[item]));
+    end
   endtask
+
+  // The victims after the ninth page's fill and hit and after the tenth
+  // page's fill. The last touch makes its group the more recent one, so the
+  // victim is the least recent way of the other group.
+  function automatic void refill_victims(int item, output int tenth, output int eleventh);
+    int order [$];
+    for (int step = 1; step < 8; step++)
+      order.push_back(victim_way(item, step));
+    order.push_back(victim_way(item, 0));
+    tenth = older_group_victim(order);
+    for (int i = 0; i < 8; i++)
+      if (order[i] == tenth) begin
+        order.delete(i);
+        break;
+      end
+    order.push_back(tenth);
+    eleventh = older_group_victim(order);
+  endfunction
+
+  function automatic int older_group_victim(int order [$]);
+    foreach (order[i])
+      if (order[i] / 4 != order[$] / 4)
+        return order[i];
+    return order[0];
+  endfunction
 
   // WAY DISABLES
   task automatic test_ways();
