@@ -3925,6 +3925,49 @@ module tb;
     return order[0];
   endfunction
 
+  // MARK GROUPS IN A WHOLE SWEEP
+  // A whole sweep reads set n in the instruction copy and set n + 128 in the
+  // operand copy in one cycle, and both marks reach the vector together,
+  // each to its group of sixteen sets. ASI 10 takes an origin of its own and
+  // fills the four ways of set 7 of every group, so both copies mark in the
+  // same cycles, and ASI 0 fills one way of every other set. A space
+  // broadcast of ASI 10's origin must then keep every entry of ASI 0.
+  function automatic bit [51:0] group_page(int segment, int set);
+    return page_in(segment_number(36'h840 + 36'(segment), 8'(set)), 8'(set));
+  endfunction
+
+  task automatic whole_sweep_marks();
+    bit [39:0] origin;
+    bit [39:0] kept;
+    int        first;
+
+    origin = model.tables.create_space();
+    kept = space_origin[asi_space[0]];
+    load_origin(10, origin);
+    settle();
+    for (int set = 0; set < 256; set++)
+      if (set % 16 == 7)
+        for (int way = 0; way < 4; way++) begin
+          model.tables.add_segment(origin, group_page(way, set) >> 8);
+          model.tables.make_page(origin, group_page(way, set), 1'b1);
+          lookup(way % 2, 10, group_page(way, set));
+        end
+      else begin
+        model.tables.add_segment(kept, group_page(4, set) >> 8);
+        model.tables.make_page(kept, group_page(4, set), 1'b1);
+        lookup(set % 2, 0, group_page(4, set));
+      end
+    settle();
+    broadcast(BCAST_SPACE, origin, '0, ACK_AUTO, 2, 0, 1'b0);
+    settle();
+    first = model.completions.size();
+    for (int set = 0; set < 256; set++)
+      if (set % 16 != 7)
+        lookup(1 - set % 2, 0, group_page(4, set));
+    settle();
+    expect_statuses(first, 1'b1, "lookup of ASI 0 after a space purge of ASI 10's origin, which marked set 7 of every group");
+  endtask
+
   // WAY DISABLES
   task automatic test_ways();
     page_ref_t item;
@@ -3940,6 +3983,9 @@ module tb;
 
     // A space purge empties the arrays again, because the cases below expect
     // their fills to find invalid ways.
+    broadcast(BCAST_SPACE, space_origin[asi_space[0]], '0, ACK_AUTO, 2, 0, 1'b0);
+    settle();
+    whole_sweep_marks();
     broadcast(BCAST_SPACE, space_origin[asi_space[0]], '0, ACK_AUTO, 2, 0, 1'b0);
     settle();
     $display("NOTE ways: %0d cycles before the phase: full rows", cycle);
