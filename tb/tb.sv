@@ -1290,6 +1290,68 @@ module tb;
     settle();
   endtask
 
+  // MISS RESPONSES BEHIND HITS
+  // One port streams hits while its only miss is filled, so the miss response
+  // finds no free cycle. It must wait 16 cycles, drop ready for one cycle and
+  // leave six cycles later, so it comes at most RESPONSE_REACH cycles after
+  // walk_fill_ready rises at the end of its fill. A one-cycle gap in the
+  // stream near the end of that wait frees a cycle of its own, and the port
+  // may then drop ready only if the response had already waited 16 cycles.
+  localparam int RESPONSE_WAIT      = 16;
+  localparam int RESPONSE_REACH     = RESPONSE_WAIT + 1 + DROP_REACH + 2;
+  localparam int RESPONSE_GAP_FIRST = 38;
+  localparam int RESPONSE_GAPS      = 7;
+
+  task automatic response_behind_hits(int port, int gap, int number);
+    bit [51:0] page;
+    int        answered;
+    longint    fill_before;
+    longint    accepted_at;
+    longint    fill_end;
+    longint    response_at;
+
+    page = page_in(segment_number(36'h800 + 36'(number), 8'h50 + 8'(number % 16)), 8'h11);
+    model.tables.add_segment(space_origin[asi_space[0]], page[51:8]);
+    model.tables.make_page(space_origin[asi_space[0]], page, 1'b1);
+    hold_new = 1'b1;
+    lookup(port, 0, page);
+    wait_walks(1);
+    valid_percent[port] = 100;
+    streaming[port] = 1'b1;
+    cycles(12);
+    fill_before = model.last_fill_accepted;
+    answered = model.filled + model.faults;
+    accepted_at = -1;
+    fill_end = -1;
+    response_at = -1;
+    release_held();
+    for (int n = 0; n < 160 && response_at < 0; n++) begin
+      cycles(1);
+      if (accepted_at < 0 && model.last_fill_accepted != fill_before)
+        accepted_at = model.last_fill_accepted;
+      if (accepted_at >= 0 && fill_end < 0 && model.fill_until > accepted_at)
+        fill_end = model.fill_until;
+      if (model.filled + model.faults != answered)
+        response_at = cycle;
+      // No request taken in the gap cycle
+      streaming[port] = !(gap >= 0 && accepted_at >= 0 && cycle == accepted_at + gap - 2);
+    end
+    streaming[port] = 1'b1;
+    cycles(DROP_REACH + 2);
+    streaming[port] = 1'b0;
+    settle();
+    if (model.trace)
+      model.note($sformatf("%s miss behind hits: fill at %0d, end %0d, response %0d, gap %0d",
+                           model.port_name(port), accepted_at, fill_end, response_at, gap));
+    if (accepted_at < 0 || fill_end < 0)
+      model.fail($sformatf("%s miss behind hits: fill accepted at %0d, ended at %0d (bench)",
+                           model.port_name(port), accepted_at, fill_end));
+    else if (response_at < 0 || response_at > fill_end + RESPONSE_REACH)
+      model.fail($sformatf("%s miss response behind a stream of hits %s, not within %0d cycles of its fill's end at %0d",
+                           model.port_name(port), response_at < 0 ? "not seen while the stream lasted" : $sformatf("at %0d", response_at),
+                           RESPONSE_REACH, fill_end), "miss response not let out by a ready drop");
+  endtask
+
   // BANK CONFLICTS
   task automatic test_conflicts();
     int        asis [$];
@@ -1337,6 +1399,16 @@ module tb;
     stream(2000, 60, 80);
     settle();
     $display("NOTE all phases: %0d clean hits, %0d hits delayed by a conflict", model.clean_hits, model.late_hits);
+
+    // MISS RESPONSES BEHIND HITS
+    for (int port = 0; port < 2; port++) begin
+      pool[port].delete();
+      for (int i = 0; i < 8; i++)
+        pool[port].push_back(all[i * 4 + port]);
+      warm_pools();
+      for (int trial = 0; trial < RESPONSE_GAPS + 1; trial++)
+        response_behind_hits(port, trial == 0 ? -1 : RESPONSE_GAP_FIRST + trial - 1, port * 16 + trial);
+    end
   endtask
 
   // UPPER REPLACEMENT ORDER
@@ -2042,6 +2114,36 @@ module tb;
       expect_space_pages(origins, asi, BCAST_PAGE, segment,
                          $sformatf("lookup after a page purge of ASI %0d's second origin", asi));
     end
+
+    // ORIGIN LOAD UNDER LOOKUPS OF ITS ASI
+    // Both ports stream hits of ASI 1's three resident pages when a load gives
+    // it a third origin with other frames. A lookup accepted after the load
+    // must not return an old frame, even one that reaches its check stage
+    // before the origin-load sweep holds the ports.
+    origins[1] = model.tables.create_space();
+    for (int segment = 0; segment < 2; segment++) begin
+      model.tables.add_segment(origins[1], space_page(1, segment, 0) >> 8);
+      for (int page = 0; page < 2; page++)
+        model.tables.make_page(origins[1], space_page(1, segment, page), 1'b1);
+    end
+    pool[0].delete();
+    pool[1].delete();
+    for (int segment = 0; segment < 2; segment++)
+      for (int page = 0; page < 2; page++)
+        if (segment != 1 || page != 0)
+          for (int port = 0; port < 2; port++)
+            pool[port].push_back(page_ref(1, space_page(1, segment, page)));
+    first = model.completions.size();
+    warm_pools();
+    expect_statuses(first, 1'b1, "lookup of a page of ASI 1 before its third origin");
+    valid_percent[0] = 100;
+    valid_percent[1] = 100;
+    streaming[0] = 1'b1;
+    streaming[1] = 1'b1;
+    cycles(16);
+    load_origin(1, origins[1]);
+    cycles(48);
+    settle();
   endtask
 
   // MISSES
@@ -2233,6 +2335,49 @@ module tb;
     expect_miss(1, 0, purge_page(0, 8'h80), "lookup of the page that a page broadcast named");
   endtask
 
+  // PAGE BROADCASTS IN THE OPERAND COPY'S HALF
+  // Four segments fill upper set 0xba, which a single-set sweep reads in the
+  // operand copy, and a page broadcast names a page of each in turn. With no
+  // bad parity in the set, the purge clears one page row and no upper entry,
+  // so every other page of the set must still hit. It must also release
+  // before the 128 rows of a widened purge could have been swept, at two
+  // cycles a row.
+  localparam int PAGE_PURGE_RELEASE = 2 * 128;
+
+  function automatic bit [51:0] half_page(int segment, int index);
+    return page_in(segment_number(36'hb10 + 36'(segment), 8'hba), 8'(4 + index));
+  endfunction
+
+  task automatic page_purges_operand_half();
+    bit [39:0] origin;
+    int        released;
+
+    origin = space_origin[asi_space[0]];
+    for (int segment = 0; segment < 4; segment++) begin
+      model.tables.add_segment(origin, half_page(segment, 0) >> 8);
+      for (int index = 0; index < 2; index++)
+        model.tables.make_page(origin, half_page(segment, index), 1'b1);
+    end
+    for (int segment = 0; segment < 4; segment++)
+      for (int index = 0; index < 2; index++)
+        lookup_and_wait(index, 0, half_page(segment, index));
+    for (int named = 0; named < 4; named++) begin
+      broadcast(BCAST_PAGE, origin, half_page(named, 0), ACK_AUTO, 3, 0, 1'b0);
+      settle();
+      released = int'(model.release_cycle - model.ack_cycle);
+      if (released >= PAGE_PURGE_RELEASE)
+        model.fail($sformatf("page broadcast of upper set %0d with good parity released %0d cycles after the acknowledge, not within %0d",
+                             upper_set(half_page(named, 0)), released, PAGE_PURGE_RELEASE));
+      for (int segment = 0; segment < 4; segment++)
+        for (int index = 0; index < 2; index++)
+          if (segment == named && index == 0)
+            expect_miss(1, 0, half_page(segment, index), "lookup of the page that a page broadcast in the operand half named");
+          else
+            expect_hit((segment + index) % 2, 0, half_page(segment, index),
+                       "lookup of a page that a page broadcast in the operand half did not name");
+    end
+  endtask
+
   function automatic int walk_of(bit [3:0] asi, bit [51:0] vpage);
     for (int id = 0; id < 32; id++)
       if (model.walks[id].active && model.walks[id].asi == asi && model.walks[id].vpage == vpage)
@@ -2366,6 +2511,7 @@ module tb;
     cycle_limit = 80000;
     model.keep_completions = 1'b1;
     purge_checks();
+    page_purges_operand_half();
     for (int asi = 0; asi < 8; asi++)
       asis.push_back(asi);
     build_hot_pools(asis, 48, 1'b0);
@@ -3055,6 +3201,56 @@ module tb;
     expect_counters("word naming an invalid upper way kept by a purge", 0, 1, 0, 0);
   endtask
 
+  // Link set bit 0 is the row's top bit, so only a fill's probe meets a
+  // word with that bit flipped. Sixteen segments in odd upper sets fill page
+  // row 0x95 of bank 0 in way order, two for each way. The bench flips link
+  // set bit 0 of the first page's word, and the second page's fill must take
+  // that uncorrectable word before the free way above it, or before the LRU
+  // victim in the last way.
+  function automatic bit [51:0] probe_page(int segment);
+    return page_in(segment_number(36'hf00 + 36'(segment), 8'h81 + 8'(segment * 2)), 8'h2a);
+  endfunction
+
+  task automatic link_low_bit_fills();
+    bit [39:0]    origin;
+    bit [51:0]    page;
+    logic [127:0] word;
+    int           upper_way;
+    int           page_way;
+
+    origin = space_origin[asi_space[0]];
+    for (int segment = 0; segment < 2 * PAGE_WAYS; segment++) begin
+      model.tables.add_segment(origin, probe_page(segment) >> 8);
+      model.tables.make_page(origin, probe_page(segment), 1'b1);
+    end
+    for (int way = 0; way < PAGE_WAYS; way++) begin
+      peek_word(0, 0, way, page_set(probe_page(0)), word);
+      if (word[0] !== 1'b0) begin
+        model.fail($sformatf("link set bit 0 at a fill: page way %0d of page set %0d in use (bench)", way, page_set(probe_page(0))));
+        return;
+      end
+    end
+    for (int way = 0; way < PAGE_WAYS; way++)
+      for (int step = 0; step < 2; step++) begin
+        page = probe_page(2 * way + step);
+        lookup_and_wait(step, 0, page);
+        find_upper_way(0, page, 0, upper_way);
+        page_way = -1;
+        if (upper_way >= 0)
+          find_page_way(page, upper_way, page_way);
+        if (step == 0 && page_way != way)
+          model.fail($sformatf("link set bit 0 at a fill: page %h in page way %0d, expected free way %0d (bench)",
+                               {page, 12'h000}, page_way, way));
+        else if (step == 0)
+          flip_bits(0, 0, way, page_set(page), 128'(1) << 1);
+        else if (page_way != way)
+          model.fail($sformatf("the fill into page set %0d took page way %0d, not way %0d whose link set bit 0 was flipped",
+                               page_set(page), page_way, way));
+      end
+    clear_counters();
+    settle();
+  endtask
+
   task automatic test_errors();
     bit [51:0]    pages [8];
     int           upper_ways [8];
@@ -3074,6 +3270,7 @@ module tb;
     int           reads_before;
     longint       read_cycle;
     int           counted;
+    bit [51:0]    pages_swept [2];
 
     cycle_limit = 90000;
     model.keep_completions = 1'b1;
@@ -3177,9 +3374,10 @@ module tb;
     // ERROR IN A LINK SET BIT, INSTRUCTION PORT
     link_set_errors();
 
-    // DAMAGED LINKS AT A PURGE
+    // DAMAGED LINKS AT A PURGE AND A FILL
     link_low_bit_purge();
     invalid_way_purge();
+    link_low_bit_fills();
 
     // UPPER PARITY
     flip_bits(1, 0, upper_ways[4], upper_set(pages[4]), 128'(1) << 127);
@@ -3253,6 +3451,35 @@ module tb;
       settle();
       expect_miss(1, item.asi, page, "lookup of a page of a segment whose upper way had bad parity at a page broadcast");
       lookup_and_wait(0, item.asi, item.vpage);
+      check_upper_set(upper_set(item.vpage));
+    end
+    clear_counters();
+    settle();
+
+    // BAD PARITY MET BY A SPACE BROADCAST
+    // Bad parity widens only a page broadcast. A space purge that meets it in
+    // upper set 8 still reads every set and sweeps every row, so the pages of
+    // upper sets 9 and 137, which lie in the upper half of the rows, must miss
+    // afterwards.
+    item = page_ref(1, page_in(regular_segment(layout_of(asi_space[1]), 0), 33));
+    pages_swept[0] = page_in(regular_segment(layout_of(asi_space[1]), 1), 36);
+    pages_swept[1] = page_in(regular_segment(layout_of(asi_space[1]), 9), 37);
+    model.tables.make_page(space_origin[asi_space[1]], item.vpage, 1'b1);
+    for (int n = 0; n < 2; n++) begin
+      model.tables.make_page(space_origin[asi_space[1]], pages_swept[n], 1'b1);
+      lookup_and_wait(n, item.asi, pages_swept[n]);
+      expect_hit(1 - n, item.asi, pages_swept[n], "lookup of a page filled for the space broadcast with bad parity");
+    end
+    lookup_and_wait(0, item.asi, item.vpage);
+    find_upper_way(1, item.vpage, 1, way);
+    if (way < 0)
+      model.fail("segment for the space broadcast with bad parity not found");
+    else begin
+      flip_bits(1, 0, way, upper_set(item.vpage), 128'(1) << 127);
+      broadcast(BCAST_SPACE, space_origin[asi_space[1]], '0, ACK_AUTO, 3, 0, 1'b0);
+      settle();
+      for (int n = 0; n < 2; n++)
+        expect_miss(n, item.asi, pages_swept[n], "lookup after a space purge that met bad upper parity");
       check_upper_set(upper_set(item.vpage));
     end
     clear_counters();
@@ -3576,7 +3803,7 @@ module tb;
   // eight in two odd sets fill rows 128 to 255. The segments are filled one at
   // a time, so segment k takes page way k mod 8 of every row of its half.
   // Segments 16 and 17, each alone in its upper set, give the ninth pages of
-  // the victim rows.
+  // the victim rows, and segments 18 and 19 their eleventh pages.
   function automatic bit [7:0] capacity_set(int segment);
     case (segment < 16 ? segment / 4 : segment - 12)
       0: return 8'h2c;
@@ -3584,6 +3811,8 @@ module tb;
       2: return 8'h63;
       3: return 8'h9d;
       4: return 8'h4a;
+      6: return 8'h4c;
+      7: return 8'hbb;
       default: return 8'hb5;
     endcase
   endfunction
@@ -3680,6 +3909,8 @@ module tb;
   task automatic capacity_victims();
     bit [7:0] row;
     int       first;
+    int       tenth [VICTIM_ROWS];
+    int       eleventh [VICTIM_ROWS];
 
     // WORDS OF THE VICTIM ROWS
     $display("NOTE ways: %0d cycles before the phase: page victims", cycle);
@@ -3728,6 +3959,95 @@ module tb;
     end
     settle();
     expect_statuses(first, 1'b0, "lookup of the page that the ninth one replaced");
+
+    // TENTH AND ELEVENTH PAGES
+    // The replaced page comes back as the tenth page of its row, and an
+    // eleventh page follows with no hit between, so its victim depends on the
+    // tenth fill having made its way the most recent.
+    for (int item = 0; item < VICTIM_ROWS; item++) begin
+      row = victim_row(item);
+      model.tables.add_segment(space_origin[asi_space[0]], capacity_number(18 + row[7]));
+      model.tables.make_page(space_origin[asi_space[0]], capacity_page(18 + row[7], row, item % 2), 1'b1);
+      refill_victims(item, tenth[item], eleventh[item]);
+      expect_capacity_word(capacity_segment(row, victim_way(item, 0)), row, item % 2, tenth[item],
+                           $sformatf("replaced page filled again in LRU field %0d, least recent way %0d", row[1:0], tenth[item]));
+      lookup((item / 2 + item + 1) % 2, 0, capacity_page(18 + row[7], row, item % 2));
+    end
+    settle();
+    for (int item = 0; item < VICTIM_ROWS; item++) begin
+      row = victim_row(item);
+      expect_capacity_word(18 + row[7], row, item % 2, eleventh[item],
+                           $sformatf("eleventh page of LRU field %0d after a fill into way %0d, least recent way %0d",
+                                     row[1:0], tenth[item], eleventh[item]));
+    end
+  endtask
+
+  // The victims after the ninth page's fill and hit and after the tenth
+  // page's fill. The last touch makes its group the more recent one, so the
+  // victim is the least recent way of the other group.
+  function automatic void refill_victims(int item, output int tenth, output int eleventh);
+    int order [$];
+    for (int step = 1; step < 8; step++)
+      order.push_back(victim_way(item, step));
+    order.push_back(victim_way(item, 0));
+    tenth = older_group_victim(order);
+    for (int i = 0; i < 8; i++)
+      if (order[i] == tenth) begin
+        order.delete(i);
+        break;
+      end
+    order.push_back(tenth);
+    eleventh = older_group_victim(order);
+  endfunction
+
+  function automatic int older_group_victim(int order [$]);
+    foreach (order[i])
+      if (order[i] / 4 != order[$] / 4)
+        return order[i];
+    return order[0];
+  endfunction
+
+  // MARK GROUPS IN A WHOLE SWEEP
+  // A whole sweep reads set n in the instruction copy and set n + 128 in the
+  // operand copy in one cycle, and both marks reach the vector together,
+  // each to its group of sixteen sets. ASI 10 takes an origin of its own and
+  // fills the four ways of set 7 of every group, so both copies mark in the
+  // same cycles, and ASI 0 fills one way of every other set. A space
+  // broadcast of ASI 10's origin must then keep every entry of ASI 0.
+  function automatic bit [51:0] group_page(int segment, int set);
+    return page_in(segment_number(36'h840 + 36'(segment), 8'(set)), 8'(set));
+  endfunction
+
+  task automatic whole_sweep_marks();
+    bit [39:0] origin;
+    bit [39:0] kept;
+    int        first;
+
+    origin = model.tables.create_space();
+    kept = space_origin[asi_space[0]];
+    load_origin(10, origin);
+    settle();
+    for (int set = 0; set < 256; set++)
+      if (set % 16 == 7)
+        for (int way = 0; way < 4; way++) begin
+          model.tables.add_segment(origin, group_page(way, set) >> 8);
+          model.tables.make_page(origin, group_page(way, set), 1'b1);
+          lookup(way % 2, 10, group_page(way, set));
+        end
+      else begin
+        model.tables.add_segment(kept, group_page(4, set) >> 8);
+        model.tables.make_page(kept, group_page(4, set), 1'b1);
+        lookup(set % 2, 0, group_page(4, set));
+      end
+    settle();
+    broadcast(BCAST_SPACE, origin, '0, ACK_AUTO, 2, 0, 1'b0);
+    settle();
+    first = model.completions.size();
+    for (int set = 0; set < 256; set++)
+      if (set % 16 != 7)
+        lookup(1 - set % 2, 0, group_page(4, set));
+    settle();
+    expect_statuses(first, 1'b1, "lookup of ASI 0 after a space purge of ASI 10's origin, which marked set 7 of every group");
   endtask
 
   // WAY DISABLES
@@ -3745,6 +4065,9 @@ module tb;
 
     // A space purge empties the arrays again, because the cases below expect
     // their fills to find invalid ways.
+    broadcast(BCAST_SPACE, space_origin[asi_space[0]], '0, ACK_AUTO, 2, 0, 1'b0);
+    settle();
+    whole_sweep_marks();
     broadcast(BCAST_SPACE, space_origin[asi_space[0]], '0, ACK_AUTO, 2, 0, 1'b0);
     settle();
     $display("NOTE ways: %0d cycles before the phase: full rows", cycle);
