@@ -14,7 +14,7 @@ sign-off bench result shows that run passing. The sign-off bench runs
 ``reset``, ``errors``, ``ways``, ``lru``, ``spaces`` and ``random`` with
 seeds 1 and 2, and builds
 the five-way configuration for ``test=ways5`` and ``test=random`` with seed 3.
-All twelve runs passed in the sign-off bench check from commit fd13b75 to release 1.2. Since the case of F1, ``test=origin`` fails.
+All twelve runs passed in the sign-off bench check from commit fd13b75 to release 1.2. The case of F1 failed ``test=origin`` from aac5857 until the fix at 7affa9b.
 The protocol models run with ``make model``. Both pass, and every fault run
 named below fails as it must. Placed runs r01 to r03 and the routed runs r04
 to r09 are recorded in runs/. The figures of R16 and R17 come from the whole
@@ -437,8 +437,8 @@ Faults found in the RTL
 
 F1 was found by reading the page sweep's controls while following a
 counterexample of the mutant proofs, after release 1.2, and was then shown by a
-bench case. The RTL is frozen in release 1.2, so the row stays open until a
-functional ECO fixes it. ``signoff/pending`` lists the checks that fail.
+bench case. Release 1.3 fixes it in the RTL (7affa9b) and patches the
+released base, on which the 1.2 GHz round runs again (``runs/r21_patch.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -458,12 +458,18 @@ functional ECO fixes it. ``signoff/pending`` lists the checks that fail.
        begins. The release comes 1,216 cycles after the acknowledge, against
        the 1,100 of ``doc/interface.rst``.
      - serious
-     - Not fixed in release 1.2. The stop must win over the start, or the
-       start must not be issued once the acknowledge has taken effect.
-     - ``test=origin``, page broadcasts acknowledged 150 to 175 cycles after
-       an origin load
-     - fails on the RTL (``ERROR cycle 25782: release 1216 cycles after the
-       acknowledge``). Open.
+     - Fixed at 7affa9b. A stop in the cycle of the start is kept, so the
+       page sweep starts with its reads done and ends at once. The released
+       databases are patched (``make patch``).
+     - The unit bench of the sweep controls (``make sweep-bench``) takes
+       every acknowledge offset of origin-load and replacement sweeps for
+       page and segment broadcasts. ``test=origin`` takes every cycle in
+       windows around each phase change of both sweeps.
+     - Both fail on the release 1.2 page sweep (``FAIL  origin-load sweep,
+       page broadcast, offset 156: release 1216 cycles at the pins, over
+       1100`` and ``ERROR cycle 61979: release 1216 cycles after the
+       acknowledge``) and pass on the fixed RTL, with 705 cycles the
+       largest release. Closed.
 
 We then read every other start, stop and abort pair of the sweep controls for
 races of F1's kind, with F1's fix (commit 7affa9b) in place, and found F2 and

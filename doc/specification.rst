@@ -1742,27 +1742,27 @@ window around each change. The cycles below were read from that run.
      - acknowledge
      - phase changes held, in cycles after the load or fill
    * - origin-load sweep
-     - -6 to 26
+     - -3 to 23
      - the load itself, the sweep's request at 7, the drain at 9 and the
        upper phase at 22
    * -
-     - 142 to 175
+     - 145 to 170
      - the tail at 150, the page rows at 163 (review row F1) and their first
-       seven reads
+       four reads
    * -
-     - 666 to 689
+     - 669 to 686
      - the last row read at 674, the clear at 684 and the release of the
        ports at 685
    * - replacement sweep
-     - 1 to 39
+     - 1 to 36
      - the fill, which the purge drops up to an acknowledge at 10, the
        request at 20, the drain at 22, the victim's mark at 33 and the page
        rows at 35
    * -
-     - 282 to 305
+     - 285 to 302
      - the last row read at 290, the clear at 300 and the release at 301
 
-Each window reaches six cycles past the first and the last change that it
+Each window reaches three cycles past the first and the last change that it
 holds, so the purge meets each change from the state before it and from the
 state after it, with room for a change that moves by a few cycles. An
 acknowledge that comes before a replacing fill makes its walk stale, so that

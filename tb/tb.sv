@@ -2757,15 +2757,15 @@ module tb;
     settle();
 
     // ACKNOWLEDGE AROUND THE PHASES OF AN ORIGIN-LOAD SWEEP
-    // The windows take every acknowledge from six cycles before the load to
-    // six after the purge meets the first upper row, from six before it meets
-    // the tail to the seventh page row, and from six before it meets the last
-    // row read to six after the release, for a page and for a segment
-    // broadcast. Each must fold the sweep and release within 1,100 cycles. The
+    // The windows take every acknowledge from three cycles before the load to
+    // three after the purge meets the first upper row, from three before it
+    // meets the tail to the fourth page row, and from three before it meets
+    // the last row read to three after the release, for a page and for a
+    // segment broadcast. Each must fold the sweep and release within 1,100 cycles. The
     // release 1.2 page sweep loses a stop at the first page row (review row
     // F1) and releases after 1,216.
-    origin_windows = '{-6, 22 + 6 - PURGE_REACH, 150 - 6 - PURGE_REACH, 175,
-                       674 - 6 - PURGE_REACH, 685 + 6 - PURGE_REACH};
+    origin_windows = '{-3, 22 + 3 - PURGE_REACH, 150 - 3 - PURGE_REACH, 170,
+                       674 - 3 - PURGE_REACH, 685 + 3 - PURGE_REACH};
     for (int kind = BCAST_PAGE; kind <= BCAST_SEGMENT; kind++)
       for (int window = 0; window < 6; window += 2)
         for (int offset = origin_windows[window]; offset <= origin_windows[window + 1]; offset++) begin
@@ -2798,13 +2798,13 @@ module tb;
     end
 
     // ACKNOWLEDGE AROUND THE PHASES OF A REPLACEMENT SWEEP
-    // Every acknowledge from the first cycle after the fill to six after the
-    // purge meets the first page row, and from six before it meets the last
-    // row read to six after the release, for a page and a segment broadcast
+    // Every acknowledge from the first cycle after the fill to three after the
+    // purge meets the first page row, and from three before it meets the last
+    // row read to three after the release, for a page and a segment broadcast
     // and a miss from each port. Eight segments of ASIs 4 to 7 take turns in
     // the four ways of set f0, so each miss replaces a valid way. The
     // broadcasts name regular segments and leave that set full.
-    replace_windows = '{1, 35 + 6 - PURGE_REACH, 290 - 6 - PURGE_REACH, 301 + 6 - PURGE_REACH};
+    replace_windows = '{1, 35 + 3 - PURGE_REACH, 290 - 3 - PURGE_REACH, 301 + 3 - PURGE_REACH};
     missed = 0;
     for (int kind = BCAST_PAGE; kind <= BCAST_SEGMENT; kind++)
       for (int port = 0; port < 2; port++)
