@@ -467,7 +467,7 @@ released base, on which the 1.2 GHz round runs again (``runs/r21_patch.rst``).
        windows around each phase change of both sweeps.
      - Both fail on the release 1.2 page sweep (``FAIL  origin-load sweep,
        page broadcast, offset 156: release 1216 cycles at the pins, over
-       1100`` and ``ERROR cycle 61979: release 1216 cycles after the
+       1100`` and ``ERROR cycle 54145: release 1216 cycles after the
        acknowledge``) and pass on the fixed RTL, with 705 cycles the
        largest release. Closed.
 
