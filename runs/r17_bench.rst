@@ -558,3 +558,136 @@ items failing (gatesim 22 of 24, ``synth/test=origin`` and
    OPEN  mutants      0 of 1 items passed
          error run: with no mutant on, run test=origin of tb does not pass on the RTL as Yosys reads it
    SIGNOFF PARTIAL belperite_tlb (not signed off): 2 passed; open: bench, mutants
+
+Second attempt at the undecided proofs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 20 undecided survivors were tried again with ``--method shadow`` of
+``tools/mutant_proofs.py``. It holds the design once and the registers of the
+mutated unit a second time, with the mutant on in the second copy, which
+reads the first copy's other registers, macros and inputs. The proof claims
+that both copies give every register outside the unit the same next state,
+give each macro the same access and drive the same outputs. Where that holds
+in every reachable state, the mutated design steps through the same states
+outside the unit as the design, so the mutant is redundant. The registers
+outside the unit need no invariant, which is what stopped the whole-design
+runs.
+
+* The mutant is put again into the draw's ``rtl.json``, found by its text in
+  ``mutants.csv``, because the draw's printed netlist has lost the register
+  names. Seed 6 no. 4 matches two cells, so both were run.
+* Clock gates become enables of their registers. A macro's access is its
+  enable, and its address, write enable, mask and data where they count. The
+  macros' read data are free and alike in both copies.
+* ``rst_n`` is low for four cycles and then high, ``scan_en`` is 0 and the
+  other inputs are free.
+* The start is the state that a long reset leaves. A simulation of the
+  unmutated design from x, with ``rst_n`` low for 16 cycles, gives each
+  register's settled bits, and the bits still at x start free and alike in
+  both copies. The same simulation with the mutant on is compared with it.
+* The prover is PDR after signal correspondence, on the model that
+  SymbiYosys builds. Each job had 900 s in all, model included, on two pinned
+  CPUs, three jobs at a time. PDR itself runs on one thread.
+
+The first runs started every register at any value, alike in both copies for
+the unit. Default no. 21 and 93 and seed 4 no. 21 were proved that way, which
+covers the reset state too. Eleven others ended in a counterexample within
+eight cycles, most of them before the reset reaches the units, at delay lines
+behind the unit (seed 5 no. 94 at the sweep command lines, seed 4 no. 95 at
+the fill entry lines). We stopped that batch and ran the other 17 from the
+reset state.
+
+The table gives the runs of each survivor that count: from any power-up for
+the first three proofs, from the reset state for the rest, and the second
+runs with a wider copy (rows marked wider). Exit is that of
+``mutant_proofs.py`` (0 proved, 1 counterexample, 2 undecided), and seconds
+are the whole job's. For an undecided run, the frame is the one PDR had
+reached, so no compare point differs in fewer cycles from the start. That is
+a bound, not a proof, and it ends before the 256-cycle initialization sweep.
+
+::
+
+   draw    |  no. | unit copied, start                     | result                            | exit |   s
+   --------+------+----------------------------------------+-----------------------------------+------+-----
+   default |   21 | u_fill_to_sweep, any power-up          | proved                            |  0   |  97
+   default |   93 | u_page.g_bank[0].u_bank, any power-up  | proved                            |  0   | 202
+   default |  100 | u_fill, reset state                    | proved                            |  0   | 159
+   2       |    9 | u_fill, reset state                    | undecided, frame 96               |  2   | 930
+   2       |   97 | u_sweep, reset state                   | proved                            |  0   | 208
+   3       |    3 | u_sweep, reset state                   | undecided, frame 82               |  2   | 941
+   3       |   93 | u_sweep, reset state                   | undecided, frame 88               |  2   | 938
+   3       |  101 | u_sweep, reset state                   | undecided, frame 201              |  2   | 938
+   3       |  107 | u_fill, reset state                    | differs at delay lines, cycle 8   |  1   | 199
+   3       |  107 | wider, reset state                     | undecided, frame 34               |  2   | 959
+   4       |   21 | u_page.g_bank[0].u_bank, any power-up  | proved                            |  0   |  98
+   4       |   22 | none                                   | not modelled                      |  2   |  16
+   4       |   94 | u_sweep, reset state                   | undecided, frame 59               |  2   | 939
+   4       |   95 | u_fill, reset state                    | undecided, frame 27               |  2   | 935
+   4       |  108 | u_fill, reset state                    | differs at a delay line, cycle 8  |  1   | 200
+   4       |  108 | wider, reset state                     | undecided, frame 38               |  2   | 956
+   5       |   94 | u_sweep, reset state                   | undecided, frame 85               |  2   | 939
+   6       |    0 | u_page.u_sweep, reset state            | undecided, frame 41               |  2   | 938
+   6       |    1 | u_fill_bank, reset state               | proved                            |  0   | 155
+   6       |    4 | u_marks, reset state, cell 0           | undecided, frame 32               |  2   | 953
+   6       |    4 | u_marks, reset state, cell 1           | undecided, frame 25               |  2   | 951
+   6       |   90 | u_fill, reset state                    | undecided, frame 44               |  2   | 943
+   6       |   93 | g_copy[0].u_port, reset state          | differs at page links, cycle 1    |  1   | 194
+
+Six of the 20 are proved: default no. 21, 93 and 100, seed 2 no. 97, seed 4
+no. 21 and seed 6 no. 1. The other 14 stay undecided, and none is counted as
+redundant.
+
+* Ten ran out of the budget (seed 6 no. 4 in both its cells).
+* Seed 3 no. 107 and seed 4 no. 108 first differed at
+  ``u_fill_to_sweep.stage[0]``, and no. 107 also at both ``u_west_settings``
+  lines, in cycle 8 from the start, four cycles after ``rst_n`` rises. With
+  those units copied too they ran out of the budget.
+* Seed 6 no. 93 differs at the page banks' ``link3`` registers in cycle 1,
+  with ``rst_n`` still low.
+* These differences are at registers of other units, not at outputs, so the
+  traces show the mutant's effect leaving its unit and decide nothing.
+* Seed 4 no. 22 inverts the clock of entry 12's clock gate in the miss queue,
+  so that entry's registers take their value on the falling edge. The shadow
+  model has one edge and leaves it out.
+
+Where the same reset simulation ran with the mutant on, it settles every
+register as the design's does, except in two proved mutants. Default no. 100 leaves
+``u_fill.page_valid_q`` at 0, where the design leaves it at x, and seed 6
+no. 1 leaves bit 0 of ``u_fill_bank.stage[0]`` at 1. Both registers are in
+the copied unit, and under reset their next value does not depend on their
+own, so the copy holds the mutant's reset value from the first cycle and the
+proofs cover that start too. Default no. 100 and seed 2 no. 97 were run
+again for this comparison, which their first runs lacked, and proved again
+(234 s and 474 s). The first run of seed 2 no. 9, undecided, lacks it too.
+
+The method was not seen to fail on a caught mutant. Default no. 1
+(``u_sweep.walker_read`` stuck at 1, caught by ``test=reset``), with
+``u_sweep`` copied, was undecided at frame 53 after 946 s. The counterexamples
+above show the comparison at work, but a difference deeper than the frames
+that PDR closes within the budget is not found.
+
+The wider copy of seed 4 no. 108 holds ``u_fill``, ``u_fill_to_sweep`` and
+``u_sweep``, and that of seed 3 no. 107 both ``u_west_settings`` lines as
+well.
+
+The runs, three jobs at a time. The first proofs were made at baacabf by
+``scripts/shadow_proofs.py /var/cache/belperite_dev/proofs/shadow --budget
+900``, whose start is ``--power-up free`` now. The others are:
+
+::
+
+   python3 scripts/shadow_proofs.py /var/cache/belperite_dev/proofs/reset --budget 900 \
+       --skip default:21 default:93 4:21
+   python3 scripts/shadow_proofs.py /var/cache/belperite_dev/proofs/second --budget 900 \
+       --second --skip 4:108 3:107 --cpus 12,13
+   python3 scripts/shadow_proofs.py /var/cache/belperite_dev/proofs/wider --budget 900 \
+       --second --skip default:1 default:100 2:97 --cpus 1,2 3,4
+
+Each job is one call such as:
+
+::
+
+   python3 tools/mutant_proofs.py /work/main/build/mut_s6/mutants 4 WORK --method shadow \
+       --shadow u_marks. --match 1 --threads 2 --cpus 1,2 --budget 900
+
+The bounded check from a state after the initialization sweep was not run.
