@@ -109,3 +109,8 @@ blockages (20) as in the base, and ``make eco-changes`` reads 2 cells changed
 in any round. The seven faults of the round checks fail as they must
 (``signoff run ... --only faults``, 7 of 7). The whole sign-off was not run
 again, because its layout and netlist inputs are unchanged.
+
+Release 1.3 runs round 1 again, unchanged, on the patched base
+(``runs/r21_patch.rst``). It made the same two swaps and read the same flow
+figures (+15.4 ps setup at 833.3 ps, +11.6 ps hold), and its cells are
+counted against the patched base's 79,631 (budget 3,185).

@@ -88,5 +88,23 @@ Checks
 
 * Own equivalence job, patched routed netlist against ``rtl/``: equivalent,
   3,040 compare points, 0 differences. Round 1 against ``rtl/``: the same.
-* Sign-off ``equiv`` (patched layout against the new netlist) passed in a
-  run with ``--only lock,design,equiv,rtl,frozen``.
+* The same job on the released base against ``rtl/`` ends NOT-EQUIVALENT
+  (exit 1, after about 10 minutes), first at an address pin of page bank 0's
+  LRU file, so the job tells the two page sweeps apart.
+* Sign-off, ``--only lock,design,equiv,rtl,frozen`` at de27d93 (before the
+  frozen list lost the added cells, which placement does not judge):
+  ``equiv`` passed (6 of 6 items, patched layout against the fixed RTL's
+  netlist) and ``rtl`` passed (7 of 7, with the same 163 of 49,561 compare
+  points resting on random runs as in release 1.2). ``--only frozen`` at
+  0cbaf4a passed 11 of 11 items, with the 15 removed cells under ``except``.
+* Sign-off, ``--only placement,macros,grid,routing,antenna,drc,lvs,corners,
+  parasitics,slack,clocks,electrical,sdc,constrained,exceptions`` at 0cbaf4a:
+  every check that ran passed. Setup at SS +51.5 ps, hold at FF +7.6 ps, the
+  figures of release 1.2. Setup at TT reads +169.2 ps against 167.5 ps, and
+  at FF +206.6 against 206.4 ps. The worst TT end is now an input path into
+  ``u_fabric.state``, which the patch did not touch. We did not trace which
+  end of release 1.2 gave 167.5 ps. The patch can speed a path only where it
+  took a load off a net (the old cone's inputs) or routed a net again. 0 router markers and 0 judged deck markers, and 79,631 placed cells.
+
+The whole sign-off of both revisions follows in the record runs of release
+1.3.
