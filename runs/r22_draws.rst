@@ -1,0 +1,152 @@
+Mutant draws of release 1.3
+===========================
+
+These draws measure the final bench of release 1.3 at 235bfb4 on the RTL of
+that commit, in which the page sweep keeps a stop that comes in the cycle of
+its start (F1, 7affa9b). The RTL differs from release 1.2 in
+``rtl/tlb_page_sweep.sv`` only, so a mutant of that file that release 1.2 drew
+on line n now reads line n + 2.
+
+Checks that these draws measure
+-------------------------------
+
+None of the checks below had been measured by a draw before. Each was seen to
+fail on a scratch copy of the RTL with the fault that it was written for
+(``runs/r17_bench.rst``, ``doc/design_review.rst`` and the commits).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - check
+     - commits
+     - run
+     - written for
+   * - full rows kept by later purges (M9)
+     - e4aed86
+     - ``ways``
+     - seed 5 no. 13 of release 1.2
+   * - fill after a purge of a damaged link, invalid upper way at a purge
+       (M10, M11)
+     - 4b17b9b
+     - ``errors``
+     - seed 2 no. 11, seed 3 no. 16
+   * - fifth upper LRU replacement, round 1 ports reversed (M12)
+     - d0276c9, 935d8f8, e73da7e
+     - ``lru``
+     - seed 4 no. 4, seed 5 no. 12 and 30, seed 6 no. 7
+   * - miss response through the 16-cycle ready drop
+     - ceaad29
+     - ``conflicts``
+     - draw 7 no. 3 and 107
+   * - page broadcasts in the operand copy's half, one row swept
+     - c6ab0d7
+     - ``broadcasts``
+     - draw 8 no. 9
+   * - space purge meeting bad upper parity, link set bit 0 flipped in each
+       page way at a fill
+     - 45f2ffb
+     - ``errors``
+     - draw 7 no. 8, draw 8 no. 7
+   * - no lookup after an origin load returns the old space's frame
+     - c5e74e7
+     - ``spaces``
+     - draw 8 no. 92
+   * - page victim after a fill with no hit between
+     - e516654
+     - ``ways``
+     - draw 8 no. 3
+   * - a whole sweep keeps every entry it does not cover
+     - 4f41fc8
+     - ``ways``
+     - draw 7 no. 100
+   * - purges acknowledged in every cycle around the phase changes of
+       origin-load and replacement sweeps
+     - 451caaa, 235bfb4
+     - ``origin``
+     - F1 (``doc/design_review.rst``)
+
+Draws
+-----
+
+Each draw is one command in ``/work/draws``, a work tree at 235bfb4 whose
+build folder is ``/var/cache/belperite_draws``:
+
+::
+
+   signoff run signoff/belperite_tlb.toml --only mutants [--seed N] --out build/mut_sN -j 1
+
+The default draw is draw 1. Draws 1 to 10 ran first, several side by side
+with the release runs of 1.3, and draws 11 to 14 after them. The bars are
+those of sign-off, 26 of 30 (85%) for ``all`` and 14 of 20 (70%) for
+``control``. They apply to draws 1 to 10. Draws 11 to 14 were made after the
+bench was final and no check was written against them, so they are recorded
+without a verdict. The seconds are those of the draw's log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 20 20 18 16
+
+   * - draw
+     - seed
+     - all
+     - control
+     - against the bars
+     - seconds
+   * - 1
+     - default
+     - 28 of 30, 93.3%
+     - 18 of 20, 90%
+     - PASS
+     - 2,879
+   * - 2
+     - 2
+     - 29 of 30, 96.7%
+     - 19 of 20, 95%
+     - PASS
+     - 3,014
+
+Sign-off's own proof set aside draw 2's no. 20 and no. 97 as equivalent and
+drew no. 30 and no. 110 in their place, so that draw holds 31 and 21 mutants.
+No. 97 survived release 1.2's bench, where our shadow proof had proved it.
+
+Survivors
+---------
+
+Every survivor was run on its draw's bench (``mutants/bench0/obj/bench`` in the
+draw's folder) with ``+signoff_mutant=N`` and ``+trace`` in the twelve runs,
+and each trace was compared line by line with that of the same run with no
+mutant (``+signoff_mutant=150``), leaving out the simulator's closing report.
+One pass with no mutant was made on each draw's bench, and its traces equal
+those of draw 1 in all twelve runs. The runs were made by
+
+::
+
+   python3 scripts/survivor_traces.py BENCH OUT --mutant N --against NONE --cwd /work/draws
+
+with at most two such passes at once. The five-way configuration's runs were
+not traced. As a check of the selection, draw 1 no. 101 on the same bench
+fails ``test=errors`` at cycle 9343 with
+``lookup of a page filled for the space broadcast with bad parity ...: status
+2, expected 0``.
+
+The classes are those of ``runs/r17_bench.rst``: (a) not reached, (b) reached
+but not checked, (c) redundant logic, equivalent in the states that can be
+reached, and (d) an upper LRU fault read only in the polarity that it leaves.
+"12 traces identical" means that every run passed and gave the trace of no
+mutant. Rows marked "read" rest on reading the RTL and the bench beyond that.
+A proof is cited only for a mutant with the same file, line and description
+as the proved survivor of release 1.2 (``runs/r17_bench.rst``, Second attempt
+at the undecided proofs). Those proofs were made on release 1.2's RTL, which
+differs from this one in the page sweep only.
+
+::
+
+   draw | no. | set  | unit and signal                                            | cl | evidence
+   -----+-----+------+------------------------------------------------------------+----+---------
+   1    |  18 | all  | u_page.g_bank[1].u_bank.u_lru_sram, write clock inverted   | a  | 12 traces identical; read as release 1.2: the LRU write lands half a cycle early, seen only by a probe of the same row three cycles after a hit, which no run times
+   1    |  21 | all  | u_fill_to_sweep, stage[0] reset stuck at 0                  | c  | 12 traces identical; proved in release 1.2 (shadow proof of u_fill_to_sweep from any power-up)
+   1    |  93 | ctrl | u_page.g_bank[0].u_bank, cmd_source constant bit 0 inverted | c  | 12 traces identical; proved in release 1.2 (shadow proof of the bank from any power-up)
+   1    | 100 | ctrl | u_fill, page_valid_q load condition inverted               | c  | 12 traces identical; proved in release 1.2 (shadow proof of u_fill from the reset state)
+   2    |  23 | all  | u_upper_lru.g_group[12].u_gate, clock inverted             | a  | 12 traces identical; read as release 1.2: seen only by a fill's LRU read in the cycle of a touch of the same set, which interface.rst leaves unordered and no run times
+   2    |  95 | ctrl | u_fill, abort term 'state == DECIDE' stuck at 0            | b  | random seed 2 differs: the page fill of id 1 at cycle 9733, met by the acknowledge at 9743 before its writes, is written and answered (ins tag 3 at 9763) where the design drops it and walks it again after the release; the release comes 314 cycles after the acknowledge, not 313. The lookup came before the acknowledge, so its old frame is allowed, and the bench cannot see whether a fill's writes had begun (interface.rst, A fill against a purge). 11 traces identical
