@@ -105,6 +105,24 @@ without a verdict. The seconds are those of the draw's log.
      - 19 of 20, 95%
      - PASS
      - 3,014
+   * - 3
+     - 3
+     - running
+     -
+     -
+     -
+   * - 4
+     - 4
+     - 28 of 30, 93.3%
+     - 15 of 20, 75%
+     - PASS
+     - 3,188
+   * - 5
+     - 5
+     - 30 of 30, 100%
+     - 18 of 20, 90%
+     - PASS
+     - 2,977
 
 Sign-off's own proof set aside draw 2's no. 20 and no. 97 as equivalent and
 drew no. 30 and no. 110 in their place, so that draw holds 31 and 21 mutants.
@@ -149,4 +167,13 @@ differs from this one in the page sweep only.
    1    |  93 | ctrl | u_page.g_bank[0].u_bank, cmd_source constant bit 0 inverted | c  | 12 traces identical; proved in release 1.2 (shadow proof of the bank from any power-up)
    1    | 100 | ctrl | u_fill, page_valid_q load condition inverted               | c  | 12 traces identical; proved in release 1.2 (shadow proof of u_fill from the reset state)
    2    |  23 | all  | u_upper_lru.g_group[12].u_gate, clock inverted             | a  | 12 traces identical; read as release 1.2: seen only by a fill's LRU read in the cycle of a touch of the same set, which interface.rst leaves unordered and no run times
-   2    |  95 | ctrl | u_fill, abort term 'state == DECIDE' stuck at 0            | b  | random seed 2 differs: the page fill of id 1 at cycle 9733, met by the acknowledge at 9743 before its writes, is written and answered (ins tag 3 at 9763) where the design drops it and walks it again after the release; the release comes 314 cycles after the acknowledge, not 313. The lookup came before the acknowledge, so its old frame is allowed, and the bench cannot see whether a fill's writes had begun (interface.rst, A fill against a purge). 11 traces identical
+   2    |  95 | ctrl | u_fill, abort term 'state == DECIDE' stuck at 0            | b  | random seed 2 differs: the segment fill of id 1 at cycle 9733, met by the acknowledge at 9743 before its writes, is written and answered (ins tag 3 at 9763) where the design drops it and walks it again after the release; the release comes 314 cycles after the acknowledge, not 313. The lookup came before the acknowledge, so its old frame is allowed, and the bench cannot see whether a fill's writes had begun (interface.rst, A fill against a purge). 11 traces identical
+   4    |  21 | all  | u_page.g_bank[0].u_bank, cmd_way_write bit 2 stuck at 0 when idle | c | 12 traces identical; proved in release 1.2 (shadow proof of the bank from any power-up)
+   4    |  22 | all  | u_queue.g_entry[12].u_gate, clock inverted                 | c  | 12 traces identical; read as release 1.2: entry 12 stores at the falling edge what the next rising edge would store, and nothing reads a free entry (equal at RTL, timing only; the shadow proof does not model it)
+   4    |  93 | ctrl | u_queue, pointer loads when no walk is taken               | b  | 11 traces differ in the order of waiting walks (errors identical); interface.rst, Walk-engine channel, and tb/README.rst, Limits, leave the order free
+   4    |  94 | ctrl | u_sweep, walk_resume[0] stuck at 0                         | b  | 7 traces differ: walks resume two cycles sooner after a sweep (broadcasts: walk id 31 presented at cycle 5111, not 5113); tb/README.rst, Limits: interface.rst does not give when walks resume. Class (c) by reading in release 1.2
+   4    |  95 | ctrl | u_fill, upper_seen inverted on abort                       | c  | 12 traces identical; read as release 1.2: upper_seen is read only in PROBE_WAIT, and every path there passes PROBE, which clears it (proof undecided)
+   4    |  97 | ctrl | u_fabric, fab_bcast_ready term '!acknowledge' stuck at 0   | b  | broadcasts and random seed 2 differ: ready returns a cycle later, so the next broadcast's request comes a cycle later (broadcasts, cycle 5109 against 5108); interface.rst, Fabric channel, fixes ready low only until the acknowledge falls
+   4    | 108 | ctrl | u_fill, replace_set loaded in every state                  | c  | 12 traces identical; read as release 1.2: fill_vpage changes only in CHECK, so replace_set holds its DECIDE value when the replacement is taken (proof undecided)
+   5    |  94 | ctrl | u_sweep, upper_all loaded in COMPOSE but its last cycle    | c  | 12 traces identical; read as release 1.2: purge_kind and job_origin do not change within COMPOSE, and upper_all is first read in UPPER (proof undecided)
+   5    |  95 | ctrl | u_sweep, local_abort without the DRAIN term                | b  | origin differs: a page purge acknowledged 7 cycles after an origin load releases after 709 cycles, not 696, and the run's longest release is 711 cycles, not 705; within the 1,100 of interface.rst (tb/README.rst, Limits)
