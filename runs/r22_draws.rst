@@ -123,6 +123,12 @@ without a verdict. The seconds are those of the draw's log.
      - 18 of 20, 90%
      - PASS
      - 2,977
+   * - 6
+     - 6
+     - 27 of 30, 90.0%
+     - 18 of 20, 90%
+     - PASS
+     - 3,484
 
 Sign-off's own proof set aside draw 2's no. 20 and no. 97 as equivalent and
 drew no. 30 and no. 110 in their place, so that draw holds 31 and 21 mutants.
@@ -177,3 +183,8 @@ differs from this one in the page sweep only.
    4    | 108 | ctrl | u_fill, replace_set loaded in every state                  | c  | 12 traces identical; read as release 1.2: fill_vpage changes only in CHECK, so replace_set holds its DECIDE value when the replacement is taken (proof undecided)
    5    |  94 | ctrl | u_sweep, upper_all loaded in COMPOSE but its last cycle    | c  | 12 traces identical; read as release 1.2: purge_kind and job_origin do not change within COMPOSE, and upper_all is first read in UPPER (proof undecided)
    5    |  95 | ctrl | u_sweep, local_abort without the DRAIN term                | b  | origin differs: a page purge acknowledged 7 cycles after an origin load releases after 709 cycles, not 696, and the run's longest release is 711 cycles, not 705; within the 1,100 of interface.rst (tb/README.rst, Limits)
+   6    |   0 | all  | u_page.u_sweep, mark0[1] Q inverted                        | c  | 12 traces identical; read as release 1.2 (line 135 there): the inverted Q also feeds mark0's own hold, and the mark is read at track[7] after one hold cycle, so it is inverted twice (proof undecided)
+   6    |   1 | all  | u_fill_bank, stage[0] load enable stuck at 1               | c  | 12 traces identical; proved in release 1.2 (shadow proof of u_fill_bank from the reset state)
+   6    |   4 | all  | u_marks.g_group[0].g_set[10], lane 2 OR input bit 3 stuck at 0 | c | 12 traces identical; read as release 1.2: the replacement lane drops an earlier way-3 mark of set 10, but marks are cleared at every CLEAR and a replacement's mark comes before any other of its sweep (proof undecided)
+   6    |  90 | ctrl | u_fill, write_q loaded in every state                      | c  | 12 traces identical; read as release 1.2: write_upper depends on kind and good_q, which do not change between DECIDE and WRITE, its only reader (proof undecided)
+   6    |  93 | ctrl | g_copy[0].u_port.u_upper_copy, capture stuck at 1          | c  | 12 traces identical; read as release 1.2: the output registers also load for ops whose compare results nothing uses (clock gating only); the shadow proof differed at page-bank registers under reset and decided nothing
