@@ -107,10 +107,10 @@ without a verdict. The seconds are those of the draw's log.
      - 3,014
    * - 3
      - 3
-     - running
-     -
-     -
-     -
+     - 29 of 30, 96.7%
+     - 16 of 20, 80%
+     - PASS
+     - 3,961
    * - 4
      - 4
      - 28 of 30, 93.3%
@@ -174,6 +174,11 @@ differs from this one in the page sweep only.
    1    | 100 | ctrl | u_fill, page_valid_q load condition inverted               | c  | 12 traces identical; proved in release 1.2 (shadow proof of u_fill from the reset state)
    2    |  23 | all  | u_upper_lru.g_group[12].u_gate, clock inverted             | a  | 12 traces identical; read as release 1.2: seen only by a fill's LRU read in the cycle of a touch of the same set, which interface.rst leaves unordered and no run times
    2    |  95 | ctrl | u_fill, abort term 'state == DECIDE' stuck at 0            | b  | random seed 2 differs: the segment fill of id 1 at cycle 9733, met by the acknowledge at 9743 before its writes, is written and answered (ins tag 3 at 9763) where the design drops it and walks it again after the release; the release comes 314 cycles after the acknowledge, not 313. The lookup came before the acknowledge, so its old frame is allowed, and the bench cannot see whether a fill's writes had begun (interface.rst, A fill against a purge). 11 traces identical
+   3    |   3 | all  | u_sweep, replace_pending cleared whenever it is not set    | c  | 12 traces identical; read as release 1.2: an idle sweep takes the request in the next cycle, and the one fill engine waits for local_done, so no request waits behind a busy sweep (proof undecided)
+   3    |  92 | ctrl | u_sweep, job_asi takes its IDLE branch in every state      | c  | 12 traces identical; proved in release 1.2 (tlb_sweep alone, from reset, inputs free)
+   3    |  93 | ctrl | u_sweep, counter advances on the last UPPER cycle          | c  | 12 traces identical; read as release 1.2: the counter is one higher in TAIL, where nothing reads it, and is cleared on leaving TAIL (proof undecided)
+   3    | 101 | ctrl | u_sweep, space_mask loaded in every COMPOSE cycle          | c  | 12 traces identical; read as release 1.2: the last COMPOSE cycle writes the value that stands, and space_mask is first read in UPPER (proof undecided)
+   3    | 107 | ctrl | u_fill, force_asi loaded in every cycle                    | c  | 12 traces identical; read as release 1.2: packet_id loads only while walk_fill_ready is high, so it holds the origin load's ASI for as long as force_asi is read (proof undecided)
    4    |  21 | all  | u_page.g_bank[0].u_bank, cmd_way_write bit 2 stuck at 0 when idle | c | 12 traces identical; proved in release 1.2 (shadow proof of the bank from any power-up)
    4    |  22 | all  | u_queue.g_entry[12].u_gate, clock inverted                 | c  | 12 traces identical; read as release 1.2: entry 12 stores at the falling edge what the next rising edge would store, and nothing reads a free entry (equal at RTL, timing only; the shadow proof does not model it)
    4    |  93 | ctrl | u_queue, pointer loads when no walk is taken               | b  | 11 traces differ in the order of waiting walks (errors identical); interface.rst, Walk-engine channel, and tb/README.rst, Limits, leave the order free
