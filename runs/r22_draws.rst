@@ -129,6 +129,30 @@ without a verdict. The seconds are those of the draw's log.
      - 18 of 20, 90%
      - PASS
      - 3,484
+   * - 7
+     - 7
+     - running
+     -
+     -
+     -
+   * - 8
+     - 8
+     - running
+     -
+     -
+     -
+   * - 9
+     - 9
+     - 26 of 30, 86.7%
+     - 17 of 20, 85%
+     - PASS
+     - 3,981
+   * - 10
+     - 10
+     - 26 of 30, 86.7%
+     - 17 of 20, 85%
+     - PASS
+     - 3,933
 
 Sign-off's own proof set aside draw 2's no. 20 and no. 97 as equivalent and
 drew no. 30 and no. 110 in their place, so that draw holds 31 and 21 mutants.
@@ -193,3 +217,17 @@ differs from this one in the page sweep only.
    6    |   4 | all  | u_marks.g_group[0].g_set[10], lane 2 OR input bit 3 stuck at 0 | c | 12 traces identical; read as release 1.2: the replacement lane drops an earlier way-3 mark of set 10, but marks are cleared at every CLEAR and a replacement's mark comes before any other of its sweep (proof undecided)
    6    |  90 | ctrl | u_fill, write_q loaded in every state                      | c  | 12 traces identical; read as release 1.2: write_upper depends on kind and good_q, which do not change between DECIDE and WRITE, its only reader (proof undecided)
    6    |  93 | ctrl | g_copy[0].u_port.u_upper_copy, capture stuck at 1          | c  | 12 traces identical; read as release 1.2: the output registers also load for ops whose compare results nothing uses (clock gating only); the shadow proof differed at page-bank registers under reset and decided nothing
+   9    |   3 | all  | u_queue, one entry's closed set term stuck at 0            | a  | 12 traces identical; read: closed keeps a later miss of the same page from joining a leader whose answer has begun, so the fault acts only for such a miss, which no run makes
+   9    |   5 | all  | u_queue, walk_stop input stuck at 0                        | b  | 8 traces differ: waiting walks go out from the cycle after a release, where the design waits for the stale answers (workload: walk id 26 at cycle 10198, not 10207), and some page misses leave as page walks where the design sends segment walks; the tables still hold their data, and interface.rst does not give when walks resume (tb/README.rst, Limits)
+   9    |  10 | all  | u_upper_lru set 43, operand touch, pair mask term stuck at 0 | d | 12 traces identical, test=lru's five victims of set 43 included; read: one pair bit of one port's touch, which a set's five replacements read for 11 of its 24 one-port writes (tb/README.rst, Limits); no replay of the touches was made
+   9    |  30 | all  | u_queue, reset condition of closed inverted                | a  | 12 traces identical; read: closed is then cleared in every cycle after reset, which acts only where no. 3 does, for a miss that reaches a leader after its answer began
+   9    |  90 | ctrl | u_queue, reset value of sent inverted                      | c  | 12 traces identical; read: sent of an invalid entry is read only with valid, and the allocation of an entry clears sent and stale
+   9    | 103 | ctrl | u_sweep, walker_read term 'state == PAGE' stuck at 1       | c  | 12 traces identical; read: outside PAGE the walker writes only ways that the mark vector marks, and marks stand only inside a sweep, while the ports are held, so the upper clear comes early with the same result (no proof)
+   9    | 109 | ctrl | u_reset_west, output taken from stage[0]                   | c  | 12 traces identical, test=reset's five resets included; read: the west half enters and leaves reset a cycle before the other regions, inside the initialization sweep, as draw 7 no. 28 of release 1.2 does for the east half
+   10   |   0 | all  | u_upper_lru set 101, instruction touch, pair mask inverted | d  | 12 traces identical, test=lru's five victims of set 101 included; read as draw 9 no. 10; no replay
+   10   |   4 | all  | u_sweep, counter bit 7 set on leaving DRAIN                | b  | 8 traces differ: every purge releases 128 cycles later (696 to 824 cycles in workload, 705 to 833 in origin); within the 1,100 of interface.rst, and the bench holds purges to that bound only (tb/README.rst, Limits)
+   10   |  10 | all  | g_copy[1].u_port.u_upper_copy, parity_error[1] stuck at 0  | a  | 12 traces identical; read: test=errors puts bad parity in the operand copy's high half in one way only, and a read of the mutated bit as 1 would change the counters that the run prints
+   10   |  31 | all  | u_upper_lru set 82, operand touch, pair compare inverted   | d  | 12 traces identical, test=lru's five victims of set 82 included; read as draw 9 no. 10; no replay
+   10   |  95 | ctrl | u_fill, force_asi load condition inverted                  | b  | origin and spaces differ: a lookup accepted in the cycle of an origin load of its ASI hits with the old space's frame (spaces: opd tag 25 at cycle 22907, frame 1b822cd6da; the design walks it and answers 1157603f72). The bench counts a lookup of that cycle as one from before the load, which interface.rst (An origin load against lookups in flight) does not decide
+   10   |  96 | ctrl | u_fill, force_asi loaded in every IDLE cycle               | c  | 12 traces identical; read: the cycle that takes the packet loads the same value, and force_asi is read only from then until the load ends
+   10   | 109 | ctrl | u_fill, page_word loaded in every state but DECIDE         | c  | 12 traces identical; read: the packet, the probe results and fill_vpage hold from the last PROBE_WAIT cycle to WRITE, and no touch reaches the LRU while a replacement holds the ports, so the word is the same
