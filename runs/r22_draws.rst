@@ -231,3 +231,76 @@ differs from this one in the page sweep only.
    10   |  95 | ctrl | u_fill, force_asi load condition inverted                  | b  | origin and spaces differ: a lookup accepted in the cycle of an origin load of its ASI hits with the old space's frame (spaces: opd tag 25 at cycle 22907, frame 1b822cd6da; the design walks it and answers 1157603f72). The bench counts a lookup of that cycle as one from before the load, which interface.rst (An origin load against lookups in flight) does not decide
    10   |  96 | ctrl | u_fill, force_asi loaded in every IDLE cycle               | c  | 12 traces identical; read: the cycle that takes the packet loads the same value, and force_asi is read only from then until the load ends
    10   | 109 | ctrl | u_fill, page_word loaded in every state but DECIDE         | c  | 12 traces identical; read: the packet, the probe results and fill_vpage hold from the last PROBE_WAIT cycle to WRITE, and no touch reaches the LRU while a replacement holds the ports, so the word is the same
+
+Classes
+-------
+
+CLASS_COUNTS
+
+Release 1.2's survivors in these draws
+--------------------------------------
+
+Draws 1 to 8 hold the mutants of release 1.2's draws of the same seed, number
+for number (``mutants.csv`` of both). Where a mutant is in
+``rtl/tlb_page_sweep.sv``, the line moved by two with F1's fix. The table
+gives what became of release 1.2's survivors. Every mutant that release 1.2
+left alive and that still survives is the same fault, with the same file,
+line and description, except draw 6 no. 0, whose line moved from 135 to 137.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - draw
+     - survived release 1.2
+     - still survive
+     - caught now (run), or set aside
+   * - 1
+     - 18, 21, 93, 100, 101
+     - 18, 21, 93, 100
+     - 101 (``errors``)
+   * - 2
+     - 9, 11, 23, 95, 97
+     - 23, 95
+     - 9 (``origin``), 11 (``errors``), 97 set aside as equivalent
+   * - 3
+     - 3, 16, 92, 93, 101, 107
+     - 3, 92, 93, 101, 107
+     - 16 (``errors``)
+   * - 4
+     - 4, 21, 22, 93, 94, 95, 97, 107, 108
+     - 21, 22, 93, 94, 95, 97, 108
+     - 4 (``lru``), 107 (``origin``)
+   * - 5
+     - 12, 13, 30, 91, 94, 95
+     - 94, 95
+     - 12 and 30 (``lru``), 13 and 91 (``ways``)
+   * - 6
+     - 0, 1, 4, 7, 90, 93
+     - 0, 1, 4, 90, 93
+     - 7 (``lru``)
+DRAWS_7_8
+
+Each check written after release 1.2 catches the mutant that it was written
+for in these draws: M9 (seed 5 no. 13), M10 (seed 2 no. 11), M11 (seed 3
+no. 16) and M12 (seed 4 no. 4, seed 5 no. 12 and 30, seed 6 no. 7). Three
+more fell to checks written for other faults: default no. 101 to the space
+purge with bad parity in ``errors``, seed 2 no. 9 and seed 4 no. 107 to the
+windows of ``origin``, and seed 5 no. 91 to the whole sweep of ``ways``.
+
+The traces changed the class of four survivors that release 1.2 classed by
+reading. Draw 2 no. 95 and draw 5 no. 95 are seen in a run now, with the
+class (b) that reading gave. Draw 4 no. 94 moves walks at the ports and goes
+from (c) to (b). The proofs cited in the table were made on release 1.2's
+RTL, and none was run again here.
+
+Not done
+--------
+
+* The five-way configuration's two runs were not traced for any survivor.
+* The class (d) rows rest on identical traces and on the limits that
+  ``tb/README.rst`` gives for ``test=lru``. No replay of the run's touches
+  was made for the sets of these draws.
+* No proof was run. Class (c) rows other than those citing a proof of
+  release 1.2 rest on reading with identical traces.
+* No check was written and the bench was not changed.
