@@ -283,16 +283,18 @@ DRAWS_7_8
 
 Each check written after release 1.2 catches the mutant that it was written
 for in these draws: M9 (seed 5 no. 13), M10 (seed 2 no. 11), M11 (seed 3
-no. 16) and M12 (seed 4 no. 4, seed 5 no. 12 and 30, seed 6 no. 7). Three
-more fell to checks written for other faults: default no. 101 to the space
-purge with bad parity in ``errors``, seed 2 no. 9 and seed 4 no. 107 to the
-windows of ``origin``, and seed 5 no. 91 to the whole sweep of ``ways``.
+no. 16) and M12 (seed 4 no. 4, seed 5 no. 12 and 30, seed 6 no. 7), each
+in the run that holds the check (sign-off's first failing run). Four more
+are caught in runs that gained cases after release 1.2. Default no. 101
+fails ``errors`` at the space purge with bad parity (our run above). Seed 2
+no. 9 and seed 4 no. 107 fail ``origin``, whose acknowledge windows are new,
+and seed 5 no. 91 fails ``ways``. We did not look at which check fails for
+those three.
 
-The traces changed the class of four survivors that release 1.2 classed by
-reading. Draw 2 no. 95 and draw 5 no. 95 are seen in a run now, with the
-class (b) that reading gave. Draw 4 no. 94 moves walks at the ports and goes
-from (c) to (b). The proofs cited in the table were made on release 1.2's
-RTL, and none was run again here.
+The traces confirm by a run the class (b) that release 1.2 gave draw 2
+no. 95 and draw 5 no. 95 by reading. They change one class: draw 4 no. 94
+moves walks at the ports and goes from (c) to (b). The proofs cited in the
+table were made on release 1.2's RTL, and none was run again here.
 
 Not done
 --------
