@@ -131,10 +131,10 @@ without a verdict. The seconds are those of the draw's log.
      - 3,484
    * - 7
      - 7
-     - running
-     -
-     -
-     -
+     - 26 of 30, 86.7%
+     - 17 of 20, 85%
+     - PASS
+     - 4,445
    * - 8
      - 8
      - running
@@ -217,6 +217,13 @@ differs from this one in the page sweep only.
    6    |   4 | all  | u_marks.g_group[0].g_set[10], lane 2 OR input bit 3 stuck at 0 | c | 12 traces identical; read as release 1.2: the replacement lane drops an earlier way-3 mark of set 10, but marks are cleared at every CLEAR and a replacement's mark comes before any other of its sweep (proof undecided)
    6    |  90 | ctrl | u_fill, write_q loaded in every state                      | c  | 12 traces identical; read as release 1.2: write_upper depends on kind and good_q, which do not change between DECIDE and WRITE, its only reader (proof undecided)
    6    |  93 | ctrl | g_copy[0].u_port.u_upper_copy, capture stuck at 1          | c  | 12 traces identical; read as release 1.2: the output registers also load for ops whose compare results nothing uses (clock gating only); the shadow proof differed at page-bank registers under reset and decided nothing
+   7    |   0 | all  | u_upper_lru set 14, instruction touch of way 0, pair (0,3) | d  | 12 traces identical, test=lru's five victims of set 14 included; release 1.2's replay gave the design's bit at its four reads, and was not made again for the fifth
+   7    |   9 | all  | u_walk, walk_fill_ready term '!load' stuck at 1            | b  | 12 traces differ: walk_fill_ready rises a cycle later after each walk is loaded (misses: cycle 332, not 331); interface.rst, Walk-engine channel, fixes only when ready must be low
+   7    |  28 | all  | u_reset_sync_east, stage[0] stuck at 1                     | c  | 12 traces identical, test=reset included; read as release 1.2: the east half leaves reset a cycle early while every region behind it is still in reset
+   7    |  32 | all  | u_upper_lru set 220, instruction touch of way 1, pair (1,2) | d | 12 traces identical, test=lru's five victims of set 220 included; release 1.2's replay gave the design's bit at every read of the pair, and was not made again for the fifth
+   7    |  90 | ctrl | u_sweep, replace_pending term '!origin_pending' stuck at 1 | c  | 12 traces identical; read as release 1.2: the fill engine never holds a replacement and an origin load at once
+   7    |  97 | ctrl | u_fill, abort term 'state == PROBE' stuck at 0             | c  | 12 traces identical; read as release 1.2: the abort comes a cycle later, in PROBE_WAIT, inside the 12-cycle QUIET wait
+   7    | 103 | ctrl | u_sweep, counter[6] inverted on the last UPPER cycle       | c  | 12 traces identical; read as release 1.2: the counter is unused in TAIL and cleared on leaving it
    9    |   3 | all  | u_queue, one entry's closed set term stuck at 0            | a  | 12 traces identical; read: closed keeps a later miss of the same page from joining a leader whose answer has begun, so the fault acts only for such a miss, which no run makes
    9    |   5 | all  | u_queue, walk_stop input stuck at 0                        | b  | 8 traces differ: waiting walks go out from the cycle after a release, where the design waits for the stale answers (workload: walk id 26 at cycle 10198, not 10207), and some page misses leave as page walks where the design sends segment walks; the tables still hold their data, and interface.rst does not give when walks resume (tb/README.rst, Limits)
    9    |  10 | all  | u_upper_lru set 43, operand touch, pair mask term stuck at 0 | d | 12 traces identical, test=lru's five victims of set 43 included; read: one pair bit of one port's touch, which a set's five replacements read for 11 of its 24 one-port writes (tb/README.rst, Limits); no replay of the touches was made
@@ -279,7 +286,11 @@ line and description, except draw 6 no. 0, whose line moved from 135 to 137.
      - 0, 1, 4, 7, 90, 93
      - 0, 1, 4, 90, 93
      - 7 (``lru``)
-DRAWS_7_8
+   * - 7
+     - 0, 3, 8, 9, 28, 32, 90, 97, 100, 103, 107
+     - 0, 9, 28, 32, 90, 97, 103
+     - 3 and 107 (``conflicts``), 8 (``errors``), 100 (``ways``)
+DRAWS_8
 
 Each check written after release 1.2 catches the mutant that it was written
 for in these draws: M9 (seed 5 no. 13), M10 (seed 2 no. 11), M11 (seed 3
