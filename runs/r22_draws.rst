@@ -137,10 +137,10 @@ without a verdict. The seconds are those of the draw's log.
      - 4,445
    * - 8
      - 8
-     - running
-     -
-     -
-     -
+     - 27 of 30, 90.0%
+     - 15 of 20, 75%
+     - PASS
+     - 4,572
    * - 9
      - 9
      - 26 of 30, 86.7%
@@ -224,6 +224,14 @@ differs from this one in the page sweep only.
    7    |  90 | ctrl | u_sweep, replace_pending term '!origin_pending' stuck at 1 | c  | 12 traces identical; read as release 1.2: the fill engine never holds a replacement and an origin load at once
    7    |  97 | ctrl | u_fill, abort term 'state == PROBE' stuck at 0             | c  | 12 traces identical; read as release 1.2: the abort comes a cycle later, in PROBE_WAIT, inside the 12-cycle QUIET wait
    7    | 103 | ctrl | u_sweep, counter[6] inverted on the last UPPER cycle       | c  | 12 traces identical; read as release 1.2: the counter is unused in TAIL and cleared on leaving it
+   8    |   0 | all  | u_marks set 70, lane 1 update_set bit 3 inverted           | c  | 12 traces identical; read as release 1.2: lane 1 marks only sets 128 to 255, so neither set 70 nor set 78 matches
+   8    |  10 | all  | g_copy[1].u_port.u_check, syndrome[5] stuck at 1 in flip   | c  | 12 traces identical; read as release 1.2: the extra match is a double-error syndrome, whose data is never used
+   8    |  29 | all  | u_fill, uncorrectable_q load condition inverted            | c  | 12 traces identical; read as release 1.2: the probe's flags hold until the next fill, so DECIDE sees the same value
+   8    |  90 | ctrl | u_page.g_bank[1].u_bank, probe3 stuck at 0                 | c  | 12 traces identical; read as release 1.2: probe3 enters only the lookup match, and probes use the link match
+   8    |  96 | ctrl | u_queue, pointer never loads on a take                     | b  | 10 traces differ in the order of waiting walks (errors and lru identical); interface.rst, Walk-engine channel, and tb/README.rst, Limits, leave the order free
+   8    |  98 | ctrl | g_copy[1].u_port.u_skid, load term '!engine_hold' stuck at 1 | c | 12 traces identical; read as release 1.2: the extra loads fill buffer registers whose valid stays low
+   8    | 102 | ctrl | u_page.g_bank[0].u_bank, probe3 stuck at 0                 | c  | 12 traces identical; read as no. 90
+   8    | 106 | ctrl | u_page.g_bank[1].u_bank LRU write without init4            | b  | 12 traces identical; read as release 1.2: reset no longer clears bank 1's page LRU, which differs only after test=reset's resets and in the five-way random run, where no checked victim reads it. The five-way runs, where release 1.2 saw the difference, were not traced
    9    |   3 | all  | u_queue, one entry's closed set term stuck at 0            | a  | 12 traces identical; read: closed keeps a later miss of the same page from joining a leader whose answer has begun, so the fault acts only for such a miss, which no run makes
    9    |   5 | all  | u_queue, walk_stop input stuck at 0                        | b  | 8 traces differ: waiting walks go out from the cycle after a release, where the design waits for the stale answers (workload: walk id 26 at cycle 10198, not 10207), and some page misses leave as page walks where the design sends segment walks; the tables still hold their data, and interface.rst does not give when walks resume (tb/README.rst, Limits)
    9    |  10 | all  | u_upper_lru set 43, operand touch, pair mask term stuck at 0 | d | 12 traces identical, test=lru's five victims of set 43 included; read: one pair bit of one port's touch, which a set's five replacements read for 11 of its 24 one-port writes (tb/README.rst, Limits); no replay of the touches was made
@@ -290,7 +298,10 @@ line and description, except draw 6 no. 0, whose line moved from 135 to 137.
      - 0, 3, 8, 9, 28, 32, 90, 97, 100, 103, 107
      - 0, 9, 28, 32, 90, 97, 103
      - 3 and 107 (``conflicts``), 8 (``errors``), 100 (``ways``)
-DRAWS_8
+   * - 8
+     - 0, 3, 7, 9, 10, 29, 90, 92, 96, 98, 102, 106
+     - 0, 10, 29, 90, 96, 98, 102, 106
+     - 3 (``ways``), 7 (``errors``), 9 (``broadcasts``), 92 (``spaces``)
 
 Each check written after release 1.2 catches the mutant that it was written
 for in these draws: M9 (seed 5 no. 13), M10 (seed 2 no. 11), M11 (seed 3
@@ -300,7 +311,8 @@ are caught in runs that gained cases after release 1.2. Default no. 101
 fails ``errors`` at the space purge with bad parity (our run above). Seed 2
 no. 9 and seed 4 no. 107 fail ``origin``, whose acknowledge windows are new,
 and seed 5 no. 91 fails ``ways``. We did not look at which check fails for
-those three.
+those three. The checks written against draws 7 and 8 catch all eight of
+the mutants they were written for, each in the run that holds its check.
 
 The traces confirm by a run the class (b) that release 1.2 gave draw 2
 no. 95 and draw 5 no. 95 by reading. They change one class: draw 4 no. 94
