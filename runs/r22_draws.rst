@@ -10,9 +10,9 @@ on line n now reads line n + 2.
 Checks that these draws measure
 -------------------------------
 
-None of the checks below had been measured by a draw before. Each was seen to
-fail on a scratch copy of the RTL with the fault that it was written for
-(``runs/r17_bench.rst``, ``doc/design_review.rst`` and the commits).
+No draw had measured the checks below. Each was shown to catch the fault
+that it was written for when it was added (``runs/r17_bench.rst``,
+``doc/design_review.rst`` and the commit messages).
 
 .. list-table::
    :header-rows: 1
@@ -76,12 +76,13 @@ build folder is ``/var/cache/belperite_draws``:
 
    signoff run signoff/belperite_tlb.toml --only mutants [--seed N] --out build/mut_sN -j 1
 
-The default draw is draw 1. Draws 1 to 10 ran first, several side by side
-with the release runs of 1.3, and draws 11 to 14 after them. The bars are
-those of sign-off, 26 of 30 (85%) for ``all`` and 14 of 20 (70%) for
-``control``. They apply to draws 1 to 10. Draws 11 to 14 were made after the
-bench was final and no check was written against them, so they are recorded
-without a verdict. The seconds are those of the draw's log.
+The default draw is draw 1. Each draw ran at one core, up to eight at once,
+on a host that also ran the release runs of 1.3. Draws 1 to 10 came first
+and draws 11 to 14 after them. The bars are those of sign-off, 26 of 30 (85%)
+for ``all`` and 14 of 20 (70%) for ``control``, and they apply to draws 1 to
+10. Draws 11 to 14 ran on the same bench, and no check was written against
+them, so they are recorded without a verdict. The seconds are those of the
+draw's log.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +154,35 @@ without a verdict. The seconds are those of the draw's log.
      - 17 of 20, 85%
      - PASS
      - 3,933
+   * - 11
+     - 11
+     - running
+     -
+     - not judged
+     -
+   * - 12
+     - 12
+     - running
+     -
+     - not judged
+     -
+   * - 13
+     - 13
+     - running
+     -
+     - not judged
+     -
+   * - 14
+     - 14
+     - running
+     -
+     - not judged
+     -
+
+Draws 1 to 10 all pass both bars, where release 1.2's bench failed draws 7
+and 8 on ``all``. Draws 7, 9 and 10 sit on the ``all`` bar with 26 of 30, so
+one more survivor would fail each of them. Draws 4 and 8 are one mutant above
+the ``control`` bar.
 
 Sign-off's own proof set aside draw 2's no. 20 and no. 97 as equivalent and
 drew no. 30 and no. 110 in their place, so that draw holds 31 and 21 mutants.
