@@ -345,8 +345,11 @@ those three. The checks written against draws 7 and 8 catch all eight of
 the mutants they were written for, each in the run that holds its check.
 
 The traces confirm by a run the class (b) that release 1.2 gave draw 2
-no. 95 and draw 5 no. 95 by reading. They change one class: draw 4 no. 94
-moves walks at the ports and goes from (c) to (b). The proofs cited in the
+no. 95 by reading. Draw 5 no. 95 keeps the class (b) that release 1.2's
+traces gave it, but its late release in ``origin`` is 13 cycles here, where
+release 1.2 saw 963 cycles against 705 on that run's acknowledge times. The
+traces change one class: draw 4 no. 94 moves walks at the ports and goes
+from (c) to (b). The proofs cited in the
 table were made on release 1.2's RTL, and none was run again here.
 
 Not done
