@@ -346,8 +346,9 @@ the mutants they were written for, each in the run that holds its check.
 
 The traces confirm by a run the class (b) that release 1.2 gave draw 2
 no. 95 by reading. Draw 5 no. 95 keeps the class (b) that release 1.2's
-traces gave it, but its late release in ``origin`` is 13 cycles here, where
-release 1.2 saw 963 cycles against 705 on that run's acknowledge times. The
+traces gave it, and here one purge in ``origin`` releases 13 cycles late (709 against 696
+cycles). Release 1.2's run of that test, with other acknowledge times, saw
+963 cycles against 705. The
 traces change one class: draw 4 no. 94 moves walks at the ports and goes
 from (c) to (b). The proofs cited in the
 table were made on release 1.2's RTL, and none was run again here.
