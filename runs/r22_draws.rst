@@ -280,7 +280,28 @@ differs from this one in the page sweep only.
 Classes
 -------
 
-CLASS_COUNTS
+::
+
+   draw | survivors (all+control) | a | b | c | d
+   -----+-------------------------+---+---+---+---
+   1    |  4 (2+2)                | 1 | 0 | 3 | 0
+   2    |  2 (1+1)                | 1 | 1 | 0 | 0
+   3    |  5 (1+4)                | 0 | 0 | 5 | 0
+   4    |  7 (2+5)                | 0 | 3 | 4 | 0
+   5    |  2 (0+2)                | 0 | 1 | 1 | 0
+   6    |  5 (3+2)                | 0 | 0 | 5 | 0
+   7    |  7 (4+3)                | 0 | 1 | 4 | 2
+   8    |  8 (3+5)                | 0 | 2 | 6 | 0
+   9    |  7 (4+3)                | 2 | 1 | 3 | 1
+   10   |  7 (4+3)                | 1 | 2 | 2 | 2
+   -----+-------------------------+---+---+---+---
+   sum  | 54 (24+30)              | 5 | 11 | 33 | 5
+
+Of the 24 survivors of ``all`` in draws 1 to 10, 5 are of class (a), 3 of (b),
+11 of (c) and 5 of (d). Of the 30 of ``control``, none is of (a), 8 of (b) and
+22 of (c).
+Six of the class (c) rows cite a proof of release 1.2, and the other 27 rest
+on reading with identical traces.
 
 Release 1.2's survivors in these draws
 --------------------------------------
