@@ -156,10 +156,10 @@ draw's log.
      - 3,933
    * - 11
      - 11
-     - running
-     -
+     - 27 of 30, 90.0%
+     - 18 of 20, 90%
      - not judged
-     -
+     - 2,801
    * - 12
      - 12
      - running
@@ -276,31 +276,37 @@ differs from this one in the page sweep only.
    10   |  95 | ctrl | u_fill, force_asi load condition inverted                  | b  | origin and spaces differ: a lookup accepted in the cycle of an origin load of its ASI hits with the old space's frame (spaces: opd tag 25 at cycle 22907, frame 1b822cd6da; the design walks it and answers 1157603f72). The bench counts a lookup of that cycle as one from before the load, which interface.rst (An origin load against lookups in flight) does not decide
    10   |  96 | ctrl | u_fill, force_asi loaded in every IDLE cycle               | c  | 12 traces identical; read: the cycle that takes the packet loads the same value, and force_asi is read only from then until the load ends
    10   | 109 | ctrl | u_fill, page_word loaded in every state but DECIDE         | c  | 12 traces identical; read: the packet, the probe results and fill_vpage hold from the last PROBE_WAIT cycle to WRITE, and no touch reaches the LRU while a replacement holds the ports, so the word is the same
+   11   |   0 | all  | u_fill, page_seen cleared in CHECK, not PROBE (PROBE's constant bit 1 inverted) | c | 12 traces identical; read: CHECK comes two states before PROBE, and no page probe result arrives between them, so page_seen is 0 when PROBE_WAIT starts in both
+   11   |   1 | all  | u_upper_lru set 6, instruction touch, pair_second constant bit 0 inverted | d | 12 traces identical, test=lru's five victims of set 6 included; read as draw 9 no. 10; no replay
+   11   |   7 | all  | u_page.u_sweep, group[186] Q inverted (page way 5, group bit 26) | a | 12 traces identical; read: a page way 5 word linked to upper way 2 of a set with set bits 3:1 equal to 6 is cleared by a page sweep when unmarked and kept when marked; no run looks up such a word after a sweep, in the manner of release 1.2's seed 5 no. 13
+   11   |  96 | ctrl | u_sweep, reset of sweep_tag never taken                    | c  | 12 traces identical; read: sweep_tag enters the upper compare only through segment_mask in a purge's UPPER phase, and COMPOSE loads it first
+   11   | 105 | ctrl | u_sweep, upper_all takes its IDLE branch in every state    | c  | 12 traces identical; read: that branch writes upper_all only while an origin load or a replacement is pending, a pending origin load makes a purge whole anyway, and no replacement waits behind a busy sweep (as draw 3 no. 92 does for job_asi; no proof)
 
 Classes
 -------
 
 ::
 
-   draw | survivors (all+control) | a | b | c | d
-   -----+-------------------------+---+---+---+---
-   1    |  4 (2+2)                | 1 | 0 | 3 | 0
-   2    |  2 (1+1)                | 1 | 1 | 0 | 0
-   3    |  5 (1+4)                | 0 | 0 | 5 | 0
-   4    |  7 (2+5)                | 0 | 3 | 4 | 0
-   5    |  2 (0+2)                | 0 | 1 | 1 | 0
-   6    |  5 (3+2)                | 0 | 0 | 5 | 0
-   7    |  7 (4+3)                | 0 | 1 | 4 | 2
-   8    |  8 (3+5)                | 0 | 2 | 6 | 0
-   9    |  7 (4+3)                | 2 | 1 | 3 | 1
-   10   |  7 (4+3)                | 1 | 2 | 2 | 2
-   -----+-------------------------+---+---+---+---
-   sum  | 54 (24+30)              | 5 | 11 | 33 | 5
+   draw | survivors (all+control) |  a |  b |  c |  d
+   -----+-------------------------+----+----+----+---
+   1    |  4 (2+2)                |  1 |  0 |  3 |  0
+   2    |  2 (1+1)                |  1 |  1 |  0 |  0
+   3    |  5 (1+4)                |  0 |  0 |  5 |  0
+   4    |  7 (2+5)                |  0 |  3 |  4 |  0
+   5    |  2 (0+2)                |  0 |  1 |  1 |  0
+   6    |  5 (3+2)                |  0 |  0 |  5 |  0
+   7    |  7 (4+3)                |  0 |  1 |  4 |  2
+   8    |  8 (3+5)                |  0 |  2 |  6 |  0
+   9    |  7 (4+3)                |  2 |  1 |  3 |  1
+   10   |  7 (4+3)                |  1 |  2 |  2 |  2
+   11   |  5 (3+2)                |  1 |  0 |  3 |  1
+   -----+-------------------------+----+----+----+---
+   sum  | 59 (27+32)              |  6 | 11 | 36 |  6
 
-Of the 24 survivors of ``all`` in draws 1 to 10, 5 are of class (a), 3 of (b),
-11 of (c) and 5 of (d). Of the 30 of ``control``, none is of (a), 8 of (b) and
-22 of (c).
-Six of the class (c) rows cite a proof of release 1.2, and the other 27 rest
+Of the 27 survivors of ``all`` in draws 1 to 11, 6 are of class (a), 3 of (b),
+12 of (c) and 6 of (d). Of the 32 of ``control``, none is of (a), 8 of (b) and
+24 of (c).
+Six of the class (c) rows cite a proof of release 1.2, and the other 30 rest
 on reading with identical traces.
 
 Release 1.2's survivors in these draws
