@@ -371,6 +371,10 @@ and seed 5 no. 91 fails ``ways``. We did not look at which check fails for
 those three. The checks written against draws 7 and 8 catch all eight of
 the mutants they were written for, each in the run that holds its check.
 
+Release 1.2's record keeps the scores of its draws 9 and 10 but not their
+survivors. No survivor of draws 9 and later here has the description of a
+survivor of release 1.2's draws 1 to 8.
+
 The traces confirm by a run the class (b) that release 1.2 gave draw 2
 no. 95 by reading. Draw 5 no. 95 keeps the class (b) that release 1.2's
 traces gave it, and here one purge in ``origin`` releases 13 cycles late (709 against 696
