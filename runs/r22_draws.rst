@@ -162,10 +162,10 @@ draw's log.
      - 2,801
    * - 12
      - 12
-     - running
-     -
+     - 26 of 30, 86.7%
+     - 18 of 20, 90%
      - not judged
-     -
+     - 3,390
    * - 13
      - 13
      - running
@@ -281,6 +281,12 @@ differs from this one in the page sweep only.
    11   |   7 | all  | u_page.u_sweep, group[186] Q inverted (page way 5, group bit 26) | a | 12 traces identical; read: a page way 5 word linked to upper way 2 of a set with set bits 3:1 equal to 6 is cleared by a page sweep when unmarked and kept when marked; no run looks up such a word after a sweep, in the manner of release 1.2's seed 5 no. 13
    11   |  96 | ctrl | u_sweep, reset of sweep_tag never taken                    | c  | 12 traces identical; read: sweep_tag enters the upper compare only through segment_mask in a purge's UPPER phase, and COMPOSE loads it first
    11   | 105 | ctrl | u_sweep, upper_all takes its IDLE branch in every state    | c  | 12 traces identical; read: that branch writes upper_all only while an origin load or a replacement is pending, a pending origin load makes a purge whole anyway, and no replacement waits behind a busy sweep (as draw 3 no. 92 does for job_asi; no proof)
+   12   |   2 | all  | g_copy[0].u_port, sweep_valid stuck at 1                  | a  | 12 traces identical; read: sweep_valid enters only the sweep's escalate term, with sweep_bad, which holds the copy's last read; it differs only when that read had bad parity in a sweep's UPPER or TAIL cycle without an instruction-copy sweep read, which no run makes
+   12   |  12 | all  | g_transport[0].u_slot, data[39] inverted on arrival        | b  | 7 traces differ in which lookups hit and which walks go out (ways: walk id 1 at cycle 168984 leaves as a page walk where the design sends a segment walk); every run passes, since a walk is accepted wherever a hit was possible and no directed check meets the changed command
+   12   |  15 | all  | u_page.u_sweep, issue term '!init_mode' stuck at 1         | c  | 12 traces identical; read: in init mode the INIT command takes priority over the reads that issue starts, and the marks that those reads would clear by are all clear after reset
+   12   |  19 | all  | u_page.u_probe, syndrome bit 6 term stuck at 1             | a  | 12 traces identical; read: syndrome bit 6 is wrong for words whose check bit 6 is 0, which gives a good word a check-bit syndrome and changes the probe's verdict only for a word with a single error; no fill probes such a word in these runs
+   12   |  91 | ctrl | u_upper_lru group 10, clock enable of operand touches stuck at 0 | a | 12 traces identical, test=lru included; read: an operand touch of group 10 is kept only when the instruction port touches the group in the same cycle, so a victim changes only where a lone operand touch is the last of its way before a replacement; no run's checked victim in the group depends on one
+   12   | 104 | ctrl | u_upper_lru group 12, clock enable of operand touches stuck at 0 | a | 12 traces identical, test=lru included; read as no. 91, for group 12
 
 Classes
 -------
@@ -300,13 +306,14 @@ Classes
    9    |  7 (4+3)                |  2 |  1 |  3 |  1
    10   |  7 (4+3)                |  1 |  2 |  2 |  2
    11   |  5 (3+2)                |  1 |  0 |  3 |  1
+   12   |  6 (4+2)                |  4 |  1 |  1 |  0
    -----+-------------------------+----+----+----+---
-   sum  | 59 (27+32)              |  6 | 11 | 36 |  6
+   sum  | 65 (31+34)              | 10 | 12 | 37 |  6
 
-Of the 27 survivors of ``all`` in draws 1 to 11, 6 are of class (a), 3 of (b),
-12 of (c) and 6 of (d). Of the 32 of ``control``, none is of (a), 8 of (b) and
+Of the 31 survivors of ``all`` in draws 1 to 12, 8 are of class (a), 4 of (b),
+13 of (c) and 6 of (d). Of the 34 of ``control``, 2 are of (a), 8 of (b) and
 24 of (c).
-Six of the class (c) rows cite a proof of release 1.2, and the other 30 rest
+Six of the class (c) rows cite a proof of release 1.2, and the other 31 rest
 on reading with identical traces.
 
 Release 1.2's survivors in these draws
