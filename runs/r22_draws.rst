@@ -168,16 +168,16 @@ draw's log.
      - 3,390
    * - 13
      - 13
-     - running
+     - not complete at 21:00 UTC
      -
      - not judged
      -
    * - 14
      - 14
-     - running
-     -
+     - 30 of 30, 100%
+     - 18 of 20, 90%
      - not judged
-     -
+     - 2,798
 
 Draws 1 to 10 all pass both bars, where release 1.2's bench failed draws 7
 and 8 on ``all``. Draws 7, 9 and 10 sit on the ``all`` bar with 26 of 30, so
@@ -287,6 +287,8 @@ differs from this one in the page sweep only.
    12   |  19 | all  | u_page.u_probe, syndrome bit 6 term stuck at 1             | a  | 12 traces identical; read: syndrome bit 6 is wrong for words whose check bit 6 is 0, which gives a good word a check-bit syndrome and changes the probe's verdict only for a word with a single error; no fill probes such a word in these runs
    12   |  91 | ctrl | u_upper_lru group 10, clock enable of operand touches stuck at 0 | a | 12 traces identical, test=lru included; read: an operand touch of group 10 is kept only when the instruction port touches the group in the same cycle, so a victim changes only where a lone operand touch is the last of its way before a replacement; no run's checked victim in the group depends on one
    12   | 104 | ctrl | u_upper_lru group 12, clock enable of operand touches stuck at 0 | a | 12 traces identical, test=lru included; read as no. 91, for group 12
+   14   | 105 | ctrl | u_page.u_sweep, last_q loaded in every cycle (start stuck at 1) | c | 12 traces identical; read: last_row follows rows and single_row, which are set before the page sweep starts and hold while it runs, so last_q keeps its start value
+   14   | 111 | ctrl | u_fill, upper_seen set instead of cleared in PROBE         | c  | 12 traces identical; read: the page probe result comes after the upper result (tlb_fill.sv, PROBE_WAIT), so DECIDE waits for page_seen in both
 
 Classes
 -------
@@ -307,13 +309,14 @@ Classes
    10   |  7 (4+3)                |  1 |  2 |  2 |  2
    11   |  5 (3+2)                |  1 |  0 |  3 |  1
    12   |  6 (4+2)                |  4 |  1 |  1 |  0
+   14   |  2 (0+2)                |  0 |  0 |  2 |  0
    -----+-------------------------+----+----+----+---
-   sum  | 65 (31+34)              | 10 | 12 | 37 |  6
+   sum  | 67 (31+36)              | 10 | 12 | 39 |  6
 
-Of the 31 survivors of ``all`` in draws 1 to 12, 8 are of class (a), 4 of (b),
-13 of (c) and 6 of (d). Of the 34 of ``control``, 2 are of (a), 8 of (b) and
-24 of (c).
-Six of the class (c) rows cite a proof of release 1.2, and the other 31 rest
+Of the 31 survivors of ``all`` in draws 1 to 14, 8 are of class (a), 4 of (b),
+13 of (c) and 6 of (d). Of the 36 of ``control``, 2 are of (a), 8 of (b) and
+26 of (c).
+Six of the class (c) rows cite a proof of release 1.2, and the other 33 rest
 on reading with identical traces.
 
 Release 1.2's survivors in these draws
