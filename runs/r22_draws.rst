@@ -313,11 +313,12 @@ Classes
    -----+-------------------------+----+----+----+---
    sum  | 67 (31+36)              | 10 | 12 | 39 |  6
 
-Of the 31 survivors of ``all`` in draws 1 to 14, 8 are of class (a), 4 of (b),
+Of the 31 survivors of ``all`` in draws 1 to 12 and 14, 8 are of class (a), 4 of (b),
 13 of (c) and 6 of (d). Of the 36 of ``control``, 2 are of (a), 8 of (b) and
 26 of (c).
 Six of the class (c) rows cite a proof of release 1.2, and the other 33 rest
-on reading with identical traces.
+on reading with identical traces. Draws 1 to 10, which the bars judge, hold
+24 of the survivors of ``all`` and 30 of ``control``.
 
 Release 1.2's survivors in these draws
 --------------------------------------
@@ -403,4 +404,8 @@ Not done
   was made for the sets of these draws.
 * No proof was run. Class (c) rows other than those citing a proof of
   release 1.2 rest on reading with identical traces.
+* Draw 13 had not finished at 21:00 UTC, when this record closed, so its
+  scores and survivors are missing. Its log is
+  ``/var/cache/belperite_logs/draw13_s13.log``, and a finished draw's
+  survivors can be traced with the command above.
 * No check was written and the bench was not changed.
