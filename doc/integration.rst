@@ -325,6 +325,11 @@ written with ``scan_en`` free (``runs/r11_release.rst``), so those four files
 differ from release 1.1's. In the func Liberty views the ``scan_in`` ports keep
 their setup and hold arcs, because the scan flops check SI whatever SE holds.
 
+The views of release 1.3's revisions are those of the patched base and of
+round 1 on it. ``runs/r22_record.rst`` lists their SHA-256 from a build of
+235bfb4 in a fresh clone. The abstract is unchanged by the patch, so the chip's
+floorplan needs no change, and the other views carry the patch's cells.
+
 The 1.2 GHz revision keeps the outline, pins, power grid and clock tree of the
 base, so its views replace the base views without any change to the chip's
 floorplan.
@@ -520,8 +525,9 @@ left out or estimated. The notes below are the same in r11, r12, r15 and r16.
    * - ``antenna``
      - Not applicable, since the kit has no antenna rules.
    * - ``mutants``
-     - Passes on the default draw with 2 of 30 survivors in ``all`` and 3 of
-       20 in ``control``. A second draw misses the bar (README, Open).
+     - Passes on the default draw with 2 of 30 survivors in ``all`` and 2 of
+       20 in ``control`` (r22). Draws 1 to 10 on the final bench of release
+       1.3 meet both bars (``runs/r22_draws.rst``).
    * - ``coverage``
      - One point in code that constants switch off is not counted.
    * - ``structure``

@@ -69,15 +69,15 @@ that it was written for when it was added (``runs/r17_bench.rst``,
 Draws
 -----
 
-Each draw is one command in ``/work/draws``, a work tree at 235bfb4 whose
-build folder is ``/var/cache/belperite_draws``:
+Each draw is one command in a work tree at 235bfb4 with a build folder of its
+own:
 
 ::
 
    signoff run signoff/belperite_tlb.toml --only mutants [--seed N] --out build/mut_sN -j 1
 
 The default draw is draw 1. Each draw ran at one core, up to eight at once,
-on a host that also ran the release runs of 1.3. Draws 1 to 10 came first
+on a host that also ran the record runs r22 and r23. Draws 1 to 10 came first
 and draws 11 to 14 after them. The bars are those of sign-off, 26 of 30 (85%)
 for ``all`` and 14 of 20 (70%) for ``control``, and they apply to draws 1 to
 10. Draws 11 to 14 ran on the same bench, and no check was written against
@@ -200,7 +200,7 @@ those of draw 1 in all twelve runs. The runs were made by
 
 ::
 
-   python3 scripts/survivor_traces.py BENCH OUT --mutant N --against NONE --cwd /work/draws
+   python3 scripts/survivor_traces.py BENCH OUT --mutant N --against NONE --cwd WORKTREE
 
 with at most two such passes at once. The five-way configuration's runs were
 not traced. As a check of the selection, draw 1 no. 101 on the same bench
@@ -405,7 +405,6 @@ Not done
 * No proof was run. Class (c) rows other than those citing a proof of
   release 1.2 rest on reading with identical traces.
 * Draw 13 had not finished at 21:00 UTC, when this record closed, so its
-  scores and survivors are missing. Its log is
-  ``/var/cache/belperite_logs/draw13_s13.log``, and a finished draw's
-  survivors can be traced with the command above.
+  scores and survivors are missing here. A finished draw's survivors can be
+  traced with the command above.
 * No check was written and the bench was not changed.
