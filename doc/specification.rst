@@ -793,7 +793,7 @@ ignore the way disables.
 A local sweep that is running at the acknowledge stops, keeps its marks and is
 folded into the purge. The stop also holds when it reaches the page sweep in
 the cycle that starts the page rows. The page sweep then starts with its reads
-done and ends at once (design fault F1, fixed in release 1.3).
+done and ends at once (design fault F1, fixed at 7affa9b for release 1.3).
 
 * An interrupted origin-load sweep makes the purge mark the reloaded ASI as
   well as the covered spaces, read every upper set and sweep all 256 rows,
