@@ -168,10 +168,10 @@ draw's log.
      - 3,390
    * - 13
      - 13
-     - not complete at 21:00 UTC
-     -
-     - not judged
-     -
+     - 25 of 30, 83.3% (3 others proved equivalent by sign-off)
+     - 15 of 20, 75%
+     - under the ``all`` bar (not judged)
+     - 3,753
    * - 14
      - 14
      - 30 of 30, 100%
@@ -404,7 +404,30 @@ Not done
   was made for the sets of these draws.
 * No proof was run. Class (c) rows other than those citing a proof of
   release 1.2 rest on reading with identical traces.
-* Draw 13 had not finished at 21:00 UTC, when this record closed, so its
-  scores and survivors are missing here. A finished draw's survivors can be
-  traced with the command above.
+* Draw 13 finished after the survivor table was closed, and its survivors
+  were not traced or classed. It catches 25 of the 30 mutants of ``all``
+  (83.3%), one under the bar of 26, and 15 of 20 of ``control``. As no check
+  was written against draws 11 to 14, it stands with that figure. Its
+  survivors, as sign-off lists them:
+
+  - ``all`` no. 3: ``u_page.u_probe.probe_uncorrectable``, syndrome bit 13
+    stuck at 1 in the SECDED column compare (``rtl/tlb_pkg.sv:100``)
+  - ``all`` no. 6: ``g_copy[0].u_port.u_skid.load``, a constant bit inverted
+    in ``if (reset)`` (``rtl/tlb_skid.sv:79``)
+  - ``all`` no. 15: ``u_lru_read_set.out``, a constant bit inverted in
+    ``stage[DEPTH - 1]`` (``rtl/tlb_delay.sv:33``)
+  - ``all`` no. 18: ``u_sweep.replace_pending``, ``state == IDLE &&
+    !purge_request`` stuck at 1 (``rtl/tlb_sweep.sv:132``)
+  - ``all`` no. 30: ``u_fill.oldest_a``, a constant bit inverted in
+    ``oldest[way] = 1'b0`` (``rtl/tlb_pkg.sv:146``)
+  - ``control`` no. 90: ``u_upper_lru.g_group[2].group_enable``, the group
+    compare of the operand touch inverted (``rtl/tlb_upper_lru.sv:28``)
+  - ``control`` no. 96: ``u_upper_lru.g_group[0].g_set[0].after_first``,
+    ``touch_valid[0]`` stuck at 1 (``rtl/tlb_upper_lru.sv:43``)
+  - ``control`` no. 104: ``u_fill.replace_way``, ``state == DECIDE``
+    inverted (``rtl/tlb_fill.sv:412``)
+  - ``control`` no. 107: ``u_marks.g_group[7].g_set[1].next``, the update set
+    compare stuck at 0 (``rtl/tlb_mark_vector.sv:56``)
+  - ``control`` no. 108: ``u_queue.sent``, the reset term stuck at 0
+    (``rtl/tlb_miss_queue.sv:336``)
 * No check was written and the bench was not changed.
