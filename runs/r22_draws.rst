@@ -218,6 +218,37 @@ as the proved survivor of release 1.2 (``runs/r17_bench.rst``, Second attempt
 at the undecided proofs). Those proofs were made on release 1.2's RTL, which
 differs from this one in the page sweep only.
 
+Rows that cite a monitor (MON3, MONLONE, MON96, MON104, MON107) rest on one
+more run, made for draw 13 and for draw 12 no. 91 and no. 104. The monitors
+print a line in each cycle where the fault would change a register, in the
+design with no mutant. ``scripts/reach_monitors.py rtl OUT`` writes copies of
+``tlb_upper_lru.sv``, ``tlb_mark_vector.sv``, ``tlb_page_probe.sv`` and
+``tlb_fill.sv`` with the monitors added and no logic changed; the bench was
+built with those copies in place of the originals, with the simulator's
+options of sign-off's bench, and run in the twelve runs with
+``scripts/survivor_traces.py`` at 235bfb4's bench and tests. Every run passed.
+Three monitors have a control that prints where the fault's trigger is
+partly met, so a silent monitor is not a broken one: MON3S printed 2 lines in
+``errors``, MON96S in 6 runs, and MON104S 1,616 lines (1,280 in ``lru``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - monitor
+     - lines in the twelve runs
+   * - MON3
+     - none
+   * - MONLONE
+     - group 2: 91, group 12: 27, group 10: none; all in ``ways``
+   * - MON96
+     - none
+   * - MON104
+     - none
+   * - MON107
+     - 1, in ``ways``, during the purge acknowledged at cycle 149814 (released
+       at 150510)
+
 ::
 
    draw | no. | set  | unit and signal                                            | cl | evidence
@@ -285,8 +316,18 @@ differs from this one in the page sweep only.
    12   |  12 | all  | g_transport[0].u_slot, data[39] inverted on arrival        | b  | 7 traces differ in which lookups hit and which walks go out (ways: walk id 1 at cycle 168984 leaves as a page walk where the design sends a segment walk); every run passes, since a walk is accepted wherever a hit was possible and no directed check meets the changed command
    12   |  15 | all  | u_page.u_sweep, issue term '!init_mode' stuck at 1         | c  | 12 traces identical; read: in init mode the INIT command takes priority over the reads that issue starts, and the marks that those reads would clear by are all clear after reset
    12   |  19 | all  | u_page.u_probe, syndrome bit 6 term stuck at 1             | a  | 12 traces identical; read: syndrome bit 6 is wrong for words whose check bit 6 is 0, which gives a good word a check-bit syndrome and changes the probe's verdict only for a word with a single error; no fill probes such a word in these runs
-   12   |  91 | ctrl | u_upper_lru group 10, clock enable of operand touches stuck at 0 | a | 12 traces identical, test=lru included; read: an operand touch of group 10 is kept only when the instruction port touches the group in the same cycle, so a victim changes only where a lone operand touch is the last of its way before a replacement; no run's checked victim in the group depends on one
-   12   | 104 | ctrl | u_upper_lru group 12, clock enable of operand touches stuck at 0 | a | 12 traces identical, test=lru included; read as no. 91, for group 12
+   12   |  91 | ctrl | u_upper_lru group 10, clock enable of operand touches stuck at 0 | a | 12 traces identical, test=lru included; read: an operand touch of group 10 is kept only when the instruction port touches the group in the same cycle, so a victim changes only where a lone operand touch is the last of its way before a replacement; no run's checked victim in the group depends on one. MONLONE prints no lone operand touch of group 10 that changes an order in the 12 runs
+   12   | 104 | ctrl | u_upper_lru group 12, clock enable of operand touches stuck at 0 | b | 12 traces identical, test=lru included; MONLONE prints 27 lone operand touches of group 12 that change an order, all in ways, which checks no upper victim after them and none in lru. Given (a) by reading before the monitor run
+   13   |   3 | all  | u_page.u_probe, syndrome[13] (way 1, bit 6) stuck at 1 in the link compare of word bit 9 | a | 12 traces identical; MON3 silent in the 12 runs: the fault takes a single error in link upper-way bit 0 (word bit 9) of a page way 1 word as correctable at a fill's probe, and no run flips that bit in a word that a fill probes (errors flips link set bit 0, word bit 1, where MON3S prints, and bits 7 and 8 together for the double error)
+   13   |   6 | all  | g_copy[0].u_port.u_skid, load set to 1 by reset            | c  | 12 traces identical; read: load equals req_ready except in reset and the cycle after it, when head_valid is 0, so the head data it loads are replaced at the first accept, and the spare registers load only with head_valid
+   13   |  15 | all  | u_lru_read_set, out taken from stage 0, one cycle early    | c  | 12 traces identical; read: the fill's set (fill_vpage, loaded at CHECK) holds to the end of the fill and the order is still sampled in the same cycle, so DECIDE's order differs only if DECIDE came within six cycles of CHECK, where the unmutated design would read the previous fill's set; DECIDE waits for the page probe result, which comes after the LRU read (tlb_fill.sv, PROBE_WAIT)
+   13   |  18 | all  | u_sweep, replace_pending clear term 'state == IDLE && !purge_request' stuck at 1 | c | 12 traces identical; read: the pending replacement is then cleared in any cycle with no origin load pending. A request latched in IDLE starts its sweep in the next cycle, where both clear it; one that meets a purge is cleared at the compose in both, and before that only sweep_busy reads it, which the purge's state holds at 1. A replacement pending beside an origin load would need the one fill engine in DECIDE and ORIGIN_RESULT together
+   13   |  30 | all  | u_fill.oldest_a, pair (0, 1) marks way 1 where it is the more recent | c | 12 traces identical; read: the fault adds way 1 only where way 0 is enabled and older than way 1 and way 1 older than every other enabled way; when the six bits form an order, as the zeros of initialization and every touch leave them, way 0 is then marked too and the fill takes the lowest marked way
+   13   |  90 | ctrl | u_upper_lru group 2, operand-touch group compare inverted  | b  | 12 traces identical; MONLONE prints 91 lone operand touches of sets 32 to 47 that change an order, all in ways, which checks no upper victim after them, and none in lru; the extra clock enables of the fault store the same orders
+   13   |  96 | ctrl | u_upper_lru set 0, touch_valid[0] stuck at 1 in the first-touch compare | a | 12 traces identical; MON96 silent in the 12 runs: group 0 is clocked with the instruction port's set field at 0 and no valid touch (MON96S prints in 6 runs), but a touch of its way field would not change set 0's order in any such cycle
+   13   | 104 | ctrl | u_fill, replace_way loaded in every state but DECIDE       | a  | 12 traces identical; MON104 silent in the 12 runs: the fault hands the sweep the victim of the cycle before DECIDE, which equals DECIDE's in each of the 1,616 decided replacements (MON104S); they differ only where a touch of the fill's set or a way-disable change lands in that cycle
+   13   | 107 | ctrl | u_marks set 113, instruction-copy mark compare stuck at 0  | b  | 12 traces identical; MON107 prints once, in ways: the purge acknowledged at cycle 149814 marks upper way 0 of set 113, which the fault leaves unmarked, so that way and its linked pages stay; the trace is unchanged, so nothing after it in ways reads them
+   13   | 108 | ctrl | u_queue, reset of sent stuck at 0                          | c  | 12 traces identical; read: sent is read for valid entries (eligible, query_outstanding) and to set stale and has_upper, and an allocation clears all three with valid set; reset clears valid
    14   | 105 | ctrl | u_page.u_sweep, last_q loaded in every cycle (start stuck at 1) | c | 12 traces identical; read: last_row follows rows and single_row, which are set before the page sweep starts and hold while it runs, so last_q keeps its start value
    14   | 111 | ctrl | u_fill, upper_seen set instead of cleared in PROBE         | c  | 12 traces identical; read: the page probe result comes after the upper result (tlb_fill.sv, PROBE_WAIT), so DECIDE waits for page_seen in both
 
@@ -308,16 +349,17 @@ Classes
    9    |  7 (4+3)                |  2 |  1 |  3 |  1
    10   |  7 (4+3)                |  1 |  2 |  2 |  2
    11   |  5 (3+2)                |  1 |  0 |  3 |  1
-   12   |  6 (4+2)                |  4 |  1 |  1 |  0
+   12   |  6 (4+2)                |  3 |  2 |  1 |  0
+   13   | 10 (5+5)                |  3 |  2 |  5 |  0
    14   |  2 (0+2)                |  0 |  0 |  2 |  0
    -----+-------------------------+----+----+----+---
-   sum  | 67 (31+36)              | 10 | 12 | 39 |  6
+   sum  | 77 (36+41)              | 12 | 15 | 44 |  6
 
-Of the 31 survivors of ``all`` in draws 1 to 12 and 14, 8 are of class (a), 4 of (b),
-13 of (c) and 6 of (d). Of the 36 of ``control``, 2 are of (a), 8 of (b) and
-26 of (c).
-Six of the class (c) rows cite a proof of release 1.2, and the other 33 rest
-on reading with identical traces. Draws 1 to 10, which the bars judge, hold
+Of the 36 survivors of ``all`` in draws 1 to 14, 9 are of class (a), 4 of
+(b), 17 of (c) and 6 of (d). Of the 41 of ``control``, 3 are of (a), 11 of
+(b) and 27 of (c). Six of the class (c) rows cite a proof of release 1.2, and
+the other 38 rest on reading with identical traces. Four class (a) and three
+class (b) rows rest on a monitor run as well. Draws 1 to 10, which the bars judge, hold
 24 of the survivors of ``all`` and 30 of ``control``.
 
 Release 1.2's survivors in these draws
@@ -404,30 +446,13 @@ Not done
   was made for the sets of these draws.
 * No proof was run. Class (c) rows other than those citing a proof of
   release 1.2 rest on reading with identical traces.
-* Draw 13 finished after the survivor table was closed, and its survivors
-  were not traced or classed. It catches 25 of the 30 mutants of ``all``
-  (83.3%), one under the bar of 26, and 15 of 20 of ``control``. As no check
-  was written against draws 11 to 14, it stands with that figure. Its
-  survivors, as sign-off lists them:
-
-  - ``all`` no. 3: ``u_page.u_probe.probe_uncorrectable``, syndrome bit 13
-    stuck at 1 in the SECDED column compare (``rtl/tlb_pkg.sv:100``)
-  - ``all`` no. 6: ``g_copy[0].u_port.u_skid.load``, a constant bit inverted
-    in ``if (reset)`` (``rtl/tlb_skid.sv:79``)
-  - ``all`` no. 15: ``u_lru_read_set.out``, a constant bit inverted in
-    ``stage[DEPTH - 1]`` (``rtl/tlb_delay.sv:33``)
-  - ``all`` no. 18: ``u_sweep.replace_pending``, ``state == IDLE &&
-    !purge_request`` stuck at 1 (``rtl/tlb_sweep.sv:132``)
-  - ``all`` no. 30: ``u_fill.oldest_a``, a constant bit inverted in
-    ``oldest[way] = 1'b0`` (``rtl/tlb_pkg.sv:146``)
-  - ``control`` no. 90: ``u_upper_lru.g_group[2].group_enable``, the group
-    compare of the operand touch inverted (``rtl/tlb_upper_lru.sv:28``)
-  - ``control`` no. 96: ``u_upper_lru.g_group[0].g_set[0].after_first``,
-    ``touch_valid[0]`` stuck at 1 (``rtl/tlb_upper_lru.sv:43``)
-  - ``control`` no. 104: ``u_fill.replace_way``, ``state == DECIDE``
-    inverted (``rtl/tlb_fill.sv:412``)
-  - ``control`` no. 107: ``u_marks.g_group[7].g_set[1].next``, the update set
-    compare stuck at 0 (``rtl/tlb_mark_vector.sv:56``)
-  - ``control`` no. 108: ``u_queue.sent``, the reset term stuck at 0
-    (``rtl/tlb_miss_queue.sv:336``)
+* Draw 13 finished after the first survivor table was closed. Its ten
+  survivors were traced and classed afterwards on the same bench, with the
+  monitor run above; no check was written against them and the bench was
+  not changed. It catches 25 of the 30 mutants of ``all`` (83.3%), one under
+  the bar of 26, and 15 of 20 of ``control``, and stands with that figure.
+  Of its survivors of ``all``, one is of class (a) and four of (c); of
+  ``control``, two of (a), two of (b) and one of (c).
+* The monitor run moved draw 12 no. 104 from (a), given by reading, to (b).
+  The other class (a) rows that rest on reading were not run with monitors.
 * No check was written and the bench was not changed.
