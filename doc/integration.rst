@@ -427,8 +427,8 @@ left corner of the cell). No cell is resized or moved.
    removed  _092737_                                         OA21x2_ASAP7_75t_R       -                        292.518 103.950
    removed  _092772_                                         OA211x2_ASAP7_75t_R      -                        292.248 103.680
 
-The patch routes these nets again. Each new net is named ``patch_f1_net_N``,
-and the others gained or lost a pin. Every other net keeps its wires.
+The patch gives the router these 79 nets. Each new net is named
+``patch_f1_net_N``, and the others gained or lost a pin.
 
 ::
 
@@ -448,6 +448,22 @@ and the others gained or lost a pin. Every other net keeps its wires.
    patch_f1_net_26  patch_f1_net_27  patch_f1_net_28  patch_f1_net_29  patch_f1_net_30
    patch_f1_net_31  patch_f1_net_32  patch_f1_net_33  patch_f1_net_34  patch_f1_net_35
    patch_f1_net_36  patch_f1_net_37  patch_f1_net_38  patch_f1_net_39
+
+The layout changes in 17 more nets. The router also moved the wires of two
+nets whose pins did not change: ``_042818_`` among the new cells (its M2 pin
+stub and M3 end moved by 0.108 um) and ``_042543_`` 14 um west of them (an
+M3 jog and its M2 stubs moved by 0.108 um). Why the router moved them was not
+read from its log. The 15 nets
+driven by the removed cells are gone with their wiring: ``_018131_``,
+``_018132_``, ``_018696_`` to ``_018705_``, ``_042576_``, ``_042577_`` and
+``_042612_``. ``make net-changes`` compares the two DEFs net by net and
+writes all 96 to ``build/flow/patch/nets.txt`` (40 added, 15 removed, 39
+rerouted with changed pins, 2 rerouted with the same pins), which is also the
+count of sign-off's ``frozen`` check (``nets_rerouted`` 96 in run r24). No
+supply net changes. Every other net keeps its wires. Round 1 of the 1.2 GHz
+revision reroutes 11 nets, the same pins, and no other net
+(``build/flow/eco1/nets.txt``). ``runs/r21_patch.rst`` counts only the 79
+nets given to the router.
 
 A metal-only version of this fix would have needed spare cells near the
 cone. The changed next state is the old one ORed with the case of start, stop

@@ -19,7 +19,7 @@ eco_start_spef = $(foreach corner,slow fast,$(corner) $(abspath $(FLOW_PLATFORM_
 
 ECO_DEFS = $(foreach round,$(ECO_ROUNDS),$(call eco_results,$(round))/6_final.def)
 
-.PHONY: eco eco-changes check-eco-frozen $(foreach round,$(ECO_ROUNDS),eco$(round) equivalence-eco$(round) logic-eco$(round))
+.PHONY: eco eco-changes check-eco-frozen net-changes $(foreach round,$(ECO_ROUNDS),eco$(round) equivalence-eco$(round) logic-eco$(round))
 
 eco: $(if $(ECO_LAST),eco$(ECO_LAST))
 
@@ -66,3 +66,12 @@ eco-changes:
 
 check-eco-frozen:
 	python3 scripts/check_eco_frozen.py --base $(PATCH_RESULTS)/6_final.def --round $(call eco_results,$(ECO_LAST))/6_final.def
+
+# NETS CHANGED, AS THE LAYOUTS SHOW THEM
+# The patch against the released base and the last round against the patched base: every net with
+# other wiring (the nets the router was given and any neighbour that it moved), new or gone.
+net-changes:
+	python3 scripts/net_changes.py --base $(FLOW_RESULTS)/6_final.def $(PATCH_RESULTS)/6_final.def --list $(PATCH_BUILD)/nets.txt
+	mkdir -p $(FLOW_BUILD)/eco$(ECO_LAST)
+	python3 scripts/net_changes.py --base $(PATCH_RESULTS)/6_final.def $(call eco_results,$(ECO_LAST))/6_final.def \
+		--list $(FLOW_BUILD)/eco$(ECO_LAST)/nets.txt
