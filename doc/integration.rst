@@ -481,7 +481,8 @@ What sign-off leaves out
 ------------------------
 
 Both release runs pass every check that applies, and each check notes what it
-left out or estimated. The notes below are the same in r11, r12, r15 and r16.
+left out or estimated. The notes below are the same in r11, r12, r15 and r16,
+and in the release 1.3 runs r24 and r25 but for the count of deck markers.
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +530,8 @@ left out or estimated. The notes below are the same in r11, r12, r15 and r16.
    * - ``drc``
      - The deck ran on 123 of the die's 612 windows (second draws passed,
        ``runs/r11_release.rst``). 56,105 markers in 15 rules that stock
-       blocks break too are not judged. The SRAMs are black boxes, read as
+       blocks break too are not judged, and 56,106 on the patched layouts of
+       release 1.3 (r24 and r25, ``runs/r24_release.rst``). The SRAMs are black boxes, read as
        their LEF pins.
    * - ``lvs``
      - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
