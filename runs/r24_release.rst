@@ -172,7 +172,10 @@ Continuous integration
 
 ``.ci/run`` on a fresh clone of 078529e (66abafb with ``make net-changes``
 and its notes) with an empty ``HOME`` passed (``make test``, 26 minutes, from
-00:25 to 00:51 UTC, beside r25).
+00:25 to 00:51 UTC, beside r25). Its sign-off bench run (``--only
+lock,design,bench,mutants``) measured 41.4 s for all runs on the RTL, over
+the 40 s of the targets, on a host that was also running r25's gate
+simulation, and its bench check passed all the same.
 
 Own checks of the same command
 ------------------------------
