@@ -841,6 +841,7 @@ module belperite_tlb
     .replace_way              (replace_way),
     .local_done               (local_done_west),
     .purge_pending            (purge_pending_west),
+    .quiesced                 (quiesced),
     .quiet                    (fill_quiet),
     .lru_read_set             (lru_read_set),
     .lru_order                (lru_order),

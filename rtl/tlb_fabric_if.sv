@@ -94,9 +94,11 @@ module tlb_fabric_if
           state <= IDLE;
         end
       endcase
-      fab_bcast_ready <= (state == IDLE) & !accept & !init_active
+      // The acknowledge of an earlier handshake can still be high after a reset, so IDLE waits
+      // for it to fall too.
+      fab_bcast_ready <= (state == IDLE) & !accept & !acknowledge & !init_active
                          | (state == RELEASED) & !acknowledge & !init_active;
-      load <= (state == IDLE) & !accept & !init_active
+      load <= (state == IDLE) & !accept & !acknowledge & !init_active
               | (state == RELEASED) & !acknowledge & !init_active;
     end
   end

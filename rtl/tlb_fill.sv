@@ -53,6 +53,7 @@ module tlb_fill
   output logic [1:0]           replace_way,
   input  logic                 local_done,
   input  logic                 purge_pending,
+  input  logic                 quiesced,        // the acknowledge has been sampled
   output logic                 quiet,
 
   // UPPER LRU
@@ -109,6 +110,7 @@ module tlb_fill
   logic       upper_seen;
   logic       page_seen;
   logic       abort;
+  logic       late;               // the packet was taken at or after the acknowledge
 
   // PROBE RESULTS
   logic [3:0]      good_q;
@@ -287,7 +289,7 @@ module tlb_fill
             end
           end
           CHECK: begin
-            if (!query_outstanding || query_stale || purge_pending) begin
+            if (!query_outstanding || query_stale || late || purge_pending) begin
               state <= IDLE;
             end else if (kind == FILL_FAULT) begin
               state <= ANSWER;
@@ -371,8 +373,11 @@ module tlb_fill
   end
 
   // PACKET AND LEADER
+  // A packet is valid in the cycle after its acceptance, and quiesced rises in the cycle after the
+  // acknowledge is sampled, so late marks a packet taken in that sampling cycle or after it.
   always_ff @(posedge clk) begin
     if (state == IDLE && packet_valid) begin
+      late <= quiesced;
       kind <= packet_kind;
       id <= packet_id;
       force_asi <= packet_id[3:0];
@@ -387,7 +392,7 @@ module tlb_fill
   assign lru_read_set = fill_vpage[15:8];
 
   // MISS QUEUE COMMANDS
-  assign rearm_valid = ((state == CHECK) & query_outstanding & (query_stale | purge_pending)) | abort;
+  assign rearm_valid = ((state == CHECK) & query_outstanding & (query_stale | late | purge_pending)) | abort;
   assign rearm_id = id;
   assign answer_start = (state == ANSWER);
   assign answer_id = id;

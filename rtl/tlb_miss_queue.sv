@@ -143,8 +143,11 @@ module tlb_miss_queue
       end
       join_previous[side] = 1'b0;
       previous_match_leader[side] = previous_leader[0];
+      // A miss joins the leader of the previous cycle's miss only while that leader is still open,
+      // because entries that join after the close are never gathered.
       for (int earlier = 0; earlier < 2; earlier++) begin
-        if (previous_valid[earlier] && previous_key[earlier] == commit_key[side]) begin
+        if (previous_valid[earlier] && previous_key[earlier] == commit_key[side]
+            && open_leader[previous_leader[earlier]]) begin
           join_previous[side] = 1'b1;
           previous_match_leader[side] = previous_leader[earlier];
         end

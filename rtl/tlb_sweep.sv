@@ -316,7 +316,9 @@ module tlb_sweep
   // HOLDS AND MISS-QUEUE CONTROL
   assign init_active = (state == INIT);
   assign hold = (state != IDLE);
-  assign sweep_busy = (state != IDLE) | origin_pending | replace_pending;
+  // A purge request counts in the IDLE cycle before QUIET, so a local sweep that ends under an
+  // acknowledge does not open the fill channel for a cycle.
+  assign sweep_busy = (state != IDLE) | purge_request | origin_pending | replace_pending;
   // Walks stay stopped for a few cycles after a sweep, until the ports have reopened.
   logic [2:0] walk_resume;
 

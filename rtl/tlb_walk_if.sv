@@ -66,6 +66,7 @@ module tlb_walk_if
   logic load_packet;
   logic load;
   logic walk_wanted;
+  logic read_waiting;
 
   assign accept = walk_fill_valid & walk_fill_ready & port_enable;
 
@@ -75,8 +76,8 @@ module tlb_walk_if
       load_packet <= 1'b0;
       packet_valid <= 1'b0;
     end else begin
-      walk_fill_ready <= accept_allow & !accept & !(walk_wanted & !load);
-      load_packet <= accept_allow & !accept & !(walk_wanted & !load);
+      walk_fill_ready <= accept_allow & !accept & !read_waiting & !(walk_wanted & !load);
+      load_packet <= accept_allow & !accept & !read_waiting & !(walk_wanted & !load);
       packet_valid <= accept;
     end
   end
@@ -96,6 +97,18 @@ module tlb_walk_if
   // Reads and clears are decoded in the cycle of their acceptance.
   assign counter_read = accept & (walk_fill_kind == FILL_READ);
   assign counter_clear = accept & (walk_fill_kind == FILL_CLEAR);
+
+  // The counters hold one report, so the channel stays closed from a read until its report has
+  // been loaded into the walk request register.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_waiting <= 1'b0;
+    end else if (counter_read) begin
+      read_waiting <= 1'b1;
+    end else if (report_take) begin
+      read_waiting <= 1'b0;
+    end
+  end
 
   // WAY DISABLES
   logic [11:0] packet_ways;
@@ -118,12 +131,10 @@ module tlb_walk_if
 
   // WALK REQUEST REGISTER
   // The register loads only while it is empty and the fill channel is closed, so its enable comes
-  // from flops alone. No walk is loaded from the acceptance of an origin load until the miss queue
-  // has seen it.
-  logic origin_packet;
-
-  assign origin_packet = packet_valid & (packet_kind == FILL_ORIGIN);
-  assign walk_wanted = !walk_req_valid & (report_valid | (offer_valid & !walk_hold & !origin_packet));
+  // from flops alone. No walk is loaded in the cycle after a packet's acceptance, so the fill
+  // engine's check sees the walks that were outstanding at the acceptance, and the miss queue sees
+  // an origin load first.
+  assign walk_wanted = !walk_req_valid & (report_valid | (offer_valid & !walk_hold & !packet_valid));
   assign load = walk_wanted & !walk_fill_ready;
   assign report_take = load & report_valid;
   assign offer_take = load & !report_valid;
