@@ -3415,6 +3415,7 @@ module tb;
     // BAD PARITY MET BY A SWEEP
     for (int n = 0; n < 4; n++) begin
       item = page_ref(1, page_in(regular_segment(layout_of(asi_space[1]), n < 2 ? n : n + 6), 33));
+      model.tables.make_valid_now(space_origin[asi_space[1]], item.vpage);
       model.tables.make_page(space_origin[asi_space[1]], item.vpage, 1'b1);
       lookup_and_wait(n % 2, item.asi, item.vpage);
       find_upper_way(1, item.vpage, 0, way);
@@ -3437,7 +3438,9 @@ module tb;
     // that the broadcast did not name.
     item = page_ref(1, page_in(regular_segment(layout_of(asi_space[1]), 4), 33));
     page = item.vpage + 52'd4;
+    model.tables.make_valid_now(space_origin[asi_space[1]], item.vpage);
     model.tables.make_page(space_origin[asi_space[1]], item.vpage, 1'b1);
+    model.tables.make_valid_now(space_origin[asi_space[1]], page);
     model.tables.make_page(space_origin[asi_space[1]], page, 1'b1);
     lookup_and_wait(0, item.asi, item.vpage);
     lookup_and_wait(1, item.asi, page);
@@ -3464,8 +3467,10 @@ module tb;
     item = page_ref(1, page_in(regular_segment(layout_of(asi_space[1]), 0), 33));
     pages_swept[0] = page_in(regular_segment(layout_of(asi_space[1]), 1), 36);
     pages_swept[1] = page_in(regular_segment(layout_of(asi_space[1]), 9), 37);
+    model.tables.make_valid_now(space_origin[asi_space[1]], item.vpage);
     model.tables.make_page(space_origin[asi_space[1]], item.vpage, 1'b1);
     for (int n = 0; n < 2; n++) begin
+      model.tables.make_valid_now(space_origin[asi_space[1]], pages_swept[n]);
       model.tables.make_page(space_origin[asi_space[1]], pages_swept[n], 1'b1);
       lookup_and_wait(n, item.asi, pages_swept[n]);
       expect_hit(1 - n, item.asi, pages_swept[n], "lookup of a page filled for the space broadcast with bad parity");
