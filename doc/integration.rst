@@ -237,6 +237,8 @@ flops, one at the west end and one at the east end. Both assert with ``rst_n``
 and release on the second clock edge after ``rst_n`` rises. The west one gates
 the ``ins_*`` and ``walk_*`` outputs, and the east one the ``opd_*`` and
 ``fab_*`` outputs. The block has one clock domain, so this is its only reset.
+``rst_n`` must stay low through a rising edge of a running ``clk`` that comes at
+least one clock period after its fall.
 
 * While the reset is asserted every ready output, ``walk_req_valid``,
   ``*_rsp_valid`` and ``fab_quiesce_req`` are low, so no transfer is accepted

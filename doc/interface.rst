@@ -30,7 +30,9 @@ Clock, reset and test
    * - ``rst_n``
      - in
      - 1
-     - Reset, active low, asynchronous at the port, synchronized by two flops
+     - Reset, active low, asynchronous at the port, synchronized by two flops.
+       ``rst_n`` must stay low through a rising edge of a running ``clk`` that
+       comes at least one clock period after its fall
    * - ``scan_en``
      - in
      - 1
@@ -164,11 +166,12 @@ which also carries the engine's configuration packets.
    * - ``walk_req_asi``
      - out
      - 4
-     - Address-space index of the miss
+     - Address-space index of the miss; zero in a counter report
    * - ``walk_req_vaddr``
      - out
      - 52
-     - VA[63:12] of the miss (bits [63:12] of the port)
+     - VA[63:12] of the miss (bits [63:12] of the port); zero in a counter
+       report
    * - ``walk_req_data``
      - out
      - 48
@@ -262,13 +265,19 @@ Fill kinds
      - Accepted and ignored.
 
 A fill of kind 0 to 2 whose id is not an outstanding walk, or whose walk is stale,
-is accepted and dropped. A stale walk is sent again, as a segment miss under the
+is accepted and dropped. A walk is outstanding from the first cycle in which it
+is presented until a fill with its id is accepted, and this is judged in the
+cycle in which the fill is accepted. A fill accepted in the cycle in which
+``fab_quiesce_ack`` is first sampled high, or later until the release, answers
+a stale walk. A stale walk is sent again, as a segment miss under the
 same id, only after its old answer has been dropped.
 
 The walk engine answers a walk in an address space whose origin has never been
 loaded with a fault, so that every upper entry belongs to a space that a broadcast
 can find. ``walk_fill_ready`` stays low from the acceptance of a fill of kind 0 or
-1 until its last array write, so fills are written one at a time.
+1 until its last array write, so fills are written one at a time. It also stays
+low from the acceptance of a counter read until the read's report has been
+loaded for the walk request channel, so every read gives its report.
 
 Counter report
 ~~~~~~~~~~~~~~
@@ -338,11 +347,13 @@ cycle after it accepts a broadcast, and keeps serving lookups and fills until
 ``fab_quiesce_ack`` rises. It then purges, and releases by dropping
 ``fab_quiesce_req`` at most 1,100 cycles after the acknowledge rose. The fabric then
 drops ``fab_quiesce_ack``. ``fab_bcast_ready`` stays low from the acceptance of a
-broadcast until its acknowledge has fallen.
+broadcast until its acknowledge has fallen. After a reset, ``fab_bcast_ready``
+stays low until ``fab_quiesce_ack`` has been sampled low.
 
-The acknowledge is registered at the block edge and carried across the strip, so
-it takes effect inside the block at most six cycles after it is sampled high.
-From then on to the release every ready is low and no walk is presented. A lookup
+The acknowledge is registered at the block edge and carried across the strip.
+Counting the cycle in which ``fab_quiesce_ack`` is first sampled high as cycle
+0, both ``*_req_ready`` are low from cycle 2 and ``walk_fill_ready`` from cycle
+7 until the release, and no new walk request is presented from cycle 2. A lookup
 accepted, or a walk presented, before the acknowledge takes effect counts as
 accepted or sent before the acknowledge, so such a walk is stale.
 
@@ -373,7 +384,11 @@ Reset
 While the synchronized reset is asserted, every ready output and ``walk_req_valid``,
 ``*_rsp_valid`` and ``fab_quiesce_req`` are low. Requests, walks, fills and
 broadcasts in flight are dropped without a response. After reset the block clears
-every array in 256 cycles, with every ready low, and then accepts requests. The
+every array in 256 cycles, with every ready low, and then accepts requests.
+``rst_n`` must stay low through a rising edge of a running ``clk`` that comes at
+least one clock period after its fall. A shorter pulse can leave the outputs
+of the cycle before the reset, or their power-up values, on the ports for one
+cycle after the synchronizers release. The
 walk engine must answer no walk sent before the reset; a fill that arrives for an
 id that is not outstanding is dropped. There is one clock domain, so this is the
 only reset.
@@ -416,7 +431,8 @@ Where two requests meet
        fallen.
    * - An origin load against lookups in flight
      - Lookups accepted before the origin load may return translations of the old
-       space. Lookups accepted after it never do.
+       space. Lookups accepted after it never do. A lookup accepted in the same
+       cycle as the origin load counts as accepted before it.
    * - A way disable against lookups in flight
      - The order is free: a lookup in flight may use the old or the new masks.
        Either way it returns the right translation, as a hit or through a walk.

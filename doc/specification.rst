@@ -493,16 +493,17 @@ Miss queue
 ~~~~~~~~~~
 
 Every missing request takes an entry of the 32-entry miss queue. The first
-request to a page (ASI and VA[63:12]) is the leader. It owns the walk, and its
-entry index is the miss id. A later miss to the same page joins the leader
+miss to a page (ASI and VA[63:12]) to reach the miss queue is the leader. An
+operand miss reaches the queue two cycles after an instruction miss accepted in
+the same cycle. The leader owns the walk, and its entry index is the miss id. A later miss to the same page joins the leader
 while the leader is open, and no second walk is sent.
 
 The join check takes two stages. In the first the arriving misses of both
 ports are compared with the key of every open leader, 32 compares each. In the
 second a miss joins a matching leader, or the leader of a miss to the same
 page that was recorded in the cycle before (forwarded from the previous
-stage). An operand miss also joins an instruction miss to the same page in the
-same cycle. Otherwise the miss allocates a free entry, the lowest for the
+stage) while that leader is still open. An operand miss also joins an
+instruction miss to the same page that reaches the queue in the same cycle. Otherwise the miss allocates a free entry, the lowest for the
 instruction port and the highest for the operand port.
 
 A port accepts a request only while the accepted requests without a response
@@ -551,9 +552,9 @@ steps:
 
 Every fill that writes takes two bubbles. A fill that writes nothing (a page
 fill whose segment is gone, or one with no enabled way) takes only the probe
-bubble, and a fault takes none. In the testbench runs a fill keeps
-``walk_fill_ready`` low for 30 cycles from its acceptance, and for 317 cycles
-when it needs a replacement sweep.
+bubble, and a fault takes none. In the testbench runs a fill takes 30 cycles,
+and 317 when it needs a replacement sweep, counted from the cycle in which the
+packet is accepted to the first cycle with ``walk_fill_ready`` high again.
 
 The upper way is chosen in this order:
 
@@ -574,6 +575,10 @@ The page way is chosen in this order:
 #. an enabled way with an uncorrectable word,
 #. an enabled invalid way,
 #. the LRU victim among the enabled ways.
+
+Rule 1 applies only when the probe finds the segment present. The rules use
+the page set as the probe read it, so a way cleared by the fill's own
+replacement sweep counts as valid.
 
 Within each step the lowest-numbered way is taken. A fill that needs a new
 entry at either level and finds no enabled way for it writes nothing and
@@ -724,7 +729,9 @@ read and a write.
      - the victim
      - ports held 279 cycles
 
-The release figures come from ``test=workload``. A page broadcast that finds a
+The release figures come from ``test=workload``. The origin-load figure is
+counted from the cycle in which the packet is accepted to the first cycle with
+``walk_fill_ready`` high again. A page broadcast that finds a
 way with bad parity in its upper set is widened to the segment broadcast's 128
 rows and invalidates the marked ways of the set.
 
@@ -758,10 +765,11 @@ virtual address. The block accepts one broadcast at a time. A broadcast of kind
    acknowledge is sampled. The purge start reaches the miss queue through
    three registers and marks every sent walk stale within six cycles of the
    acknowledge, and the walk being presented is one of them.
-#. The fill engine learns of the purge about six cycles after the
-   acknowledge. A fill that has issued its write bubble by then finishes, and
-   the sweep waits for it. Any other fill is dropped and walked again after
-   the release. A replacement sweep does not count as a write of its fill.
+#. A fill accepted in the cycle in which the acknowledge is sampled, or later,
+   is dropped at its check and walked again after the release. The fill
+   engine learns of the purge about six cycles after the acknowledge. A fill
+   that has issued its write bubble by then finishes, and the sweep waits for
+   it. Any other fill is dropped and walked again after the release. A replacement sweep does not count as a write of its fill.
 #. The broadcast's origin is compared with the origin set after the fill or
    origin load in progress has finished or been dropped. The covered spaces
    are the ASIs whose entry is valid and equal to the origin.
@@ -822,7 +830,8 @@ Reloading the same origin changes nothing.
 
 From the acceptance of an origin load until its handling ends, lookups of that
 ASI that reach the check stage miss and keep no saved upper entry. When the
-load changes a valid origin, every unsent leader drops its saved upper entry.
+load changes the entry, a first load included, every unsent leader of any
+space drops its saved upper entry.
 
 Stale walks and unsent leaders
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -936,8 +945,10 @@ The west synchronizer gates ``ins_req_ready``, ``ins_rsp_valid``,
 ``walk_req_valid`` and ``walk_fill_ready``. The east synchronizer gates
 ``opd_req_ready``, ``opd_rsp_valid``, ``fab_bcast_ready`` and
 ``fab_quiesce_req``, so that no output gate waits on a wire the length of the
-strip. No port accepts a transfer in a cycle in which the logic behind it is in
-reset, even in the cycles before its own flops have been reset. The east
+strip. When ``rst_n`` stays low through a rising edge of a running ``clk`` that comes
+at least one clock period after its fall, no port accepts a transfer in a
+cycle in which the logic behind it is in reset, even in the cycles before its
+own flops have been reset. The east
 synchronizer may release a cycle apart from the west one, which the
 initialization covers.
 
