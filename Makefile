@@ -23,7 +23,7 @@ mutants:
 	signoff run signoff/belperite_tlb.toml --only mutants --out build/signoff_mutants
 
 function:
-	signoff run signoff/belperite_tlb.toml --only lock,design,bench,mutants --out build/signoff_function
+	signoff run signoff/belperite_tlb.toml --only lock,design,bench,mutants,coverage --out build/signoff_function
 
 # CONTINUOUS INTEGRATION
 test ci: function sweep-bench place early check-floorplan checks-placed equivalence equivalence-placed \
