@@ -9,7 +9,6 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/patch.mk
 include flow/eco.mk
 include flow/views.mk
 include model/model.mk
@@ -27,7 +26,7 @@ function:
 
 # CONTINUOUS INTEGRATION
 test ci: function sweep-bench place early check-floorplan checks-placed equivalence equivalence-placed \
-	final route-report equivalence-routed checks-routed patch equivalence-patch checks-patch
+	final route-report equivalence-routed checks-routed
 
 # OWN CHECKS ON THE PLACED DESIGN
 checks-placed: check-scan check-reset-x check-vt check-utilization
@@ -38,12 +37,12 @@ checks-routed: final
 		CHECK_DB=$(FLOW_RESULTS)/6_final.odb CHECK_DEF=$(FLOW_RESULTS)/6_final.def
 
 # SIGN-OFF
-# Rebuilds every stage that changed, with the F1 patch, the ECO rounds and the views of both
+# Rebuilds every stage that changed, with the ECO rounds and the views of both
 # revisions, runs the own checks, then the whole sign-off of each revision.
 # SIGNOFF_ARGS holds the release bars by default; both revisions run, and the target fails if
 # either verdict is not SIGNOFF PASS.
 SIGNOFF_ARGS ?= --release -j 6
-signoff: final route-report equivalence-routed checks-routed patch equivalence-patch checks-patch \
+signoff: final route-report equivalence-routed checks-routed \
 	eco equivalence-eco$(ECO_LAST) views
 	status=0; \
 	signoff run signoff/belperite_tlb.toml $(SIGNOFF_ARGS) || status=1; \

@@ -2,10 +2,6 @@ include tools/tools.mk
 
 PAGE_WAYS ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-# The released layouts were synthesized from the RTL of release 1.2, which differs from rtl/ in the
-# page sweep only (design fault F1). The base's synthesis, layout and equivalence jobs read that
-# list; the patch stage (flow/patch.mk) brings the fixed RTL into the routed base.
-RELEASED_RTL_FILES = $(patsubst rtl/tlb_page_sweep.sv,rtl/release_1_2/tlb_page_sweep.sv,$(RTL_FILES))
 FLOW_SDC = constraints/belperite_tlb.sdc
 SYNTH_BUILD ?= build/synth
 FLOW_BUILD ?= build/flow
@@ -41,7 +37,7 @@ STAMP_SETTINGS = PAGE_WAYS=$(PAGE_WAYS) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS)
 # an input's content changes and not when a file is merely touched.
 $(SYNTH_BUILD)/inputs.sha: content-stamps
 	@mkdir -p $(@D)
-	@cat $(RELEASED_RTL_FILES) $(FLOW_SDC) tools/synth.tcl | sha256sum | sed 's/$$/ $(STAMP_SETTINGS)/' > $@.new
+	@cat $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl | sha256sum | sed 's/$$/ $(STAMP_SETTINGS)/' > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_BUILD)/floorplan.sha: $(SYNTH_NETLIST) content-stamps
@@ -70,7 +66,7 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(SYNTH_BUILD)/inputs.sha
 	rm -rf $(SYNTH_BUILD)/stages
-	$(call synth_command,$(SYNTH_BUILD),$(FLOW_SDC),$(PAGE_WAYS),$(RELEASED_RTL_FILES)) > $(SYNTH_BUILD)/synth.log 2>&1 \
+	$(call synth_command,$(SYNTH_BUILD),$(FLOW_SDC),$(PAGE_WAYS),$(RTL_FILES)) > $(SYNTH_BUILD)/synth.log 2>&1 \
 		|| (tail -40 $(SYNTH_BUILD)/synth.log; exit 1)
 	tail -12 $(SYNTH_BUILD)/synth.log
 	cp $(FLOW_SDC) $(SYNTH_BUILD)/belperite_tlb.sdc
@@ -163,10 +159,10 @@ check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
 
 equivalence-placed: $(PLACED_DEF)
-	$(call equivalence_placed_recipe,$(FLOW_BUILD),$(PAGE_WAYS),$(RELEASED_RTL_FILES),$(FLOW_RESULTS)/3_place.odb,$(SYNTH_BUILD)/stages)
+	$(call equivalence_placed_recipe,$(FLOW_BUILD),$(PAGE_WAYS),$(RTL_FILES),$(FLOW_RESULTS)/3_place.odb,$(SYNTH_BUILD)/stages)
 
 equivalence-routed: $(FINAL_GDS)
-	$(call equivalence_placed_recipe,$(FLOW_BUILD)/routed,$(PAGE_WAYS),$(RELEASED_RTL_FILES),$(FLOW_RESULTS)/6_final.odb,$(SYNTH_BUILD)/stages)
+	$(call equivalence_placed_recipe,$(FLOW_BUILD)/routed,$(PAGE_WAYS),$(RTL_FILES),$(FLOW_RESULTS)/6_final.odb,$(SYNTH_BUILD)/stages)
 
 equivalence: $(SYNTH_NETLIST)
-	$(call equivalence_recipe,$(SYNTH_BUILD),$(PAGE_WAYS),$(RELEASED_RTL_FILES),$(SYNTH_NETLIST))
+	$(call equivalence_recipe,$(SYNTH_BUILD),$(PAGE_WAYS),$(RTL_FILES),$(SYNTH_NETLIST))

@@ -1,11 +1,11 @@
-# Hand-off views of both revisions: base (the patched base, 1.15 GHz) and eco (the last ECO round,
+# Hand-off views of both revisions: base (the routed base, 1.15 GHz) and eco (the last ECO round,
 # 1.2 GHz).
 VIEWS_BUILD = build/views
 VIEW_REVISIONS = base $(if $(ECO_LAST),eco)
 VIEW_SCRIPTS = flow/views_layout.tcl flow/views_timing.tcl flow/eco_constraints.tcl
 TYPICAL_LIBS = $(subst _SS_,_TT_,$(ALL_SS_LIBS))
 
-view_results = $(if $(filter base,$(1)),$(PATCH_RESULTS),$(call eco_results,$(ECO_LAST)))
+view_results = $(if $(filter base,$(1)),$(FLOW_RESULTS),$(call eco_results,$(ECO_LAST)))
 view_period = $(if $(filter eco,$(1)),CLOCK_PERIOD_PS=$(ECO_PERIOD_PS))
 
 # The layout flow's settings leave scan_en free (SCAN_EN_FREE=1), so the functional views set it to

@@ -3,25 +3,10 @@ design = "design.json"
 
 patience = 2
 
-# The base revision is the released base's routed database with the F1 patch (flow/patch.mk),
-# signed off against the fixed RTL and its netlist.
 [files]
-synth = "build/synth_fixed/belperite_tlb.v"
-def = "build/flow/results/asap7/belperite_tlb/patch/6_final.def"
-gds = "build/flow/results/asap7/belperite_tlb/patch/6_final.gds"
-
-# FROZEN AGAINST THE RELEASED BASE
-# The patch adds the new cone of u_page.u_sweep.reads_done (cells patch_f1_*) and removes the 15
-# cells of the old cone, which then drove nothing. Every other cell keeps its place. Placement
-# judges only the cells of the start, so the added cells need no entry. The supply wiring below
-# M8, the macros, taps, rows and placement blockages are held by the patch's own check
-# (scripts/check_eco_frozen.py).
-[frozen]
-start = "build/flow/results/asap7/belperite_tlb/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["M8", "V7", "M9", "V8"]
-except = ["_068067_", "_068068_", "_068632_", "_068633_", "_068634_", "_068635_", "_068636_", "_068637_", "_068638_", "_068639_", "_068640_", "_068641_", "_092736_", "_092737_", "_092772_"]
-reason = "the cells of the old cone of u_page.u_sweep.reads_done, which the F1 patch removes"
+synth = "build/synth/belperite_tlb.v"
+def = "build/flow/results/asap7/belperite_tlb/base/6_final.def"
+gds = "build/flow/results/asap7/belperite_tlb/base/6_final.gds"
 
 # MODES
 

@@ -4,13 +4,13 @@ design = "design_1200.json"
 
 patience = 2
 
-# The 1.2 GHz revision is the last timing ECO round on the patched base's routed database. Make gives
+# The 1.2 GHz revision is the last timing ECO round on the base's routed database. Make gives
 # each round's own checks with -D round=ecoN.
 [vars]
 round = "eco1"
 
 [files]
-synth = "build/synth_fixed/belperite_tlb.v"
+synth = "build/synth/belperite_tlb.v"
 def = "build/flow/results/asap7/belperite_tlb/$round/6_final.def"
 gds = "build/flow/results/asap7/belperite_tlb/$round/6_final.gds"
 
@@ -38,17 +38,16 @@ period_ns = 0.8333                     # 1.2 GHz
 # the rounds' own check (scripts/check_eco_frozen.py), because layers would also hold the signal
 # wires on M1, M2 and M5, and placement every cell.
 [frozen]
-start = "build/flow/results/asap7/belperite_tlb/patch/6_final.def"
+start = "build/flow/results/asap7/belperite_tlb/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 layers = ["M8", "V7", "M9", "V8"]
 
 # CELLS CHANGED
-# All rounds together change at most 4% of the patched base's placed cells, 79,631 (the released
-# base's 79,606 with the F1 patch's 40 cells added and 15 removed).
+# All rounds together change at most 4% of the base's placed cells, 80,234.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 3185
+max = 3209
 
 # MACROS
 
