@@ -3054,6 +3054,47 @@ module tb;
     settle();
   endtask
 
+  // Three counter reads go in three cycles apart while the engine holds
+  // walk_req_ready low. The first report fills the walk request register and
+  // the second waits in the counters, so the third read must wait at
+  // walk_fill_ready rather than take the place of a report.
+  task automatic reads_behind_held_engine(string what, bit [47:0] expected);
+    bit [47:0] reports [$];
+    int        reports_before;
+    int        reads_before;
+    int        waited;
+
+    settle();
+    engine_ready_percent = 0;
+    cycles(2);
+    reports_before = model.report_count;
+    reads_before = model.counter_reads;
+    for (int n = 0; n < 3; n++) begin
+      send_config(FILL_READ, '0, '0, '0);
+      cycles(3);
+    end
+    cycles(20);
+
+    engine_ready_percent = 100;
+    waited = 0;
+    while ((model.counter_reads < reads_before + 3 || model.report_count < reports_before + 3) && waited < 200) begin
+      cycles(1);
+      waited++;
+      if (model.report_count > reports_before + reports.size())
+        reports.push_back(model.last_report);
+    end
+
+    $display("NOTE %s: %0d counter reads with walk_req_ready held low, %0d reports",
+             what, model.counter_reads - reads_before, reports.size());
+    if (model.counter_reads - reads_before != 3 || reports.size() != 3)
+      model.fail($sformatf("%s: %0d reports for %0d counter reads", what, reports.size(),
+                           model.counter_reads - reads_before));
+    foreach (reports[n])
+      if (reports[n] != expected)
+        model.fail($sformatf("%s: report %0d gives %h, expected %h", what, n, reports[n], expected));
+    settle();
+  endtask
+
   // Page 0x60 of the home segment in upper set 0x51, or of a segment in the
   // set that the home link names once the given set bit is flipped.
   function automatic bit [51:0] link_page(int set_bit, bit moved);
@@ -3309,6 +3350,7 @@ module tb;
       lookup_and_wait(0, 0, pages[0]);
       expect_status(0, STATUS_HIT, "lookup of a word with a corrected error");
     end
+    reads_behind_held_engine("frame-bit error", 48'd3);
     expect_counters("frame-bit error", 3, 0, 0, 0);
 
     // SINGLE ERROR IN A CHECK BIT

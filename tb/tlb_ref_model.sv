@@ -44,6 +44,7 @@ package tlb_ref_pkg;
   localparam int DROP_REACH     = 6;
   localparam int RELEASE_REOPEN = 2;
   localparam int INIT_REOPEN    = 9;
+  localparam int REPORT_IDLE    = 8;   // empty walk request cycles allowed while a counter report is owed
   localparam int CREDIT_HOLD    = CREDITS - 4; // two ports may take two requests each before the hold shows
 
   // Frames handed out by the tables start with 1, page-table origins with 2
@@ -583,6 +584,8 @@ package tlb_ref_pkg;
     resend_t     resends[32];
     int          walk_serial;
     int          pending_reports;
+    longint      report_reads[$];      // acceptance cycles of reads still owed a report
+    int          report_idle;
     bit [47:0]   last_report;
     int          report_count;
     int          counter_reads;
@@ -727,6 +730,8 @@ package tlb_ref_pkg;
       last_loss[0] = -100;
       last_loss[1] = -100;
       pending_reports = 0;
+      report_reads.delete();
+      report_idle = 0;
       quiesce_phase = QUIESCE_IDLE;
       origin_window = 1'b0;
       origin_sweep = 1'b0;
@@ -939,8 +944,10 @@ package tlb_ref_pkg;
       if (kind == WALK_REPORT) begin
         if (pending_reports == 0)
           fail($sformatf("counter report with no counter read outstanding"));
-        else
+        else begin
           pending_reports--;
+          void'(report_reads.pop_front());
+        end
         if (id != 0)
           fail($sformatf("counter report with id %0d", id));
         last_report = data;
@@ -1082,6 +1089,7 @@ package tlb_ref_pkg;
         FILL_ORIGIN: origin_loaded(packet.id[3:0], packet.origin);
         FILL_READ: begin
           pending_reports++;
+          report_reads.push_back(cycle);
           counter_reads++;
         end
         default: ;
@@ -1450,6 +1458,22 @@ package tlb_ref_pkg;
           origin_window = 1'b0;
         end
       end
+
+      // COUNTER REPORTS
+      // A waiting report is loaded into the walk request register a few
+      // cycles after that register empties, ahead of any walk. A read still
+      // owed its report after longer is counted as lost and dropped, so a
+      // report that comes later fails as one with no read.
+      if (pending_reports == 0 || s.walk_req_valid || in_reset || !s.rst_n)
+        report_idle = 0;
+      else if (++report_idle > REPORT_IDLE) begin
+        fail($sformatf("no counter report for the read accepted at cycle %0d, %0d reads owed and the walk request channel empty for %0d cycles",
+                       report_reads[0], pending_reports, REPORT_IDLE));
+        pending_reports--;
+        void'(report_reads.pop_front());
+        report_idle = 0;
+      end
+
       walk_transfer_previous = s.walk_req_valid && s.walk_req_ready;
       previous = s;
     endfunction
