@@ -151,6 +151,7 @@ module tb;
   broadcast_t active_broadcast;
   int         ack_state;
   longint     ack_target;
+  int         reset_ack_hold;   // cycles the acknowledge stays high after a reset drops the request
   longint     ack_armed;
   bit         ack_command;
   bit         changes_done;
@@ -410,7 +411,7 @@ module tb;
         end
         if (s.fab_quiesce_ack && !s.fab_quiesce_req) begin
           ack_state = ACK_HOLD;
-          ack_target = cycle + (s.rst_n ? active_broadcast.hold_after : 2);
+          ack_target = cycle + (s.rst_n ? active_broadcast.hold_after : reset_ack_hold);
         end
       end
       default: begin
@@ -3035,6 +3036,35 @@ module tb;
           load_origin(4'(asi), space_origin[asi_space[asi]]);
       settle();
     end
+
+    reset_under_held_acknowledge();
+  endtask
+
+  // ACKNOWLEDGE HELD ACROSS A RESET
+  // A reset cuts a page purge short while other cores still purge, so the
+  // all-cores acknowledge stays high for 400 cycles after the reset, well past
+  // the initialization. The next broadcast waits at the channel from the
+  // reset on. It may be taken only after the acknowledge has fallen, and then
+  // needs a handshake of its own.
+  task automatic reset_under_held_acknowledge();
+    broadcast(BCAST_PAGE, space_origin[asi_space[1]], hot_page(1, 0, 2).vpage, ACK_AUTO, 2, 0);
+    while (model.quiesce_phase != QUIESCE_ACKED)
+      cycles(1);
+    cycles(10);
+
+    reset_ack_hold = 400;
+    assert_reset(1'b0);
+    broadcast(BCAST_SEGMENT, space_origin[asi_space[1]], hot_page(1, 1, 3).vpage, ACK_AUTO, 8, 0);
+    cycles(6);
+    release_reset(1'b0);
+    reset_ack_hold = 2;
+
+    for (int asi = 0; asi < 16; asi++)
+      if (asi_space[asi] >= 0)
+        load_origin(4'(asi), space_origin[asi_space[asi]]);
+    while (fab_quiesce_ack === 1'b1)
+      cycles(1);
+    settle();
   endtask
 
   // ERRORS
@@ -4339,6 +4369,7 @@ module tb;
     fab_bcast_vaddr = '0;
     fab_quiesce_ack = 1'b0;
     ack_state = ACK_IDLE;
+    reset_ack_hold = 2;
     ack_command = 1'b0;
     changes_done = 1'b0;
     cycle = 0;

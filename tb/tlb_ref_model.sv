@@ -596,6 +596,7 @@ package tlb_ref_pkg;
     longint      ack_cycle;
     longint      release_cycle;
     longint      ack_fall_cycle;
+    bit          ack_low_after_reset;
     int          broadcast_kind;
     bit          walk_held_at_ack;
     int          quiesce_count;
@@ -780,6 +781,7 @@ package tlb_ref_pkg;
       reset_seen = 1'b1;
       init_ready_reported = 1'b0;
       reset_fall = cycle;
+      ack_low_after_reset = 1'b0;
       clear_state();
       tables.next_version();
       tables.unload_all();
@@ -1129,6 +1131,14 @@ package tlb_ref_pkg;
           ready_after_ack_first = cycle;
         ready_after_ack++;
       end
+      if (quiesce_phase == QUIESCE_ACKED && cycle > ack_cycle + ACK_REACH && s.walk_fill_ready)
+        fail($sformatf("walk_fill_ready high %0d cycles after the acknowledge at %0d", cycle - ack_cycle, ack_cycle),
+             "walk_fill_ready high after the acknowledge");
+      // The acknowledge of a handshake that a reset cut short can stay high for as long as
+      // the other cores purge, so the channel must wait until it has been seen low.
+      if (s.fab_bcast_ready && quiesce_phase == QUIESCE_IDLE && !ack_low_after_reset)
+        fail("fab_bcast_ready high after a reset before fab_quiesce_ack was sampled low",
+             "broadcast channel ready under the acknowledge held across a reset");
       if (s.fab_bcast_ready && quiesce_phase != QUIESCE_IDLE
           && !(quiesce_phase == QUIESCE_ACCEPTED && broadcast_kind == BCAST_IGNORED))
         fail("fab_bcast_ready high before the acknowledge of the last broadcast fell");
@@ -1153,6 +1163,9 @@ package tlb_ref_pkg;
           if (!s.fab_quiesce_req)
             fail("quiesce request dropped before the acknowledge");
           else if (s.fab_quiesce_ack) begin
+            if (!ack_low_after_reset)
+              fail($sformatf("quiesce request of the broadcast accepted at %0d answered by an acknowledge that has not fallen since the reset",
+                             broadcast_cycle), "quiesce request answered by the acknowledge held across a reset");
             quiesce_phase = QUIESCE_ACKED;
             ack_cycle = cycle;
             ack_version = tables.version;
@@ -1194,6 +1207,9 @@ package tlb_ref_pkg;
         end
         default: ;
       endcase
+
+      if (!s.fab_quiesce_ack)
+        ack_low_after_reset = 1'b1;
 
       if (bcast_transfer) begin
         quiesce_phase = QUIESCE_ACCEPTED;
