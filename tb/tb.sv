@@ -2148,6 +2148,80 @@ module tb;
   endtask
 
   // MISSES
+  function automatic int unanswered_since(int port, longint from, output int first_tag);
+    int count;
+    count = 0;
+    first_tag = -1;
+    for (int tag = 0; tag < 64; tag++)
+      if (model.lookups[port][tag].active && model.lookups[port][tag].accepted >= from) begin
+        count++;
+        if (first_tag < 0 || model.lookups[port][tag].accepted < model.lookups[port][first_tag].accepted)
+          first_tag = tag;
+      end
+    return count;
+  endfunction
+
+  // The instruction port looks up one page in every cycle across the answer of its walk, which the
+  // engine releases offset cycles into the stream. A segment fill takes the probe and write bubbles
+  // and a fault takes none.
+  task automatic stream_across_answer(int kind, int offset);
+    bit [39:0] origin;
+    bit [51:0] page;
+    longint    start;
+    longint    fills_before;
+    int        waited;
+    int        lost;
+    int        first_tag;
+
+    origin = space_origin[asi_space[1]];
+    if (kind == FILL_SEGMENT) begin
+      page = page_in(segment_number(36'hd00 + 36'(offset), 8'h40 + 8'(offset)), 8'h35);
+      model.tables.add_segment(origin, page[51:8]);
+      model.tables.make_page(origin, page);
+    end else
+      page = page_in(fault_segment(layout_of(asi_space[1])), 8'h50 + 8'(offset));
+
+    // LEADER HELD AT THE ENGINE
+    start = cycle;
+    hold_new = 1'b1;
+    lookup(0, 1, page);
+    wait_walks(1);
+    hold_new = 1'b0;
+
+    // STREAM AND ANSWER
+    fills_before = model.last_fill_accepted;
+    for (int n = 0; n < offset + 24; n++)
+      lookup(0, 1, page);
+    cycles(offset);
+    release_held();
+    waited = 0;
+    while (directed[0].size() > 0 && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    if (model.last_fill_accepted == fills_before || model.last_fill_kind != kind)
+      model.fail($sformatf("stream at offset %0d: no kind %0d answer taken (bench)", offset, kind));
+
+    // EVERY LOOKUP ANSWERED
+    waited = 0;
+    while (unanswered_since(0, start, first_tag) > 0 && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    lost = unanswered_since(0, start, first_tag);
+    if (lost > 0) begin
+      model.fail($sformatf("%0d ins lookups of va %h without response 200 cycles after the stream, the first tag %0d accepted at %0d (answer kind %0d taken at %0d, released %0d cycles into the stream)",
+                           lost, {page, 12'h000}, first_tag, model.lookups[0][first_tag].accepted, kind,
+                           model.last_fill_accepted, offset), "same-page lookup lost across its answer");
+      // Lost lookups keep their queue entries and credits, so a reset clears them for the next offset.
+      directed[0].delete();
+      apply_reset(4, 1'b0);
+      wait_ready();
+      load_spaces();
+    end
+    settle();
+  endtask
+
   task automatic test_misses();
     page_ref_t item;
     bit [51:0] page;
@@ -2204,6 +2278,16 @@ module tb;
     if (held_answers() != 8)
       model.fail($sformatf("%0d walks for 8 pages", held_answers()));
     settle();
+
+    // SAME-PAGE STREAM ACROSS THE ANSWER
+    // The engine answers one cycle after it takes a walk, so the held answer is due before its release.
+    answer_delay_min = 1;
+    answer_delay_max = 1;
+    for (int offset = 0; offset < 16; offset += 2)
+      stream_across_answer(FILL_SEGMENT, offset);
+    for (int offset = 0; offset < 16; offset += 8)
+      stream_across_answer(FILL_FAULT, offset);
+    engine_defaults();
 
     // TWO PAGES OF ONE ABSENT SEGMENT
     for (int slot = 0; slot < 4; slot++) begin
