@@ -2018,6 +2018,59 @@ module tb;
         expect_hit(page, 4'(asi), space_page(asi, 1 - segment, page), $sformatf("%s, other segment", what));
   endtask
 
+  // FILLS FOR IDS NOT OUTSTANDING
+  // A miss of an ASI with no origin is walked and held at the engine, and the
+  // first load of the ASI's origin makes the walk stale. Its fault answer is
+  // dropped, and a fill with the walk's id waits for the channel to reopen,
+  // which it does before the walk is presented again. That fill must be
+  // dropped too, and the lookup answered through the walk presented after it.
+  task automatic fill_before_rewalk(bit [3:0] asi, bit [39:0] origin, int kind);
+    bit [51:0] page;
+    int        id;
+    longint    fills_before;
+
+    page = page_in(space_page(asi, 0, 0) >> 8, 8'hf0);
+    model.tables.add_segment(origin, page[51:8]);
+    model.tables.make_page(origin, page, 1'b1);
+    hold_new = 1'b1;
+    lookup(0, asi, page);
+    wait_walks(1);
+    id = walk_of(asi, page);
+    load_origin(asi, origin);
+    while (!model.walk_is_stale(id, model.walks[id].serial))
+      cycles(1);
+
+    fills_before = model.last_fill_accepted;
+    hold_new = 1'b0;
+    release_held();
+    while (model.last_fill_accepted == fills_before)
+      cycles(1);
+    fills_before = model.last_fill_accepted;
+    bogus_fill(5'(id), kind);
+    while (model.last_fill_accepted == fills_before)
+      cycles(1);
+    if (model.walks[id].active)
+      model.fail($sformatf("kind %0d fill for id %0d taken after its walk was presented again, the case needs it before",
+                           kind, id));
+    settle();
+    expect_status(0, STATUS_FILLED, $sformatf("lookup after a kind %0d fill for its re-armed id", kind));
+  endtask
+
+  // The same before the first presentation. A fault with the id that the next
+  // miss takes is accepted offset cycles after that miss's lookup, and at 10
+  // cycles the walk is loaded in the cycle after the acceptance. The ASI has
+  // no origin, so only the dropped-fill check can see the fault delivered.
+  task automatic fill_before_first_walk(bit [3:0] asi, int offset, int kind);
+    bit [51:0] page;
+
+    page = page_in(space_page(asi, 0, 0) >> 8, 8'h80 + 8'(offset));
+    lookup(0, asi, page);
+    cycles(offset);
+    bogus_fill(5'd0, kind);
+    settle();
+    expect_status(0, STATUS_FAULT, $sformatf("lookup in a space with no origin after a kind %0d fill for its id", kind));
+  endtask
+
   task automatic test_spaces();
     bit [39:0] origins [16];
     bit [39:0] near;
@@ -2029,12 +2082,16 @@ module tb;
     cycle_limit = 120000;
     model.keep_completions = 1'b1;
     for (int asi = 0; asi < 16; asi++)
-      if (asi_space[asi] >= 0)
-        origins[asi] = space_origin[asi_space[asi]];
-      else begin
-        origins[asi] = model.tables.create_space();
-        load_origin(4'(asi), origins[asi]);
-      end
+      origins[asi] = asi_space[asi] >= 0 ? space_origin[asi_space[asi]] : model.tables.create_space();
+
+    // FILLS FOR IDS NOT OUTSTANDING
+    fill_before_rewalk(4'(8), origins[8], FILL_SEGMENT);
+    fill_before_rewalk(4'(9), origins[9], FILL_FAULT);
+    for (int offset = 8; offset <= 10; offset++)
+      fill_before_first_walk(4'(15), offset, FILL_FAULT);
+
+    for (int asi = 8; asi < 16; asi++)
+      load_origin(4'(asi), origins[asi]);
     settle();
     for (int asi = 0; asi < 16; asi++)
       for (int segment = 0; segment < 2; segment++) begin
@@ -2587,6 +2644,52 @@ module tb;
   endtask
 
   // BROADCASTS
+  // FAULT ANSWER AROUND THE ACKNOWLEDGE
+  // The engine holds the segment-miss walk of a valid page and answers it with
+  // a fault that is taken delay cycles after the acknowledge of a space
+  // broadcast is first sampled. The broadcast names an origin that no space
+  // holds. The walk is stale from the acknowledge, so the fault must be
+  // dropped and the page walked again after the release.
+  task automatic fault_at_acknowledge(int delay);
+    bit [39:0] origin;
+    bit [51:0] page;
+    int        id;
+    longint    fills_before;
+
+    origin = space_origin[asi_space[0]];
+    page = page_in(segment_number(36'hd80 + 36'(delay), 8'hd0 + 8'(delay)), 8'h21);
+    model.tables.add_segment(origin, page[51:8]);
+    model.tables.make_page(origin, page, 1'b1);
+    hold_new = 1'b1;
+    lookup(delay % 2, 0, page);
+    wait_walks(1);
+    id = walk_of(0, page);
+    foreach (answers[i])
+      if (answers[i].id == id) begin
+        answers[i].kind = FILL_FAULT;
+        answers[i].frame = '0;
+        answers[i].page_flags = '0;
+        answers[i].origin = '0;
+        answers[i].seg_flags = '0;
+      end
+
+    broadcast(BCAST_SPACE, model.tables.create_space(), '0, ACK_COMMAND, -1, 0, 1'b0);
+    wait_quiesce_request();
+    fills_before = model.last_fill_accepted;
+    ack_command = 1'b1;
+    cycles(delay);
+    hold_new = 1'b0;
+    release_held();
+    while (model.last_fill_accepted == fills_before)
+      cycles(1);
+    if (model.last_fill_accepted != model.ack_cycle + delay)
+      model.fail($sformatf("fault answer taken %0d cycles after the acknowledge, the case needs %0d",
+                           model.last_fill_accepted - model.ack_cycle, delay));
+    wait_release();
+    settle();
+    expect_status(delay % 2, STATUS_FILLED, $sformatf("lookup whose fault answer came %0d cycles after the acknowledge", delay));
+  endtask
+
   task automatic test_broadcasts();
     int        asis [$];
     page_ref_t item;
@@ -2717,6 +2820,10 @@ module tb;
     // PAGE MISSES WAITING UNSENT ACROSS A PURGE OF THEIR SEGMENT
     unsent_misses_across_purge(0);
     unsent_misses_across_purge(1);
+
+    // FAULT ANSWERS AT AND AFTER THE ACKNOWLEDGE
+    for (int delay = 0; delay <= 4; delay++)
+      fault_at_acknowledge(delay);
 
     // STALE WALKS HELD PAST THE RELEASE
     hold_stale = 1'b1;

@@ -46,6 +46,7 @@ package tlb_ref_pkg;
   localparam int INIT_REOPEN    = 9;
   localparam int REPORT_IDLE    = 8;   // empty walk request cycles allowed while a counter report is owed
   localparam int CREDIT_HOLD    = CREDITS - 4; // two ports may take two requests each before the hold shows
+  localparam int JOIN_REACH     = 128;         // a lookup accepted this soon after a live answer may join it
 
   // Frames handed out by the tables start with 1, page-table origins with 2
   // and segment-table origins with 3. A frame starting with F is poison: the
@@ -497,6 +498,9 @@ package tlb_ref_pkg;
     longint    issued;
     bit        lost;
     bit        uncertain;
+    bit        dropped;
+    int        dropped_kind;
+    bit [39:0] dropped_frame;
   } lookup_t;
 
   typedef struct {
@@ -589,6 +593,9 @@ package tlb_ref_pkg;
     bit [47:0]   last_report;
     int          report_count;
     int          counter_reads;
+    bit          loose [32];
+    fill_packet_t loose_fills [32];
+    longint      live_answers [bit [55:0]];
 
     // quiesce
     int          quiesce_phase;
@@ -724,7 +731,9 @@ package tlb_ref_pkg;
       for (int id = 0; id < 32; id++) begin
         walks[id].active = 1'b0;
         resends[id].active = 1'b0;
+        loose[id] = 1'b0;
       end
+      live_answers.delete();
       active_lookups = 0;
       active_walks = 0;
       last_loser = PORT_OPD;
@@ -825,6 +834,11 @@ package tlb_ref_pkg;
         fail($sformatf("fault on %s with frame %h flags %h, both must be zero", lookup_name(port, tag), frame, flags));
       if (frame[39:36] == POISON_NIBBLE)
         fail($sformatf("%s returned frame %h from an answer the block had to drop", lookup_name(port, tag), frame));
+      if (entry.dropped && (status == STATUS_FAULT ? entry.dropped_kind == FILL_FAULT
+                            : status == STATUS_FILLED && entry.dropped_kind != FILL_FAULT && frame == entry.dropped_frame))
+        fail($sformatf("%s asi %0d va %h answered with status %0d frame %h by a kind %0d fill that the block had to drop",
+                       lookup_name(port, tag), entry.asi, {entry.vpage, 12'h000}, status, frame, entry.dropped_kind),
+             "answer from a dropped fill");
       if (trace)
         note($sformatf("response %s status %0d frame %h", lookup_name(port, tag), status, frame));
       if (!tables.allowed(entry.asi, entry.vpage, entry.version, tables.version, status, frame, flags)) begin
@@ -911,6 +925,7 @@ package tlb_ref_pkg;
       lookups[port][tag].accepted = cycle;
       lookups[port][tag].issued = -1;
       lookups[port][tag].lost = 1'b0;
+      lookups[port][tag].dropped = 1'b0;
       lookups[port][tag].uncertain = cycle - last_loss[1 - port] <= 3;
       bank_queue[port].push_back(int'(tag));
       if (outstanding_lookups() > most_outstanding)
@@ -1072,7 +1087,24 @@ package tlb_ref_pkg;
     endfunction
 
     // FILL CHANNEL
+    // A walk is outstanding from the first cycle in which it is presented until
+    // a fill with its id is accepted, judged in the cycle of the acceptance. A
+    // fill taken in the cycle in which the acknowledge is first sampled answers
+    // a stale walk, like one taken after it.
+    function bit acknowledge_sampled();
+      return quiesce_phase == QUIESCE_REQUESTED && now_sample.fab_quiesce_req && now_sample.fab_quiesce_ack;
+    endfunction
+
+    function bit walk_presented(bit [4:0] id);
+      return now_sample.walk_req_valid && now_sample.walk_req_kind != WALK_REPORT && now_sample.walk_req_id == id;
+    endfunction
+
     function void fill_accepted(fill_packet_t packet);
+      bit live;
+      live = packet.kind <= FILL_FAULT && packet.serial != 0 && walks[packet.id].active
+             && walks[packet.id].serial == packet.serial;
+      if (live && !walks[packet.id].stale && acknowledge_sampled())
+        mark_stale(packet.id);
       if (trace)
         note($sformatf("fill kind %0d id %0d frame %h origin %h serial %0d%s", packet.kind, packet.id, packet.frame,
                        packet.origin, packet.serial, walk_is_stale(packet.id, packet.serial) ? " stale" : ""));
@@ -1081,11 +1113,22 @@ package tlb_ref_pkg;
       fill_ready_must_drop = 1'b0;
       case (packet.kind)
         FILL_PAGE, FILL_SEGMENT, FILL_FAULT: begin
-          if (packet.serial != 0 && walks[packet.id].active && walks[packet.id].serial == packet.serial) begin
+          if (live) begin
             fill_ready_must_drop = !walks[packet.id].stale && packet.kind != FILL_FAULT
                                    && quiesce_phase != QUIESCE_ACKED;
+            if (walks[packet.id].stale)
+              drop_answer(walks[packet.id].asi, walks[packet.id].vpage, packet);
+            else
+              live_answer(walks[packet.id].asi, walks[packet.id].vpage);
             walks[packet.id].active = 1'b0;
             active_walks--;
+          end else if (walks[packet.id].active)
+            live_answer(walks[packet.id].asi, walks[packet.id].vpage);
+          else if (walk_presented(packet.id))
+            live_answer(now_sample.walk_req_asi, now_sample.walk_req_vpage);
+          else begin
+            loose[packet.id] = 1'b1;
+            loose_fills[packet.id] = packet;
           end
         end
         FILL_ORIGIN: origin_loaded(packet.id[3:0], packet.origin);
@@ -1096,6 +1139,39 @@ package tlb_ref_pkg;
         end
         default: ;
       endcase
+    endfunction
+
+    // DROPPED ANSWERS
+    // A fill that the block must drop is remembered on the lookups of its page
+    // until a live answer for the page is taken, and such a lookup must not
+    // return what it carried. The page of a fill whose id was not outstanding
+    // is known only when a walk with that id is presented.
+    function void drop_answer(bit [3:0] asi, bit [51:0] vpage, fill_packet_t packet);
+      longint since;
+      since = live_answers.exists({asi, vpage}) ? live_answers[{asi, vpage}] + JOIN_REACH : -1;
+      for (int port = 0; port < 2; port++)
+        for (int tag = 0; tag < 64; tag++)
+          if (lookups[port][tag].active && lookups[port][tag].asi == asi && lookups[port][tag].vpage == vpage
+              && lookups[port][tag].accepted > since) begin
+            lookups[port][tag].dropped = 1'b1;
+            lookups[port][tag].dropped_kind = packet.kind;
+            lookups[port][tag].dropped_frame = packet.frame;
+          end
+    endfunction
+
+    function void live_answer(bit [3:0] asi, bit [51:0] vpage);
+      live_answers[{asi, vpage}] = cycle;
+      for (int port = 0; port < 2; port++)
+        for (int tag = 0; tag < 64; tag++)
+          if (lookups[port][tag].active && lookups[port][tag].asi == asi && lookups[port][tag].vpage == vpage)
+            lookups[port][tag].dropped = 1'b0;
+    endfunction
+
+    function void loose_fill_edge(edge_sample_t s);
+      if (s.walk_req_valid && s.walk_req_kind != WALK_REPORT && loose[s.walk_req_id]) begin
+        drop_answer(s.walk_req_asi, s.walk_req_vpage, loose_fills[s.walk_req_id]);
+        loose[s.walk_req_id] = 1'b0;
+      end
     endfunction
 
     function void origin_loaded(bit [3:0] asi, bit [39:0] origin);
@@ -1490,6 +1566,8 @@ package tlb_ref_pkg;
         report_idle = 0;
       end
 
+      if (!in_reset)
+        loose_fill_edge(s);
       walk_transfer_previous = s.walk_req_valid && s.walk_req_ready;
       previous = s;
     endfunction
