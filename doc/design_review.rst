@@ -437,8 +437,11 @@ Faults found in the RTL
 
 F1 was found by reading the page sweep's controls while following a
 counterexample of the mutant proofs, after release 1.2, and was then shown by a
-bench case. Release 1.3 fixes it in the RTL (7affa9b) and patches the
-released base, on which the 1.2 GHz round runs again (``runs/r21_patch.rst``).
+bench case. Release 1.3 fixed it in the RTL (7affa9b) and patched the released
+base (``runs/r21_patch.rst``). F3 to F7 break rules of ``doc/interface.rst``
+at the ports with legal input, and were found after release 1.3. Release 1.4
+fixes F2 to F7 in the RTL and lays the block out again from it, so every row
+below is fixed in the layout too.
 
 .. list-table::
    :header-rows: 1
@@ -459,8 +462,7 @@ released base, on which the 1.2 GHz round runs again (``runs/r21_patch.rst``).
        the 1,100 of ``doc/interface.rst``.
      - serious
      - Fixed at 7affa9b. A stop in the cycle of the start is kept, so the
-       page sweep starts with its reads done and ends at once. The released
-       databases are patched (``make patch``).
+       page sweep starts with its reads done and ends at once.
      - The unit bench of the sweep controls (``make sweep-bench``) takes
        every acknowledge offset of origin-load and replacement sweeps for
        page and segment broadcasts. ``test=origin`` takes every cycle in
@@ -470,6 +472,94 @@ released base, on which the 1.2 GHz round runs again (``runs/r21_patch.rst``).
        1100`` and ``ERROR cycle 54145: release 1216 cycles after the
        acknowledge``) and pass on the fixed RTL, with 705 cycles the
        largest release. Closed.
+   * - F3
+     - The instruction port looks up one page in every cycle while the walk
+       of that page is answered. A miss joins the leader of the previous
+       cycle's miss to the same page without checking that the leader is
+       still open, so the stream keeps joining a leader that the answer has
+       closed. Joined entries are gathered once, three cycles after the
+       answer starts, and an entry that joins later is never answered. It
+       keeps its credit, and when its leader's index is used again it is
+       answered with that leader's frame.
+     - serious
+     - Fixed in release 1.4 (``rtl/tlb_miss_queue.sv``). A miss joins the
+       previous cycle's leader only while that leader is valid, a leader and
+       not closed. Otherwise it leads and is walked again.
+     - ``test=misses`` streams one page across the answer of its walk, for
+       a segment fill at eight offsets and a fault at two, and fails when a
+       lookup of the stream has no response 200 cycles after it.
+     - Fails on release 1.3 (``ERROR cycle 9246: 1 ins lookups of va
+       a8dc99f004035000 without response 200 cycles after the stream``, 9
+       streams) and passes on the fixed RTL. Closed.
+   * - F4
+     - A reset comes during a purge while the all-cores acknowledge stays
+       high, because other cores still purge. After the initialization the
+       block takes the next broadcast with the acknowledge still high and
+       takes that acknowledge as its answer, so it purges before the other
+       cores have quiesced. The state machine leaves reset in IDLE, where
+       ``fab_bcast_ready`` does not look at the acknowledge.
+     - serious
+     - Fixed in release 1.4 (``rtl/tlb_fabric_if.sv``). In IDLE,
+       ``fab_bcast_ready`` and the broadcast registers' load wait for the
+       registered acknowledge to be low.
+     - The bench fails a ``fab_bcast_ready`` that is high after a reset
+       before ``fab_quiesce_ack`` was sampled low, and a request answered by
+       an acknowledge that has not fallen since the reset. ``test=reset``
+       resets the block in a page purge and keeps the acknowledge high for
+       400 cycles after the reset, with a broadcast waiting.
+     - Fails on release 1.3 (``ERROR cycle 5598: fab_bcast_ready high after
+       a reset before fab_quiesce_ack was sampled low``) and passes on the
+       fixed RTL. Closed.
+   * - F5
+     - A fault (fill kind 2) accepted in the cycle in which the acknowledge
+       is sampled, or up to three cycles after it, answers its lookup,
+       although its walk is stale. The fill engine drops a packet only once
+       the miss queue shows the walk stale or the purge has reached it,
+       about five cycles after the acknowledge. Kinds 0 and 1 were saved only
+       by the later abort.
+     - moderate
+     - Fixed in release 1.4 (``rtl/tlb_fill.sv``). A packet is marked late
+       when ``quiesced`` is high in the cycle after its acceptance. A late
+       packet of kind 0 to 2 is dropped at its check and its walk is sent
+       again after the release.
+     - The bench fails a lookup answered by a fill that the block had to
+       drop, and counts a fill accepted in the cycle in which the
+       acknowledge is sampled as accepted after it. ``test=broadcasts``
+       holds a segment-miss walk of a valid page over a space broadcast and
+       answers it with a fault at 0 to 4 cycles after the acknowledge.
+     - Fails on release 1.3 at 0 to 3 cycles (``ERROR cycle 25277: lookup
+       whose fault answer came 0 cycles after the acknowledge: status 2,
+       expected 1``) and passes on the fixed RTL. Closed.
+   * - F6
+     - Counter reads accepted while a report waits are lost. The first
+       report waits in the walk request register and the second in the
+       counters' report register, and a third read overwrites the second.
+     - moderate
+     - Fixed in release 1.4 (``rtl/tlb_walk_if.sv``). ``walk_fill_ready``
+       stays low from a counter read's acceptance until its report has been
+       loaded into the walk request register.
+     - The bench fails a read whose report has not come 8 cycles after the
+       walk request channel became empty. ``test=errors`` sends three reads
+       three cycles apart while ``walk_req_ready`` is low.
+     - Fails on release 1.3 (``ERROR cycle 2148: no counter report for the
+       read accepted at cycle 2113``) and passes on the fixed RTL. Closed.
+   * - F7
+     - A fill is accepted for an id that has no outstanding walk, and a walk
+       for that id is loaded in the next cycle. The fill engine reads the
+       miss queue two cycles after the acceptance, finds the walk
+       outstanding and uses the fill as its answer.
+     - moderate
+     - Fixed in release 1.4 (``rtl/tlb_walk_if.sv``). No walk is loaded in
+       the cycle after a packet's acceptance, so the check sees the walks
+       that were outstanding when the packet was accepted.
+     - The same check as F5, with a walk outstanding from its first
+       presentation until a fill with its id is accepted. ``test=spaces``
+       sends a fill for an id whose stale walk was just dropped, before the
+       walk goes out again, and a fill 8 to 10 cycles after a miss, before
+       its first walk.
+     - Fails on release 1.3 (``ERROR cycle 414: lookup after a kind 2 fill
+       for its re-armed id: status 2, expected 1``) and passes on the fixed
+       RTL. Closed.
 
 We then read every other start, stop and abort pair of the sweep controls for
 races of F1's kind, with F1's fix (commit 7affa9b) in place, and found F2 and
@@ -483,8 +573,8 @@ reach the fill engine through three. ``fill_quiet``, ``origin_request`` and
 strip without one. We traced each case with probes in scratch copies of the
 RTL over the twelve runs and ``test=random`` with seeds 3 to 18, and a count in
 brackets is the number of times a run met the cycle. Line numbers are those of
-``rtl/tlb_sweep.sv`` unless another file is named. F2 breaks the interface, and
-we showed it on a scratch copy of the bench. The RTL is unchanged.
+``rtl/tlb_sweep.sv`` at release 1.3 unless another file is named. F2 breaks
+the interface and is fixed in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -506,19 +596,16 @@ we showed it on a scratch copy of the bench. The RTL is unchanged.
        acknowledge was sampled, against the six of ``doc/interface.rst``, and
        a waiting packet is taken.
      - minor
-     - Not fixed. A fill taken then is dropped as stale and an origin load is
-       folded into the purge, so no translation goes wrong. Counting
-       ``purge_request`` in ``sweep_busy`` keeps the channel closed through
-       that CLEAR. A scratch copy with that change passes the case and the
-       twelve runs.
-     - A check that ``walk_fill_ready`` is low from the seventh cycle after
-       the acknowledge, which the bench lacks, with an acknowledge in that
-       CLEAR cycle. ``test=origin``, phase windows, or the unit bench of the
-       sweep controls (``make sweep-bench``) can take it.
-     - Fails on a scratch bench with that check (``ERROR cycle 1012:
-       walk_fill_ready high 7 cycles after the acknowledge at 1005``). An
-       origin load taken there is folded, and every later lookup is right.
-       The twelve runs pass the check. Open.
+     - Fixed in release 1.4. ``purge_request`` counts in ``sweep_busy``, so
+       the fill channel stays closed through that CLEAR and the IDLE cycle
+       after it.
+     - The bench checks in every run that ``walk_fill_ready`` is low from
+       the seventh cycle after the acknowledge to the release.
+       ``test=origin`` puts an acknowledge in that CLEAR cycle in its phase
+       windows of page and segment broadcasts.
+     - ``test=origin`` fails on release 1.3 (``ERROR cycle 82954:
+       walk_fill_ready high 7 cycles after the acknowledge at 82947``) and
+       passes on the fixed RTL. Closed.
    * - RC1
      - ``local_abort`` in the DRAIN cycle that would move to UPPER or PAGE.
      - none
