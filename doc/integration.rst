@@ -327,10 +327,9 @@ written with ``scan_en`` free (``runs/r11_release.rst``), so those four files
 differ from release 1.1's. In the func Liberty views the ``scan_in`` ports keep
 their setup and hold arcs, because the scan flops check SI whatever SE holds.
 
-The views of release 1.3's revisions are those of the patched base and of
-round 1 on it. ``runs/r22_record.rst`` lists their SHA-256 from a build of
-235bfb4 in a fresh clone. The abstract is unchanged by the patch, so the chip's
-floorplan needs no change, and the other views carry the patch's cells.
+The views of release 1.4's revisions are those of the new base and of round 1
+on it (``runs/r26_record.rst``). Their abstract differs from release 1.3's, as
+the section on the layout of release 1.4 below describes.
 
 The 1.2 GHz revision keeps the outline, pins, power grid and clock tree of the
 base, so its views replace the base views without any change to the chip's
@@ -349,135 +348,30 @@ Not checked here: flat timing of the block inside the chip, the chip's grid
 above the bump pads, the views' own timing against sign-off (no sign-off
 check compares them), and any corner beyond SS, TT and FF.
 
-Functional patch of release 1.3
--------------------------------
+Layout of release 1.4
+---------------------
 
-Release 1.3 fixes design fault F1 (``doc/design_review.rst``) by a functional
-ECO on both released databases. The RTL change is one line of
-``rtl/tlb_page_sweep.sv`` (commit 7affa9b): a stop in the cycle of the page
-sweep's start is kept. In the layout only the data input of
-``u_page.u_sweep.reads_done`` changes. The floorplan, macros, pins, power grid,
-clock tree and every other cell keep their places and names, and the abstract
-(``belperite_tlb.lef``) is unchanged.
+Release 1.4 fixes design faults F2 to F7 (``doc/design_review.rst``) in the
+RTL, and the block is laid out again from it with the same scripts and
+settings. The floorplan derives the outline from the synthesized cell area, so
+the abstract changes:
 
-The patch changes base layers. The block has no spare cells, so new cells are
-placed in free sites next to the cone, and cells of the old cone are removed.
-The 1.2 GHz revision carries the same patch, since its round 1 runs on the
-patched base and changes only the two cells that it changed before (resized
-to SLVT, ``runs/eco.rst``).
+* The die is 505.71 x 112.59 um, 0.27 um narrower than release 1.3's
+  505.98 x 112.59 um.
+* Every pin stays on its edge, in the same layer, but the pin placer sets its
+  place along the edge from the new netlist, so 451 of the 624 pins move by
+  more than 1 um (up to 30.7 um along the north and south edges).
+* The macros keep their order and orientation and move by at most 0.21 um.
 
-These are the cells that the patch adds and removes in the base, as ``make
-patch`` lists them in ``build/flow/patch/changes.txt`` (places in um, lower
-left corner of the cell). No cell is resized or moved.
+The chip's floorplan must therefore take the new ``belperite_tlb.lef`` and
+route to the new pin places. The M8 and M9 straps lie where they did in
+release 1.3 (the same stripes in both DEFs), so the bump plan above is
+unchanged. Round 1 of the 1.2 GHz revision edits no cell on this layout
+(``runs/eco.rst``), so both revisions have the same cells and wiring and
+differ only in their timing views and constraints.
 
-::
-
-   change   cell                                             before                   after                    place (um)
-   added    patch_f1_0                                       -                        AND2x2_ASAP7_75t_R       304.452 103.410
-   added    patch_f1_1                                       -                        AO332x1_ASAP7_75t_R      293.328 104.220
-   added    patch_f1_2                                       -                        OAI21x1_ASAP7_75t_R      292.626 104.490
-   added    patch_f1_3                                       -                        OR5x1_ASAP7_75t_R        293.598 106.920
-   added    patch_f1_4                                       -                        XOR2x2_ASAP7_75t_R       292.680 107.460
-   added    patch_f1_5                                       -                        XOR2x2_ASAP7_75t_R       292.842 107.190
-   added    patch_f1_6                                       -                        AO221x1_ASAP7_75t_R      294.462 108.270
-   added    patch_f1_7                                       -                        XOR2x2_ASAP7_75t_R       293.382 108.810
-   added    patch_f1_8                                       -                        INVx1_ASAP7_75t_R        296.190 109.350
-   added    patch_f1_9                                       -                        INVx1_ASAP7_75t_R        293.652 108.000
-   added    patch_f1_10                                      -                        AO221x1_ASAP7_75t_R      293.328 109.350
-   added    patch_f1_11                                      -                        XOR2x2_ASAP7_75t_R       293.922 110.160
-   added    patch_f1_12                                      -                        INVx1_ASAP7_75t_R        294.732 110.160
-   added    patch_f1_13                                      -                        INVx1_ASAP7_75t_R        293.166 109.350
-   added    patch_f1_14                                      -                        AO221x1_ASAP7_75t_R      296.028 106.650
-   added    patch_f1_15                                      -                        XOR2x2_ASAP7_75t_R       294.246 107.460
-   added    patch_f1_16                                      -                        INVx1_ASAP7_75t_R        296.460 106.920
-   added    patch_f1_17                                      -                        INVx1_ASAP7_75t_R        296.244 107.190
-   added    patch_f1_18                                      -                        INVx1_ASAP7_75t_R        292.680 103.950
-   added    patch_f1_19                                      -                        AND3x1_ASAP7_75t_L       293.058 103.950
-   added    patch_f1_20                                      -                        AND2x2_ASAP7_75t_SL      293.706 103.410
-   added    patch_f1_21                                      -                        INVx1_ASAP7_75t_R        293.706 103.140
-   added    patch_f1_22                                      -                        AO21x1_ASAP7_75t_R       295.596 103.950
-   added    patch_f1_23                                      -                        INVx1_ASAP7_75t_R        309.420 103.140
-   added    patch_f1_24                                      -                        INVx1_ASAP7_75t_R        293.166 104.490
-   added    patch_f1_25                                      -                        AND3x1_ASAP7_75t_R       303.480 105.840
-   added    patch_f1_26                                      -                        AND2x2_ASAP7_75t_R       309.636 105.300
-   added    patch_f1_27                                      -                        INVx1_ASAP7_75t_L        309.204 105.030
-   added    patch_f1_28                                      -                        INVx1_ASAP7_75t_R        310.662 106.110
-   added    patch_f1_29                                      -                        INVx1_ASAP7_75t_R        310.446 106.110
-   added    patch_f1_30                                      -                        INVx1_ASAP7_75t_R        294.084 104.220
-   added    patch_f1_31                                      -                        AND2x2_ASAP7_75t_R       304.344 105.300
-   added    patch_f1_32                                      -                        AND2x2_ASAP7_75t_SL      309.744 105.030
-   added    patch_f1_33                                      -                        AND2x2_ASAP7_75t_R       311.148 106.380
-   added    patch_f1_34                                      -                        AND2x2_ASAP7_75t_R       298.296 105.030
-   added    patch_f1_35                                      -                        AND3x1_ASAP7_75t_R       310.284 107.460
-   added    patch_f1_36                                      -                        AND2x2_ASAP7_75t_R       316.980 108.540
-   added    patch_f1_37                                      -                        INVx1_ASAP7_75t_R        317.304 108.810
-   added    patch_f1_38                                      -                        INVx1_ASAP7_75t_R        293.922 104.220
-   added    patch_f1_39                                      -                        BUFx2_ASAP7_75t_R        333.288 101.520
-   removed  _068067_                                         INVx1_ASAP7_75t_R        -                        295.326 109.620
-   removed  _068068_                                         INVx1_ASAP7_75t_R        -                        295.272 107.730
-   removed  _068632_                                         XOR2x2_ASAP7_75t_R       -                        295.002 108.000
-   removed  _068633_                                         AO221x1_ASAP7_75t_R      -                        294.732 107.730
-   removed  _068634_                                         XOR2x2_ASAP7_75t_R       -                        296.676 106.920
-   removed  _068635_                                         AO221x1_ASAP7_75t_R      -                        296.460 106.650
-   removed  _068636_                                         XOR2x2_ASAP7_75t_R       -                        294.948 109.890
-   removed  _068637_                                         AO221x1_ASAP7_75t_R      -                        294.786 109.620
-   removed  _068638_                                         XOR2x2_ASAP7_75t_R       -                        294.948 108.810
-   removed  _068639_                                         XOR2x2_ASAP7_75t_R       -                        295.002 109.080
-   removed  _068640_                                         OR5x1_ASAP7_75t_R        -                        294.894 108.540
-   removed  _068641_                                         INVx1_ASAP7_75t_R        -                        294.624 106.380
-   removed  _092736_                                         AO21x1_ASAP7_75t_R       -                        291.924 103.680
-   removed  _092737_                                         OA21x2_ASAP7_75t_R       -                        292.518 103.950
-   removed  _092772_                                         OA211x2_ASAP7_75t_R      -                        292.248 103.680
-
-The patch gives the router these 79 nets. Each new net is named
-``patch_f1_net_N``, and the others gained or lost a pin.
-
-::
-
-   _008707_         _008708_         _008709_         _008710_         _008711_
-   _008712_         _008713_         _008714_         _013305_         _013306_
-   _013307_         _013308_         _013613_         _013614_         _014873_
-   _014874_         _014875_         _014876_         _014877_         _014878_
-   _014879_         _014880_         _015184_         _015188_         _015192_
-   _015240_         _015241_         _015242_         _015243_         _017984_
-   _017988_         _017990_         _018133_         _018165_         _019300_
-   _019301_         _042530_         _042532_         net12802         patch_f1_net_0
-   patch_f1_net_1   patch_f1_net_2   patch_f1_net_3   patch_f1_net_4   patch_f1_net_5
-   patch_f1_net_6   patch_f1_net_7   patch_f1_net_8   patch_f1_net_9   patch_f1_net_10
-   patch_f1_net_11  patch_f1_net_12  patch_f1_net_13  patch_f1_net_14  patch_f1_net_15
-   patch_f1_net_16  patch_f1_net_17  patch_f1_net_18  patch_f1_net_19  patch_f1_net_20
-   patch_f1_net_21  patch_f1_net_22  patch_f1_net_23  patch_f1_net_24  patch_f1_net_25
-   patch_f1_net_26  patch_f1_net_27  patch_f1_net_28  patch_f1_net_29  patch_f1_net_30
-   patch_f1_net_31  patch_f1_net_32  patch_f1_net_33  patch_f1_net_34  patch_f1_net_35
-   patch_f1_net_36  patch_f1_net_37  patch_f1_net_38  patch_f1_net_39
-
-The layout changes in 17 more nets. The router also moved the wires of two
-nets whose pins did not change: ``_042818_`` among the new cells (its M2 pin
-stub and M3 end moved by 0.108 um) and ``_042543_`` 14 um west of them (an
-M3 jog and its M2 stubs moved by 0.108 um). Why the router moved them was not
-read from its log. The 15 nets
-driven by the removed cells are gone with their wiring: ``_018131_``,
-``_018132_``, ``_018696_`` to ``_018705_``, ``_042576_``, ``_042577_`` and
-``_042612_``. ``make net-changes`` compares the two DEFs net by net and
-writes all 96 to ``build/flow/patch/nets.txt`` (40 added, 15 removed, 39
-rerouted with changed pins, 2 rerouted with the same pins), which is also the
-count of sign-off's ``frozen`` check (``nets_rerouted`` 96 in run r24). No
-supply net changes. Every other net keeps its wires. Round 1 of the 1.2 GHz
-revision reroutes 11 nets, the same pins, and no other net
-(``build/flow/eco1/nets.txt``). ``runs/r21_patch.rst`` counts only the 79
-nets given to the router.
-
-A metal-only version of this fix would have needed spare cells near the
-cone. The changed next state is the old one ORed with the case of start, stop
-and no reset together, so it takes one AO31 cell, or an AND3 and an OR2,
-ahead of the register's data pin, provided that nets with the sweep's start,
-its stop and the inverted reset exist in that polarity within reach. We read
-that from the RTL and did not look for those nets in the netlist. Where the
-stop term has no net of its own, its decode (the PAGE state and the local
-abort) takes two or three cells more.
-
-The patched base was proved against the fixed RTL by sign-off's ``equiv`` and
-``rtl`` checks and by the project's own equivalence job (``runs/r21_patch.rst``).
+The ECO list of release 1.3's functional patch is kept with that release's
+scripts, which run at commit 92b932f.
 
 What sign-off leaves out
 ------------------------

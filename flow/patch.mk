@@ -1,5 +1,8 @@
 # FUNCTIONAL PATCH OF THE ROUTED BASE
-# The base is laid out from the RTL of release 1.2 (RELEASED_RTL_FILES). The patch stage brings it
+# Release 1.3's patch of F1. The Makefile no longer includes this file, because the base is laid
+# out from rtl/ again. It runs with flow/patch_round.tcl and scripts/patch_cone.py at commit
+# 92b932f, where flow/flow.mk defines RELEASED_RTL_FILES.
+# The base was laid out from the RTL of release 1.2 (RELEASED_RTL_FILES). The patch stage brings it
 # to the fixed RTL without a new layout: the fixed RTL is synthesized with the released settings,
 # the fan-in cone of each register whose next state changed is copied from that netlist into the
 # routed base, the cells left driving nothing are removed, the new cells are legalized with every
