@@ -14,7 +14,7 @@ sign-off bench result shows that run passing. The sign-off bench runs
 ``reset``, ``errors``, ``ways``, ``lru``, ``spaces`` and ``random`` with
 seeds 1 and 2, and builds
 the five-way configuration for ``test=ways5`` and ``test=random`` with seed 3.
-All twelve runs passed in the sign-off bench check from commit fd13b75 to release 1.2. The case of F1 failed ``test=origin`` from aac5857 until the fix at 7affa9b.
+All twelve runs passed in the sign-off bench check from commit fd13b75 to release 1.2. The case of F1 failed ``test=origin`` from aac5857 until the fix at 7affa9b. The cases of F2 to F7 were added with their fixes in release 1.4 and fail on the RTL of release 1.3.
 The protocol models run with ``make model``. Both pass, and every fault run
 named below fails as it must. Placed runs r01 to r03 and the routed runs r04
 to r09 are recorded in runs/. The figures of R16 and R17 come from the whole

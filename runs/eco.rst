@@ -2,10 +2,10 @@ ECO rounds of the 1.2 GHz revision
 ==================================
 
 Each round is ``flow/eco/roundN.tcl``, run by ``make ecoN`` on the routed
-database of the round before it (round 1: the base of r09). Setup is at SS
+database of the round before it (round 1: the routed base, that of r09 in the table). Setup is at SS
 (0.63 V, 100 C) at 833.3 ps with 5% OCV and 25 ps of uncertainty, hold at FF
 with 8 ps. The flow's figures use its own extraction, sign-off's its own. Cells
-are counted against the base's 79,606 placed cells by ``make eco-changes``
+are counted against the base's placed cells by ``make eco-changes``
 (added, removed, resized including threshold swaps, moved), from db59751 on
 as the cells that any round changed against the round before.
 
@@ -114,3 +114,26 @@ Release 1.3 runs round 1 again, unchanged, on the patched base
 (``runs/r21_patch.rst``). It made the same two swaps and read the same flow
 figures (+15.4 ps setup at 833.3 ps, +11.6 ps hold), and its cells are
 counted against the patched base's 79,631 (budget 3,185).
+
+Round 1 on the base of release 1.4
+----------------------------------
+
+Release 1.4 lays the base out again from the fixed RTL (``runs/r26_record.rst``),
+and round 1 runs unchanged on it (``make eco`` at 8263c5b). The new base already
+keeps 38.2 ps of setup at 833.3 ps in the flow's timing, more than the round's
+10 ps aim, so no group of the round selects a cell::
+
+    ECO before: setup WNS 38.2 ps, TNS 0.0 ps, 0 ends; hold WNS 12.1 ps
+    ECO: 0 cells to SL for u_queue.offer_*
+    ECO: 0 cells resized for g_copy*.u_port.rsp_* g_copy*.u_port.event_* u_page.u_probe.syndrome* u_fill.fill_vpage*
+    ECO: 0 cells to SL for *
+    ECO: 0 cells edited (swap 0, size 0), 0 nets to route again, 0 wires taken off
+
+``make eco-changes`` reads 0 cells changed against the base's 80,234 (budget
+3,209), with an SLVT share of 4.7%, and ``make check-eco-frozen`` passes. The
+round's DEF is the base's byte for byte (``cmp``), so the 1.2 GHz revision of
+release 1.4 is the base layout timed at 833.3 ps. Sign-off refuses a frozen
+table whose start is the final layout itself (``error run: frozen.start is the
+final layout itself``), so ``signoff/belperite_tlb_1200.toml`` carries no
+``[frozen]`` table and no goal on cells changed while the round edits nothing,
+and the two own checks above stand in for them.
