@@ -14,12 +14,12 @@ Outline and pins
 
 The block is a strip with an aspect ratio of 4.5 to 1, with its long axis east
 to west. The floorplan script sizes it from the synthesized netlist at 61%
-starting utilization. In the release build it counted 11,000 um2 of cells
-(flops at the area of their scan twins) and 22,940 um2 of macros. The RTL is
-frozen, and the outline below is the one that sign-off's placement check reads
-in the release runs of both revisions, r11 and r12 (commit d89ec25) and r15
-and r16 (commit 66526df). The locked limits hold the
-die area to at most 56,970 um2 as a goal, so this outline stays.
+starting utilization, with 22,940 um2 of macros and the cells of the netlist
+(flops at the area of their scan twins). The outline below is the one that
+sign-off's placement check reads in r26 and r27, the runs of release 1.4,
+whose fixed RTL gives a die 0.27 um narrower than releases 1.0 to 1.3
+(505.98 um). The locked limits hold the die area to at most 56,970 um2 as a
+goal.
 
 .. list-table::
    :header-rows: 1
@@ -28,27 +28,26 @@ die area to at most 56,970 um2 as a goal, so this outline stays.
    * - item
      - value
    * - outline width (east to west)
-     - 505.98 um
+     - 505.71 um
    * - outline height (north to south)
      - 112.59 um
    * - die area
-     - 56,968 um2
+     - 56,938 um2
    * - core, inside a 1.08 um margin
-     - 503.82 x 110.43 um (55,637 um2), 63.4% used by cells and macros
+     - 503.55 x 110.43 um (55,607 um2), 63.7% used by cells and macros
    * - routing layers used by the block
      - M1 to M7 for signals, M8 and M9 for power
    * - macros
      - 26, in one row along the long axis, 84 um tall and centred, with a
        13.1 um band of cell rows on the north and the south
 
-.. figure:: ../runs/r09_layout.png
+.. figure:: ../runs/r26_layout.png
    :width: 100%
 
-   The base revision of r11, north up, the walk end on the left: upper copies
+   The base revision of r26, north up, the walk end on the left: upper copies
    in blue, page banks in green, LRU files in orange, and the M8 and M9
-   straps. Signal wiring is not drawn. ``make picture`` on the release build
-   writes this file of r09 byte for byte, and the 1.2 GHz revision differs
-   from it in two resized cells.
+   straps. Signal wiring is not drawn. ``make picture`` writes this file, and
+   the 1.2 GHz revision of release 1.4 has the same database.
 
 Pins stand on the routing layers that run across their edge.
 
@@ -89,25 +88,25 @@ arc. The registers on port paths lie within the sign-off window of that mean
 arrival, 5% of the period on ASAP7 (43.5 ps in the base revision and 41.7 ps in
 the 1.2 GHz revision).
 
-Sign-off's clocks check gives these figures in the release runs.
+Sign-off's clocks check gives these figures in the runs of release 1.4.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - clock, SS / TT / FF (ps)
-     - base, r11 and r15
-     - 1.2 GHz, r12 and r16
+     - base, r26
+     - 1.2 GHz, r27
    * - mean arrival at the registers (clock latency)
-     - 341.9 / 255.4 / 206.4
-     - 341.9 / 255.4 / 206.4
+     - 334.3 / 246.5 / 197.6
+     - 334.3 / 246.5 / 197.6
    * - skew between the registers, SS only
      - 41.9
      - 41.9
-   * - port skew in mode ``func``, the farthest of the 726 port registers
+   * - port skew in mode ``func``, the farthest of the 724 port registers
        from the mean arrival
-     - 21.0 / 20.3 / 19.8
-     - 21.0 / 20.3 / 19.8
+     - 19.6 / 17.5 / 16.6
+     - 19.6 / 17.5 / 16.6
    * - window for the port skew in mode ``func``
      - 43.5
      - 41.7
@@ -115,13 +114,10 @@ Sign-off's clocks check gives these figures in the release runs.
 The mean arrival and the port skew are given for each corner (items
 ``port_skew/func/SS/clk`` to ``port_skew/func/FF/clk``, figures
 ``clock_arrival_clk_func_*_ns``). The skew is one figure in the report,
-``clock_skew_ns``, and equals the spread of the register arrivals in
-sign-off's SS timing tables of both runs. Its TT and FF tables give 38.3 and
-38.0 ps. The report's ``port_skew_ns`` of 23.5 ps, which the README gives, is
-the largest port skew of both modes. It comes from mode ``shift`` at SS, where
-15,576 registers are on port paths and the window is 500 ps. The two revisions
-agree to 0.1 ps, because round 1 left the clock tree as it was (sign-off's
-frozen check in r12).
+``clock_skew_ns``. The report's ``port_skew_ns`` of 22.1 ps, which the README
+gives, is the largest port skew of both modes. It comes from mode ``shift`` at
+SS, where 15,578 registers are on port paths and the window is 500 ps. The two
+revisions have the same database, so their clock figures are equal.
 
 Every input is registered at the block edge and every output comes from a
 register, apart from the reset gating described below. The chip owns the
@@ -191,23 +187,23 @@ first microns of M9.
    :widths: 46 27 27
 
    * - supply
-     - base, r15
-     - 1.2 GHz, r16
+     - base, r26
+     - 1.2 GHz, r27
    * - workload power at TT, of it macros (mW)
-     - 123.9, 102.2
-     - 128.6, 106.0
+     - 124.2, 102.2
+     - 128.9, 106.0
    * - current of each rail at 0.7 V (mA)
-     - 177.0
-     - 183.7
+     - 177.4
+     - 184.1
    * - mean current of a bump, ten a rail (mA)
      - 17.7
      - 18.4
    * - static drop on VDD
-     - 1.73% (12.1 mV)
-     - 1.81% (12.6 mV)
+     - 1.71% (12.0 mV)
+     - 1.78% (12.5 mV)
    * - static drop on VSS
      - 1.91% (13.4 mV)
-     - 1.99% (14.0 mV)
+     - 1.99% (13.9 mV)
 
 The power is the total of sign-off's power check and the drop comes from its
 ir check (items ``drop/VDD`` and ``drop/VSS``). Neither check reports a bump
@@ -335,10 +331,10 @@ The 1.2 GHz revision keeps the outline, pins, power grid and clock tree of the
 base, so its views replace the base views without any change to the chip's
 floorplan.
 
-The top must allow for the block's clock latency, 341.9 ps from ``clk`` to
-the registers at SS in r11 and r12 (skew 41.9 ps, with the other corners in
+The top must allow for the block's clock latency, 334.3 ps from ``clk`` to
+the registers at SS in r26 and r27 (skew 41.9 ps, with the other corners in
 the clock table above), and the port budgets above are measured from the
-registers' mean arrival. The block meets hold at FF with +7.6 ps in both
+registers' mean arrival. The block meets hold at FF with +6.9 ps in both
 revisions, timed on its own. It is one level with no hardened block inside
 it, so it has no flat timing of its own (sign-off's levels check has nothing
 to judge). Flat timing of the chip with the block inside is the integrator's,
@@ -376,9 +372,10 @@ scripts, which run at commit 92b932f.
 What sign-off leaves out
 ------------------------
 
-Both release runs pass every check that applies, and each check notes what it
-left out or estimated. The notes below are the same in r11, r12, r15 and r16,
-and in the release 1.3 runs r24 and r25 but for the count of deck markers.
+Both runs of release 1.4, r26 and r27, pass every check that applies, and
+each check notes what it left out or estimated. The notes below are those of
+r26 and r27. The earlier releases gave the same notes but for the counts of
+compare points and deck markers.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +386,7 @@ and in the release 1.3 runs r24 and r25 but for the count of deck markers.
    * - ``rtl``
      - The synthesized netlist against the RTL. All 227 outputs, all 2,600
        macro inputs, every register's clock and reset, and 15,415 of the
-       15,578 registers' next states are proved. The other 163 of its 49,561
+       15,578 registers' next states are proved. The other 163 of its 49,567
        compare points (such as
        ``g_copy[0].u_port.event_corrected`` and ``miss_valid``) rest on 64
        random runs of 20,000 cycles with no difference, which is not a proof.
@@ -409,7 +406,7 @@ and in the release 1.3 runs r24 and r25 but for the count of deck markers.
        same holds for the block's Liberty views.
    * - ``corners``
      - One set of RC rules serves every corner, so the extracted wire
-       capacitance is 163.6 pF at SS, TT and FF alike.
+       capacitance is 165.3 pF at SS, TT and FF alike (r26).
    * - ``electrical``
      - Neither Liberty nor the SDC limits fanout.
    * - ``constrained``
@@ -424,11 +421,10 @@ and in the release 1.3 runs r24 and r25 but for the count of deck markers.
        pads of each rail in the bump plan above. The chip's grid, the bumps
        and the package are not in it.
    * - ``drc``
-     - The deck ran on 123 of the die's 612 windows (second draws passed,
-       ``runs/r11_release.rst``). 56,105 markers in 15 rules that stock
-       blocks break too are not judged, and 56,106 on the patched layouts of
-       release 1.3 (r24 and r25, ``runs/r24_release.rst``). The SRAMs are black boxes, read as
-       their LEF pins.
+     - The deck ran on 123 of the die's 612 windows (second draws passed on
+       release 1.0's layout, ``runs/r11_release.rst``). 57,403 markers in 14
+       rules that stock blocks break too are not judged. The SRAMs are black
+       boxes, read as their LEF pins.
    * - ``lvs``
      - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the
        cells' pins and no device was extracted, with the SRAMs as black
@@ -439,9 +435,10 @@ and in the release 1.3 runs r24 and r25 but for the count of deck markers.
    * - ``antenna``
      - Not applicable, since the kit has no antenna rules.
    * - ``mutants``
-     - Passes on the default draw with 2 of 30 survivors in ``all`` and 2 of
-       20 in ``control`` (r22). Draws 1 to 10 on the final bench of release
-       1.3 meet both bars (``runs/r22_draws.rst``).
+     - Passes on the default draw with 2 of 30 survivors in ``all`` and 3 of
+       20 in ``control`` (r26). Draws 1 to 10 on the final bench of release
+       1.3 met both bars (``runs/r22_draws.rst``), and no other draw was run
+       on release 1.4.
    * - ``coverage``
      - One point in code that constants switch off is not counted.
    * - ``structure``
@@ -472,6 +469,10 @@ free to start in whatever state matches. Its reports give these figures:
    * - ECO round 1
      - release build of r12
      - the same as the routed base
+   * - routed base and round 1 of release 1.4
+     - build at 8263c5b, and continuous integration at 1b17c89 (routed base)
+     - equivalent from four cycles of reset, 0 differences in each (the
+       compare points were not read from these runs)
 
 So the 163 registers are not proved one by one. What they drive at an output
 or a macro pin is proved, under the job's terms. The project's build of r09
