@@ -1,5 +1,5 @@
-r26 and r27: the fixes of release 1.4 and the new layout
-========================================================
+r26 to r29: release 1.4, its fixes and the new layout
+=====================================================
 
 Release 1.4 fixes design faults F2 to F7 (``doc/design_review.rst``), found
 at the ports after release 1.3. The RTL change is commit 80a7acf, and each
@@ -204,6 +204,40 @@ default mutant draw leaves one more ``control`` survivor, number 101 (bit 2
 of ``u_sweep.wait_count`` stuck at 0 in the local abort), which is not yet
 classed. The bench took 23.4 and 25.3 s with the two runs side by side.
 
-Not checked here: mutant draws other than the default one, the views' SHA-256
-against a second build, and a ``--release`` run from a fresh clone, which
-this record's commit does not include.
+Release runs r28 and r29
+------------------------
+
+Commit 9a1d2aa, which adds r26's and r27's figures to ``runs/signoff.csv``.
+A fresh clone with an empty build folder first ran the stages that ``make
+signoff`` runs before the sign-off (``make final route-report
+equivalence-routed checks-routed eco equivalence-eco1 views`` at 8 threads,
+16 minutes, on the tree of 50f80f6, which differs from 9a1d2aa in that file
+and documents only), then both sign-offs with the release bars, side by side:
+
+::
+
+   signoff run signoff/belperite_tlb.toml --release -j 6                          (r28)
+   signoff run signoff/belperite_tlb_1200.toml -D round=eco1 --release -j 6       (r29)
+
+They ran from 22:20 to 23:51 UTC. Both compared the locked limits and the
+record:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS belperite_tlb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS belperite_tlb_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every figure of their reports equals r26's and r27's but the bench time, 27.2
+s in r28 and 23.1 s in r29. The clone's base DEF and synthesized netlist have
+the SHA-256 of the working build (``5b42ab21...`` and ``52797dbd...``), and
+every view file of both revisions has the same SHA-256 in both builds but the
+GDS files, whose write dates differ. KLayout's ``strmcmp`` found the base GDS
+of both builds equal (exit 0). ``.ci/run`` on a fresh clone of 5de74f4 (this
+record's later documents and ``tools/README.rst``) with an empty ``HOME``
+passed in 27 min 25 s, beside r28 and r29.
+
+Not checked here: mutant draws other than the default one, and ``strmcmp`` on
+the 1.2 GHz revision's GDS, which is written from the same database.
