@@ -66,7 +66,6 @@ module tlb_walk_if
   logic load_packet;
   logic load;
   logic walk_wanted;
-  logic read_waiting;
 
   assign accept = walk_fill_valid & walk_fill_ready & port_enable;
 
@@ -76,8 +75,8 @@ module tlb_walk_if
       load_packet <= 1'b0;
       packet_valid <= 1'b0;
     end else begin
-      walk_fill_ready <= accept_allow & !accept & !read_waiting & !(walk_wanted & !load);
-      load_packet <= accept_allow & !accept & !read_waiting & !(walk_wanted & !load);
+      walk_fill_ready <= accept_allow & !accept & !(walk_wanted & !load);
+      load_packet <= accept_allow & !accept & !(walk_wanted & !load);
       packet_valid <= accept;
     end
   end
@@ -94,21 +93,12 @@ module tlb_walk_if
     end
   end
 
-  // Reads and clears are decoded in the cycle of their acceptance.
+  // Reads and clears are decoded in the cycle of their acceptance. A read's report waits in the
+  // counters' report register until the walk request register is empty; the engine sends at most
+  // one counter read whose report it has not yet taken (doc/interface.rst, fill kind 5), so the
+  // fill channel never waits for the walk request channel.
   assign counter_read = accept & (walk_fill_kind == FILL_READ);
   assign counter_clear = accept & (walk_fill_kind == FILL_CLEAR);
-
-  // The counters hold one report, so the channel stays closed from a read until its report has
-  // been loaded into the walk request register.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_waiting <= 1'b0;
-    end else if (counter_read) begin
-      read_waiting <= 1'b1;
-    end else if (report_take) begin
-      read_waiting <= 1'b0;
-    end
-  end
 
   // WAY DISABLES
   logic [11:0] packet_ways;
