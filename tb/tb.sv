@@ -231,6 +231,7 @@ module tb;
   bit           hold_new;
   bit           hold_stale;
   int           poison_percent;
+  bit           one_walker;     // take a walk only with no walk held and no answer out
 
   function automatic void engine_take_walk(int id);
     fill_packet_t packet;
@@ -284,15 +285,29 @@ module tb;
   // costs an allocation every cycle.
   int eligible_answers [$];
 
+  // The engine keeps at most UNTAKEN_READS counter reads out whose reports it
+  // has not taken. A read beyond that waits with the packets queued behind
+  // it, and answers go ahead of it.
+  function automatic bit config_eligible();
+    if (configs.size() == 0 || configs[0].due > cycle)
+      return 1'b0;
+    return configs[0].kind != FILL_READ || model.pending_reports < UNTAKEN_READS;
+  endfunction
+
   function automatic void drive_engine(edge_sample_t s);
     bit           transferred;
     int           choice;
     fill_packet_t packet;
-    walk_req_ready <= model.in_reset ? 1'b1 : model.random.chance(engine_ready_percent);
     transferred = s.rst_n && s.walk_fill_valid && s.walk_fill_ready;
+    if (model.in_reset)
+      walk_req_ready <= 1'b1;
+    else if (one_walker)
+      walk_req_ready <= answers.size() == 0 && !(walk_fill_valid && !transferred && presented.kind <= FILL_FAULT);
+    else
+      walk_req_ready <= model.random.chance(engine_ready_percent);
     if (walk_fill_valid && !transferred)
       return;
-    if (configs.size() > 0 && configs[0].due <= cycle) begin
+    if (config_eligible()) begin
       present_fill(configs.pop_front());
       return;
     end
@@ -903,6 +918,7 @@ module tb;
     hold_new = 1'b0;
     hold_stale = 1'b0;
     poison_percent = 0;
+    one_walker = 1'b0;
   endtask
 
   // RESET
@@ -3275,44 +3291,223 @@ module tb;
     settle();
   endtask
 
-  // Three counter reads go in three cycles apart while the engine holds
-  // walk_req_ready low. The first report fills the walk request register and
-  // the second waits in the counters, so the third read must wait at
-  // walk_fill_ready rather than take the place of a report.
+  // Three counter reads while the engine holds walk_req_ready low and a walk
+  // waits in the walk request register. Each read goes only after the report
+  // of the one before was taken, and a way-disable packet sent behind it must
+  // be accepted while its report waits in the counters.
   task automatic reads_behind_held_engine(string what, bit [47:0] expected);
+    page_ref_t item;
     bit [47:0] reports [$];
     int        reports_before;
     int        reads_before;
+    int        reads_first;
+    longint    read_cycle;
     int        waited;
 
     settle();
     engine_ready_percent = 0;
-    cycles(2);
-    reports_before = model.report_count;
-    reads_before = model.counter_reads;
+    reads_first = model.counter_reads;
     for (int n = 0; n < 3; n++) begin
-      send_config(FILL_READ, '0, '0, '0);
-      cycles(3);
+      item = unused_page(0, 410 + n);
+      lookup(0, item.asi, item.vpage);
     end
-    cycles(20);
 
-    engine_ready_percent = 100;
-    waited = 0;
-    while ((model.counter_reads < reads_before + 3 || model.report_count < reports_before + 3) && waited < 200) begin
-      cycles(1);
-      waited++;
-      if (model.report_count > reports_before + reports.size())
+    for (int n = 0; n < 3; n++) begin
+      // WALK WAITING
+      waited = 0;
+      while (walk_req_valid !== 1'b1 && waited < 300) begin
+        cycles(1);
+        waited++;
+      end
+      if (walk_req_valid !== 1'b1)
+        model.fail($sformatf("%s: no walk waiting for read %0d (bench)", what, n));
+
+      // READ AND A PACKET BEHIND IT
+      reports_before = model.report_count;
+      reads_before = model.counter_reads;
+      send_config(FILL_READ, '0, '0, '0);
+      set_way_disables('0, '0);
+      waited = 0;
+      while (model.counter_reads == reads_before && waited < 100) begin
+        cycles(1);
+        waited++;
+      end
+      read_cycle = model.last_fill_accepted;
+      waited = 0;
+      while (model.last_fill_accepted == read_cycle && waited < 100) begin
+        cycles(1);
+        waited++;
+      end
+      if (model.counter_reads == reads_before)
+        model.fail($sformatf("%s: read %0d not accepted with a walk waiting", what, n));
+      else if (model.last_fill_accepted == read_cycle || model.last_fill_kind != FILL_WAYS)
+        model.fail($sformatf("%s: way-disable packet not accepted within 100 cycles of read %0d at cycle %0d, its report waiting",
+                             what, n, read_cycle));
+      else if (model.report_count != reports_before)
+        model.fail($sformatf("%s: report of read %0d taken with walk_req_ready low (bench)", what, n));
+
+      // REPORT TAKEN
+      engine_ready_percent = 100;
+      waited = 0;
+      while (model.report_count == reports_before && waited < 200) begin
+        cycles(1);
+        waited++;
+      end
+      engine_ready_percent = 0;
+      if (model.report_count > reports_before)
         reports.push_back(model.last_report);
     end
+    engine_ready_percent = 100;
 
-    $display("NOTE %s: %0d counter reads with walk_req_ready held low, %0d reports",
-             what, model.counter_reads - reads_before, reports.size());
-    if (model.counter_reads - reads_before != 3 || reports.size() != 3)
-      model.fail($sformatf("%s: %0d reports for %0d counter reads", what, reports.size(),
-                           model.counter_reads - reads_before));
+    $display("NOTE %s: %0d counter reads behind a waiting walk, %0d reports", what,
+             model.counter_reads - reads_first, reports.size());
+    if (reports.size() != 3)
+      model.fail($sformatf("%s: %0d reports for 3 counter reads", what, reports.size()));
     foreach (reports[n])
       if (reports[n] != expected)
         model.fail($sformatf("%s: report %0d gives %h, expected %h", what, n, reports[n], expected));
+    settle();
+  endtask
+
+  // An engine with one walker holds the answer to an instruction-port segment
+  // miss while an operand-port walk waits in the walk request register, and a
+  // counter read is accepted in between. The held answer must be accepted,
+  // then the waiting walk taken and then the report sent, and both lookups
+  // answered. Each must come within ONE_WALKER_REACH cycles of the answer's
+  // release, where two fills of 30 cycles, an answer delay of at most 12
+  // cycles and the handshakes take under 100. The report counts two hits of
+  // corrected_page, which holds a single error.
+  localparam int ONE_WALKER_REACH = 200;
+
+  task automatic read_with_one_walker(bit [51:0] corrected_page);
+    bit [39:0] origin;
+    bit [51:0] pages [2];
+    int        held_id;
+    int        held_serial;
+    int        waiting_id;
+    longint    start;
+    longint    released;
+    longint    answer_taken;
+    longint    walk_taken;
+    longint    report_taken;
+    longint    answered [2];
+    int        reports_before;
+    int        reads_before;
+    int        first_tag;
+    int        waited;
+
+    origin = space_origin[asi_space[1]];
+    for (int n = 0; n < 2; n++) begin
+      pages[n] = page_in(segment_number(36'hf40 + 36'(n), 8'h3a + 8'(2 * n)), 8'h17);
+      model.tables.add_segment(origin, pages[n][51:8]);
+      model.tables.make_page(origin, pages[n]);
+    end
+    clear_counters();
+    settle();
+    repeat (2)
+      lookup_and_wait(0, 0, corrected_page);
+
+    // ORIGIN LOAD AND HELD ANSWER
+    one_walker = 1'b1;
+    hold_new = 1'b1;
+    load_origin(4'(1), origin);
+    waited = 0;
+    while ((configs.size() > 0 || walk_fill_valid === 1'b1) && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    start = cycle;
+    lookup(0, 1, pages[0]);
+    wait_walks(1);
+    held_id = 0;
+    held_serial = 0;
+    if (answers.size() > 0) begin
+      held_id = answers[0].id;
+      held_serial = answers[0].serial;
+    end
+
+    // WALK WAITING BEHIND IT
+    lookup(1, 1, pages[1]);
+    waited = 0;
+    while (!(walk_req_valid === 1'b1 && walk_req_kind != WALK_REPORT) && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    waiting_id = walk_req_id;
+    cycles(4);
+    if (walk_req_valid !== 1'b1 || walk_req_ready !== 1'b0)
+      model.fail("one walker: no walk waiting at a held walk_req_ready (bench)");
+
+    // READ, THEN THE ANSWER
+    reports_before = model.report_count;
+    reads_before = model.counter_reads;
+    send_config(FILL_READ, '0, '0, '0);
+    waited = 0;
+    while (model.counter_reads == reads_before && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    if (model.counter_reads == reads_before)
+      model.fail("one walker: counter read not accepted with a walk waiting");
+    hold_new = 1'b0;
+    release_held();
+    released = cycle;
+    answer_taken = -1;
+    walk_taken = -1;
+    report_taken = -1;
+    answered[0] = -1;
+    answered[1] = -1;
+    while (cycle < released + ONE_WALKER_REACH
+           && (report_taken < 0 || answered[0] < 0 || answered[1] < 0)) begin
+      cycles(1);
+      if (answer_taken < 0 && !model.walk_is_live(held_id, held_serial))
+        answer_taken = cycle;
+      if (walk_taken < 0 && model.walk_transfer_previous && model.previous.walk_req_kind != WALK_REPORT
+          && model.previous.walk_req_id == 5'(waiting_id))
+        walk_taken = cycle;
+      if (report_taken < 0 && model.report_count > reports_before)
+        report_taken = cycle;
+      for (int port = 0; port < 2; port++)
+        if (answered[port] < 0 && unanswered_since(port, start, first_tag) == 0)
+          answered[port] = cycle;
+    end
+    cycles(20);
+
+    // ORDER, REPORT AND ANSWERS
+    $display("NOTE one walker: read accepted with walk %0d waiting, answer to walk %0d released at %0d, accepted at %0d, walk %0d taken at %0d, report at %0d, lookups answered at %0d and %0d",
+             waiting_id, held_id, released, answer_taken, waiting_id, walk_taken, report_taken, answered[0], answered[1]);
+    if (answer_taken < 0)
+      model.fail($sformatf("one walker: answer to walk %0d not accepted within %0d cycles of its release, a counter read accepted and walk %0d waiting",
+                           held_id, ONE_WALKER_REACH, waiting_id));
+    if (walk_taken < 0)
+      model.fail($sformatf("one walker: walk %0d not taken within %0d cycles of the release of the answer to walk %0d",
+                           waiting_id, ONE_WALKER_REACH, held_id));
+    else if (walk_taken < answer_taken || answer_taken < 0)
+      model.fail($sformatf("one walker: walk %0d taken at %0d before the answer to walk %0d (bench)",
+                           waiting_id, walk_taken, held_id));
+    if (report_taken < 0)
+      model.fail($sformatf("one walker: no counter report within %0d cycles of the release of the answer to walk %0d",
+                           ONE_WALKER_REACH, held_id));
+    else if (model.report_count != reports_before + 1)
+      model.fail($sformatf("one walker: %0d reports for one counter read", model.report_count - reports_before));
+    else if (model.last_report != 48'd2)
+      model.fail($sformatf("one walker: report gives %h, expected %h", model.last_report, 48'd2));
+    else if (report_taken < walk_taken || walk_taken < 0)
+      model.fail($sformatf("one walker: report taken at %0d ahead of walk %0d", report_taken, waiting_id));
+    for (int port = 0; port < 2; port++)
+      if (answered[port] < 0)
+        model.fail($sformatf("one walker: %s lookup of va %h accepted after %0d without response %0d cycles after the release",
+                             model.port_name(port), {pages[port], 12'h000}, start, ONE_WALKER_REACH));
+
+    // Unanswered lookups keep their credits, so a hung block is reset.
+    one_walker = 1'b0;
+    if (answered[0] < 0 || answered[1] < 0) begin
+      directed[0].delete();
+      directed[1].delete();
+      apply_reset(4, 1'b0);
+      wait_ready();
+      load_spaces();
+    end
     settle();
   endtask
 
@@ -3845,6 +4040,9 @@ module tb;
     read_counters(counters);
     if (counters[11:0] != 12'd4095)
       model.fail($sformatf("corrected-error counter %0d after more than 4,095 corrected lookups", counters[11:0]));
+
+    // READ WITH ONE WALKER
+    read_with_one_walker(pages[7]);
   endtask
 
   // FULL PAGE ROWS

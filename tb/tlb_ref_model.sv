@@ -45,6 +45,7 @@ package tlb_ref_pkg;
   localparam int RELEASE_REOPEN = 2;
   localparam int INIT_REOPEN    = 9;
   localparam int REPORT_IDLE    = 8;   // empty walk request cycles allowed while a counter report is owed
+  localparam int UNTAKEN_READS  = 1;   // counter reads the engine may have out with their reports not taken
   localparam int CREDIT_HOLD    = CREDITS - 4; // two ports may take two requests each before the hold shows
   localparam int JOIN_REACH     = 128;         // a lookup accepted this soon after a live answer may join it
 
@@ -587,7 +588,7 @@ package tlb_ref_pkg;
     int          active_walks;
     resend_t     resends[32];
     int          walk_serial;
-    int          pending_reports;
+    int          pending_reports;      // reads accepted whose report the engine has not taken
     longint      report_reads[$];      // acceptance cycles of reads still owed a report
     int          report_idle;
     bit [47:0]   last_report;
@@ -1133,6 +1134,9 @@ package tlb_ref_pkg;
         end
         FILL_ORIGIN: origin_loaded(packet.id[3:0], packet.origin);
         FILL_READ: begin
+          if (pending_reports >= UNTAKEN_READS)
+            fail($sformatf("counter read accepted with %0d reads out whose reports the engine has not taken, at most %0d allowed (bench)",
+                           pending_reports + 1, UNTAKEN_READS));
           pending_reports++;
           report_reads.push_back(cycle);
           counter_reads++;
