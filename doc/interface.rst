@@ -256,7 +256,11 @@ Fill kinds
        are ignored.
    * - 5
      - counter read
-     - The block sends one counter report on the walk request channel.
+     - The block sends one counter report on the walk request channel. The
+       engine sends at most N counter reads whose reports it has not yet
+       taken. N is 1, because a report waits in the counters' one report
+       register until the walk request register is free. A report is taken
+       when its walk request is accepted.
    * - 6
      - counter clear
      - Sets the four error counters to zero.
@@ -275,9 +279,7 @@ same id, only after its old answer has been dropped.
 The walk engine answers a walk in an address space whose origin has never been
 loaded with a fault, so that every upper entry belongs to a space that a broadcast
 can find. ``walk_fill_ready`` stays low from the acceptance of a fill of kind 0 or
-1 until its last array write, so fills are written one at a time. It also stays
-low from the acceptance of a counter read until the read's report has been
-loaded for the walk request channel, so every read gives its report.
+1 until its last array write, so fills are written one at a time.
 
 Counter report
 ~~~~~~~~~~~~~~
