@@ -31,6 +31,11 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
 # FLOORPLAN
 export FLOORPLAN_UTILIZATION = 61
 export FLOORPLAN_ASPECT = 4.5
+# The core is held at the size that the chip floorplan gives the block (die 505.71 x 112.59 um,
+# 56,938 um2, under the 56,970 um2 of the limits). The size derived from the netlist at the
+# utilization and aspect above is printed beside it; the RTL of release 1.5 derives a die
+# 0.38 um wider, over the limit.
+export FLOORPLAN_CORE_SIZE = 503.55 110.43
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/outline.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl

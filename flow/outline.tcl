@@ -43,6 +43,10 @@ set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $a * $core_area)) / (2.0 * $a
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {$core_area / $core_height}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
+set derived [format "%.2f x %.2f um" $core_width $core_height]
+if {[info exists ::env(FLOORPLAN_CORE_SIZE)] && $::env(FLOORPLAN_CORE_SIZE) ne ""} {
+    lassign $::env(FLOORPLAN_CORE_SIZE) core_width core_height
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
@@ -51,6 +55,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (derived %s), die %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $derived $die_width $die_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
