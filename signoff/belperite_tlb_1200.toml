@@ -31,11 +31,23 @@ name = ["clk"]
 modes = ["func"]
 period_ns = 0.8333                     # 1.2 GHz
 
-# NO FROZEN TABLE
-# Round 1 edits no cell on this base, so the round's DEF is the base's byte for byte, and sign-off
-# refuses a [frozen] start that is the final layout itself. The table, with the cell budget of 4%
-# of the base's placed cells (3,209 of 80,234), comes back with the first round that edits the
-# layout. Until then make eco-changes (0 cells) and make check-eco-frozen stand in.
+# FROZEN AGAINST THE BASE
+# Rounds may resize, swap thresholds, add buffers and move cells. A clock buffer that a round
+# resizes, and that clock_tree then names, is listed under except with that reason. The supply
+# wiring below M8, the macros' places, the taps, the rows and the placement blockages are held by
+# the rounds' own check (scripts/check_eco_frozen.py), because layers would also hold the signal
+# wires on M1, M2 and M5, and placement every cell.
+[frozen]
+start = "build/flow/results/asap7/belperite_tlb/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
+layers = ["M8", "V7", "M9", "V8"]
+
+# CELLS CHANGED
+# All rounds together change at most 4% of the base's placed cells, 82,644.
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 3305
 
 # MACROS
 
