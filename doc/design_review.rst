@@ -14,7 +14,7 @@ sign-off bench result shows that run passing. The sign-off bench runs
 ``reset``, ``errors``, ``ways``, ``lru``, ``spaces`` and ``random`` with
 seeds 1 and 2, and builds
 the five-way configuration for ``test=ways5`` and ``test=random`` with seed 3.
-All twelve runs passed in the sign-off bench check from commit fd13b75 to release 1.2. The case of F1 failed ``test=origin`` from aac5857 until the fix at 7affa9b. The cases of F2 to F7 were added with their fixes in release 1.4 and fail on the RTL of release 1.3.
+All twelve runs passed in the sign-off bench check from commit fd13b75 to release 1.2. The case of F1 failed ``test=origin`` from aac5857 until the fix at 7affa9b. The cases of F2 to F7 were added with their fixes in release 1.4 and fail on the RTL of release 1.3. The case of F8 was added with its fix in release 1.5 and fails on the RTL of release 1.4.
 The protocol models run with ``make model``. Both pass, and every fault run
 named below fails as it must. Placed runs r01 to r03 and the routed runs r04
 to r09 are recorded in runs/. The figures of R16 and R17 come from the whole
@@ -440,8 +440,10 @@ counterexample of the mutant proofs, after release 1.2, and was then shown by a
 bench case. Release 1.3 fixed it in the RTL (7affa9b) and patched the released
 base (``runs/r21_patch.rst``). F3 to F7 break rules of ``doc/interface.rst``
 at the ports with legal input, and were found after release 1.3. Release 1.4
-fixes F2 to F7 in the RTL and lays the block out again from it, so every row
-below is fixed in the layout too.
+fixed F2 to F7 in the RTL and laid the block out again from it. F8 was
+brought in by release 1.4's fix of F6. Release 1.5 removes that fix, bounds
+the counter reads in the interface instead, and lays the block out again, so
+every row below is fixed in the layout of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -535,14 +537,20 @@ below is fixed in the layout too.
        report waits in the walk request register and the second in the
        counters' report register, and a third read overwrites the second.
      - moderate
-     - Fixed in release 1.4 (``rtl/tlb_walk_if.sv``). ``walk_fill_ready``
-       stays low from a counter read's acceptance until its report has been
-       loaded into the walk request register.
+     - Bounded in the interface in release 1.5. The engine sends at most one
+       counter read whose report it has not yet taken, which the counters'
+       report register holds (``doc/interface.rst``, fill kind 5). Release
+       1.4's hold of ``walk_fill_ready`` is removed, see F8.
      - The bench fails a read whose report has not come 8 cycles after the
-       walk request channel became empty. ``test=errors`` sends three reads
-       three cycles apart while ``walk_req_ready`` is low.
-     - Fails on release 1.3 (``ERROR cycle 2148: no counter report for the
-       read accepted at cycle 2113``) and passes on the fixed RTL. Closed.
+       walk request channel became empty, and a read that its own engine
+       sends beyond the bound. ``test=errors`` sends three reads while
+       ``walk_req_ready`` is low and a walk waits in the walk request
+       register, each once the report before it was taken, and a
+       way-disable packet behind each read.
+     - The old case, three reads with no report taken, fails on release 1.3
+       (``ERROR cycle 2148: no counter report for the read accepted at cycle
+       2113``) and is outside the interface since release 1.5. The new case
+       passes on the RTL of release 1.5. Closed.
    * - F7
      - A fill is accepted for an id that has no outstanding walk, and a walk
        for that id is loaded in the next cycle. The fill engine reads the
@@ -560,6 +568,28 @@ below is fixed in the layout too.
      - Fails on release 1.3 (``ERROR cycle 414: lookup after a kind 2 fill
        for its re-armed id: status 2, expected 1``) and passes on the fixed
        RTL. Closed.
+   * - F8
+     - An engine with one walker holds ``walk_req_ready`` low while its
+       answer to a walk waits at ``walk_fill_ready``, and another walk waits
+       in the walk request register. A counter read accepted then keeps
+       ``walk_fill_ready`` low until its report is loaded, which needs the
+       walk request register empty, so the answer is never accepted and the
+       block hangs.
+     - serious
+     - Fixed in release 1.5 (``rtl/tlb_walk_if.sv``). A counter read no
+       longer holds ``walk_fill_ready``, and its report waits in the
+       counters' report register, within the bound given in F6.
+     - ``test=errors`` runs the case with an engine of one walker and fails
+       when the held answer, the waiting walk, the report or either lookup
+       has not come 200 cycles after the answer is presented. The case of F6
+       fails when the packet behind a read is not accepted within 100
+       cycles.
+     - Fails on release 1.4 (``ERROR cycle 15906: one walker: answer to walk
+       0 not accepted within 200 cycles of its release, a counter read
+       accepted and walk 31 waiting`` and ``ERROR cycle 2217: frame-bit
+       error: way-disable packet not accepted within 100 cycles of read 0 at
+       cycle 2117, its report waiting``) and passes on the RTL of release
+       1.5. Closed.
 
 We then read every other start, stop and abort pair of the sweep controls for
 races of F1's kind, with F1's fix (commit 7affa9b) in place, and found F2 and

@@ -15,10 +15,11 @@ Outline and pins
 The block is a strip with an aspect ratio of 4.5 to 1, with its long axis east
 to west. The floorplan script sizes it from the synthesized netlist at 61%
 starting utilization, with 22,940 um2 of macros and the cells of the netlist
-(flops at the area of their scan twins). The outline below is the one that
-sign-off's placement check reads in r26 and r27, the runs of release 1.4,
-whose fixed RTL gives a die 0.27 um narrower than releases 1.0 to 1.3
-(505.98 um). The locked limits hold the die area to at most 56,970 um2 as a
+(flops at the area of their scan twins). The core is held at the size below,
+which the netlist of release 1.4 derived, because the netlist of release 1.5
+would derive a die 0.38 um wider (Layout of release 1.5 below). The outline
+is the one that sign-off's placement check reads in r30 and r31, the runs of
+release 1.5. The locked limits hold the die area to at most 56,970 um2 as a
 goal.
 
 .. list-table::
@@ -35,19 +36,20 @@ goal.
      - 56,938 um2
    * - core, inside a 1.08 um margin
      - 503.55 x 110.43 um (55,607 um2), 63.7% used by cells and macros
+       (r30)
    * - routing layers used by the block
      - M1 to M7 for signals, M8 and M9 for power
    * - macros
      - 26, in one row along the long axis, 84 um tall and centred, with a
        13.1 um band of cell rows on the north and the south
 
-.. figure:: ../runs/r26_layout.png
+.. figure:: ../runs/r30_layout.png
    :width: 100%
 
-   The base revision of r26, north up, the walk end on the left: upper copies
+   The base revision of r30, north up, the walk end on the left: upper copies
    in blue, page banks in green, LRU files in orange, and the M8 and M9
    straps. Signal wiring is not drawn. ``make picture`` writes this file, and
-   the 1.2 GHz revision of release 1.4 has the same database.
+   the 1.2 GHz revision of release 1.5 differs from it in six cells.
 
 Pins stand on the routing layers that run across their edge.
 
@@ -88,25 +90,25 @@ arc. The registers on port paths lie within the sign-off window of that mean
 arrival, 5% of the period on ASAP7 (43.5 ps in the base revision and 41.7 ps in
 the 1.2 GHz revision).
 
-Sign-off's clocks check gives these figures in the runs of release 1.4.
+Sign-off's clocks check gives these figures in the runs of release 1.5.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - clock, SS / TT / FF (ps)
-     - base, r26
-     - 1.2 GHz, r27
+     - base, r30
+     - 1.2 GHz, r31
    * - mean arrival at the registers (clock latency)
-     - 334.3 / 246.5 / 197.6
-     - 334.3 / 246.5 / 197.6
+     - 346.0 / 258.5 / 209.2
+     - 346.0 / 258.5 / 209.2
    * - skew between the registers, SS only
-     - 41.9
-     - 41.9
+     - 64.6
+     - 64.6
    * - port skew in mode ``func``, the farthest of the 724 port registers
        from the mean arrival
-     - 19.6 / 17.5 / 16.6
-     - 19.6 / 17.5 / 16.6
+     - 21.1 / 16.6 / 14.0
+     - 21.1 / 16.6 / 14.0
    * - window for the port skew in mode ``func``
      - 43.5
      - 41.7
@@ -114,10 +116,10 @@ Sign-off's clocks check gives these figures in the runs of release 1.4.
 The mean arrival and the port skew are given for each corner (items
 ``port_skew/func/SS/clk`` to ``port_skew/func/FF/clk``, figures
 ``clock_arrival_clk_func_*_ns``). The skew is one figure in the report,
-``clock_skew_ns``. The report's ``port_skew_ns`` of 22.1 ps, which the README
-gives, is the largest port skew of both modes. It comes from mode ``shift`` at
-SS, where 15,578 registers are on port paths and the window is 500 ps. The two
-revisions have the same database, so their clock figures are equal.
+``clock_skew_ns``. The report's ``port_skew_ns`` of 43.6 ps is the largest
+port skew of both modes. It comes from mode ``shift`` at SS, where 15,577
+registers are on port paths and the window is 500 ps. Round 1 changes no
+clock cell, so the clock figures of both revisions are equal.
 
 Every input is registered at the block edge and every output comes from a
 register, apart from the reset gating described below. The chip owns the
@@ -187,23 +189,23 @@ first microns of M9.
    :widths: 46 27 27
 
    * - supply
-     - base, r26
-     - 1.2 GHz, r27
+     - base, r30
+     - 1.2 GHz, r31
    * - workload power at TT, of it macros (mW)
-     - 124.2, 102.2
-     - 128.9, 106.0
+     - 125.3, 102.4
+     - 130.1, 106.2
    * - current of each rail at 0.7 V (mA)
-     - 177.4
-     - 184.1
+     - 179.0
+     - 185.8
    * - mean current of a bump, ten a rail (mA)
-     - 17.7
-     - 18.4
+     - 17.9
+     - 18.6
    * - static drop on VDD
-     - 1.71% (12.0 mV)
-     - 1.78% (12.5 mV)
-   * - static drop on VSS
+     - 1.83% (12.8 mV)
      - 1.91% (13.4 mV)
-     - 1.99% (13.9 mV)
+   * - static drop on VSS
+     - 1.86% (13.0 mV)
+     - 1.93% (13.5 mV)
 
 The power is the total of sign-off's power check and the drop comes from its
 ir check (items ``drop/VDD`` and ``drop/VSS``). Neither check reports a bump
@@ -323,18 +325,18 @@ written with ``scan_en`` free (``runs/r11_release.rst``), so those four files
 differ from release 1.1's. In the func Liberty views the ``scan_in`` ports keep
 their setup and hold arcs, because the scan flops check SI whatever SE holds.
 
-The views of release 1.4's revisions are those of the new base and of round 1
-on it (``runs/r26_record.rst``). Their abstract differs from release 1.3's, as
-the section on the layout of release 1.4 below describes.
+The views of release 1.5's revisions are those of the new base and of round 1
+on it (``runs/r30_record.rst``). Their abstract differs from release 1.4's in
+its pin places, as the section on the layout of release 1.5 below describes.
 
 The 1.2 GHz revision keeps the outline, pins, power grid and clock tree of the
 base, so its views replace the base views without any change to the chip's
 floorplan.
 
-The top must allow for the block's clock latency, 334.3 ps from ``clk`` to
-the registers at SS in r26 and r27 (skew 41.9 ps, with the other corners in
+The top must allow for the block's clock latency, 346.0 ps from ``clk`` to
+the registers at SS in r30 and r31 (skew 64.6 ps, with the other corners in
 the clock table above), and the port budgets above are measured from the
-registers' mean arrival. The block meets hold at FF with +6.9 ps in both
+registers' mean arrival. The block meets hold at FF with +4.6 ps in both
 revisions, timed on its own. It is one level with no hardened block inside
 it, so it has no flat timing of its own (sign-off's levels check has nothing
 to judge). Flat timing of the chip with the block inside is the integrator's,
@@ -344,27 +346,29 @@ Not checked here: flat timing of the block inside the chip, the chip's grid
 above the bump pads, the views' own timing against sign-off (no sign-off
 check compares them), and any corner beyond SS, TT and FF.
 
-Layout of release 1.4
+Layout of release 1.5
 ---------------------
 
-Release 1.4 fixes design faults F2 to F7 (``doc/design_review.rst``) in the
-RTL, and the block is laid out again from it with the same scripts and
-settings. The floorplan derives the outline from the synthesized cell area, so
-the abstract changes:
+Release 1.5 fixes design fault F8 (``doc/design_review.rst``) in the RTL, and
+the block is laid out again from it with the scripts and settings of release
+1.4. The floorplan now holds the core at 503.55 x 110.43 um
+(``FLOORPLAN_CORE_SIZE`` in ``flow/config.mk``), because the new netlist
+would derive a die 0.38 um wider, over the die-area limit. Against release
+1.4's abstract:
 
-* The die is 505.71 x 112.59 um, 0.27 um narrower than release 1.3's
-  505.98 x 112.59 um.
+* The die is 505.71 x 112.59 um, as before.
+* The macros stand where they did, and the M8 and M9 straps are the same
+  stripes in both DEFs, so the bump plan above is unchanged.
 * Every pin stays on its edge, in the same layer, but the pin placer sets its
-  place along the edge from the new netlist, so 451 of the 624 pins move by
-  more than 1 um (up to 30.7 um along the north and south edges).
-* The macros keep their order and orientation and move by at most 0.21 um.
+  place along the edge from the new netlist. 464 of the 622 signal pins move
+  by more than 1 um: along the north edge by up to 9.9 um, the south edge up
+  to 27.6 um, and the west and east edges up to 96.3 and 95.7 um (``rst_n``
+  and ``fab_bcast_vaddr[18]``).
 
 The chip's floorplan must therefore take the new ``belperite_tlb.lef`` and
-route to the new pin places. The M8 and M9 straps lie where they did in
-release 1.3 (the same stripes in both DEFs), so the bump plan above is
-unchanged. Round 1 of the 1.2 GHz revision edits no cell on this layout
-(``runs/eco.rst``), so both revisions have the same cells and wiring and
-differ only in their timing views and constraints.
+route to the new pin places. Round 1 of the 1.2 GHz revision swaps six cells
+to SLVT in place, and the router rewires 17 nets at them (``runs/eco.rst``),
+so the two revisions have the same outline, pins, power grid and clock tree.
 
 The ECO list of release 1.3's functional patch is kept with that release's
 scripts, which run at commit 92b932f.
@@ -372,9 +376,9 @@ scripts, which run at commit 92b932f.
 What sign-off leaves out
 ------------------------
 
-Both runs of release 1.4, r26 and r27, pass every check that applies, and
+Both runs of release 1.5, r30 and r31, pass every check that applies, and
 each check notes what it left out or estimated. The notes below are those of
-r26 and r27. The earlier releases gave the same notes but for the counts of
+r30 and r31. The earlier releases gave the same notes but for the counts of
 compare points and deck markers.
 
 .. list-table::
@@ -385,8 +389,8 @@ compare points and deck markers.
      - what the pass does not cover
    * - ``rtl``
      - The synthesized netlist against the RTL. All 227 outputs, all 2,600
-       macro inputs, every register's clock and reset, and 15,415 of the
-       15,578 registers' next states are proved. The other 163 of its 49,567
+       macro inputs, every register's clock and reset, and 15,416 of the
+       15,579 registers' next states are proved. The other 163 of its 49,564
        compare points (such as
        ``g_copy[0].u_port.event_corrected`` and ``miss_valid``) rest on 64
        random runs of 20,000 cycles with no difference, which is not a proof.
@@ -406,7 +410,7 @@ compare points and deck markers.
        same holds for the block's Liberty views.
    * - ``corners``
      - One set of RC rules serves every corner, so the extracted wire
-       capacitance is 165.3 pF at SS, TT and FF alike (r26).
+       capacitance is 188.2 pF at SS, TT and FF alike (r30).
    * - ``electrical``
      - Neither Liberty nor the SDC limits fanout.
    * - ``constrained``
@@ -422,7 +426,7 @@ compare points and deck markers.
        and the package are not in it.
    * - ``drc``
      - The deck ran on 123 of the die's 612 windows (second draws passed on
-       release 1.0's layout, ``runs/r11_release.rst``). 57,403 markers in 14
+       release 1.0's layout, ``runs/r11_release.rst``). 57,874 markers in 15
        rules that stock blocks break too are not judged. The SRAMs are black
        boxes, read as their LEF pins.
    * - ``lvs``
@@ -436,9 +440,9 @@ compare points and deck markers.
      - Not applicable, since the kit has no antenna rules.
    * - ``mutants``
      - Passes on the default draw with 2 of 30 survivors in ``all`` and 3 of
-       20 in ``control`` (r26). Draws 1 to 10 on the final bench of release
+       20 in ``control`` (r30). Draws 1 to 10 on the final bench of release
        1.3 met both bars (``runs/r22_draws.rst``), and no other draw was run
-       on release 1.4.
+       on release 1.4 or 1.5.
    * - ``coverage``
      - One point in code that constants switch off is not counted.
    * - ``structure``
@@ -469,8 +473,8 @@ free to start in whatever state matches. Its reports give these figures:
    * - ECO round 1
      - release build of r12
      - the same as the routed base
-   * - routed base and round 1 of release 1.4
-     - build at 8263c5b, and continuous integration at 1b17c89 (routed base)
+   * - routed base and round 1 of release 1.5
+     - build at 395e366, and continuous integration at 395e366 (routed base)
      - equivalent from four cycles of reset, 0 differences in each (the
        compare points were not read from these runs)
 

@@ -137,3 +137,36 @@ table whose start is the final layout itself (``error run: frozen.start is the
 final layout itself``), so ``signoff/belperite_tlb_1200.toml`` carries no
 ``[frozen]`` table and no goal on cells changed while the round edits nothing,
 and the two own checks above stand in for them.
+
+Round 1 on the base of release 1.5
+----------------------------------
+
+Release 1.5 lays the base out again from its RTL with the core held at
+503.55 x 110.43 um (``runs/r30_record.rst``), and round 1 runs unchanged on it
+(``make eco`` at 395e366). The new base misses 833.3 ps by 8.2 ps at one end
+in the flow's timing, the miss queue's offer data, so the first group of the
+round swaps six cells on the paths into it to SLVT::
+
+    ECO before: setup WNS -8.2 ps, TNS -8.2 ps, 1 ends; hold WNS 12.1 ps
+    ECO: 6 cells to SL for u_queue.offer_*
+    ECO: 0 cells resized for g_copy*.u_port.rsp_* g_copy*.u_port.event_* u_page.u_probe.syndrome* u_fill.fill_vpage*
+    ECO: 0 cells to SL for *
+    ECO: 6 cells edited (swap 6, size 0), 0 nets to route again, 0 wires taken off
+    ECO round 1: period 833.3 ps, setup SS WNS 10.6 ps, TNS 0.0 ps, 0 ends failing; hold FF WNS 12.1 ps, 0 ends failing
+
+The six cells (``_114851_``, ``_114858_``, ``_114859_``, ``_114860_``,
+``_114874_`` and ``hold26003``) lie at x 206 to 223 um, y 5 to 10 um, in the
+south band. A swap keeps the footprint and the pins, and the round asks
+for no net to be routed again, but the detailed router's pass over the
+database rewires 17 nets at the six cells, with the same pins (``make
+net-changes``, and sign-off's ``nets_rerouted`` in r31). ``make eco-changes`` reads 6 cells changed against the base's 82,644
+(budget 3,305) with an SLVT share of 6.6%, and ``make check-eco-frozen``
+passes (taps 6,909, rows 2,698, placement blockages 20, supply wiring equal).
+The round's DEF now differs from the base's, so
+``signoff/belperite_tlb_1200.toml`` has its ``[frozen]`` table and its goal on
+cells changed again, with the budget at 3,305. The equivalence job proved the
+round's netlist equivalent to the RTL (``Verdict: EQUIVALENT (exit 0)``).
+Sign-off of the revision (r31) reads setup +22.1 ps at SS, 11.5 ps above the
+flow's +10.6 ps, and hold +4.6 ps at FF, 7.5 ps below the flow's +12.1 ps, and
+its frozen check finds no change to ports, pins, pin order, outline, logic,
+clock tree or the M8 and M9 straps (``runs/r30_record.rst``).

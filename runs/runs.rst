@@ -304,10 +304,30 @@ the placed design's cells and macros (``Design area``) and the core.
      - as r26
      - 0 router, 0 judged deck markers
      - 35,234 of 55,607
+   * - r30
+     - 395e366
+     - release 1.5: base laid out from the fixed RTL with the core held at
+       503.55 x 110.43 um, whole sign-off with ``--record``, SIGNOFF PASS
+     - +40.7
+     - 0
+     - +4.6
+     - 7 edges (global-route stage)
+     - 0 router, 0 judged deck markers
+     - 35,400 of 55,607
+   * - r31
+     - 395e366
+     - release 1.5: 1.2 GHz revision (round 1 swaps 6 cells), same, SIGNOFF
+       PASS
+     - +22.1
+     - 0
+     - +4.6
+     - as r30
+     - 0 router, 0 judged deck markers
+     - 35,400 of 55,607
 
 Records: ``r01_placement.rst``, ``r02_placement.rst``, ``r03_placement.rst``,
 ``r04_signoff.rst``, ``r05_signoff.rst``, ``r06_power_grid.rst``,
-``r07_routing.rst``, ``r08_setup.rst``, ``r09_signoff.rst``, ``r10_signoff_1200.rst``, ``r11_release.rst`` (r11 and r12), ``r13_bench.rst`` (r13, r14 and the mutant draws), ``r15_release.rst`` (r15 and r16), ``r17_bench.rst`` (r17, r18 and the mutant draws of release 1.2), ``r19_release.rst`` (r19 and r20), ``r21_patch.rst``, ``r22_record.rst`` (r22 and r23), ``r24_release.rst`` (r24 and r25), ``r26_record.rst`` (r26 to r29), ``r22_draws.rst`` (the mutant draws of release 1.3) and ``eco.rst``. From r04 on, WNS and hold are
+``r07_routing.rst``, ``r08_setup.rst``, ``r09_signoff.rst``, ``r10_signoff_1200.rst``, ``r11_release.rst`` (r11 and r12), ``r13_bench.rst`` (r13, r14 and the mutant draws), ``r15_release.rst`` (r15 and r16), ``r17_bench.rst`` (r17, r18 and the mutant draws of release 1.2), ``r19_release.rst`` (r19 and r20), ``r21_patch.rst``, ``r22_record.rst`` (r22 and r23), ``r24_release.rst`` (r24 and r25), ``r26_record.rst`` (r26 to r29), ``r30_record.rst`` (r30 to r33), ``r22_draws.rst`` (the mutant draws of release 1.3) and ``eco.rst``. From r04 on, WNS and hold are
 sign-off's, with extracted parasitics, and the area is sign-off's cell area
 plus the macros, except in r06 to r08, which ran single checks or none and
 give the flow's figures where sign-off's are missing. r07 and r08 ran with 4
