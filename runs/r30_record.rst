@@ -192,3 +192,39 @@ first column are those of r26 and r27.
 
 Not checked here: mutant draws other than the default one, and the cause of
 the higher register skew, which no limit bounds.
+
+Release runs r32 and r33
+------------------------
+
+Commit 76d5be0, which adds r30's and r31's figures to ``runs/signoff.csv``.
+A fresh clone with an empty build folder first ran the stages that ``make
+signoff`` runs before the sign-off (``make final route-report
+equivalence-routed checks-routed eco equivalence-eco1 views`` at 8 threads,
+10 minutes), then both sign-offs with the release bars, side by side, from
+03:02 to 04:12 UTC:
+
+::
+
+   signoff run signoff/belperite_tlb.toml --release -j 6                          (r32)
+   signoff run signoff/belperite_tlb_1200.toml -D round=eco1 --release -j 6       (r33)
+
+Both compared the locked limits and the record:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS belperite_tlb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS belperite_tlb_1200: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every figure of their reports equals r30's and r31's but the bench time, 29.0
+s in r32 and 26.5 s in r33. The clone's base and round-1 DEFs have the
+working build's SHA-256 (``e49b9d6c...`` and ``ca86a104...``), and every view
+file of both revisions has the same SHA-256 in both builds but the GDS files,
+whose write dates differ. KLayout's ``strmcmp`` found the GDS of both
+revisions equal in both builds (exit 0).
+
+Not checked here: mutant draws other than the default one.

@@ -324,6 +324,25 @@ the placed design's cells and macros (``Design area``) and the core.
      - as r30
      - 0 router, 0 judged deck markers
      - 35,400 of 55,607
+   * - r32
+     - 76d5be0
+     - release 1.5: base, fresh clone, ``--release``, SIGNOFF PASS
+     - +40.7
+     - 0
+     - +4.6
+     - as r30
+     - 0 router, 0 judged deck markers
+     - 35,400 of 55,607
+   * - r33
+     - 76d5be0
+     - release 1.5: 1.2 GHz revision, same clone, ``--release``, SIGNOFF
+       PASS
+     - +22.1
+     - 0
+     - +4.6
+     - as r30
+     - 0 router, 0 judged deck markers
+     - 35,400 of 55,607
 
 Records: ``r01_placement.rst``, ``r02_placement.rst``, ``r03_placement.rst``,
 ``r04_signoff.rst``, ``r05_signoff.rst``, ``r06_power_grid.rst``,
